@@ -1,0 +1,136 @@
+Design review
+=============
+
+The architecture was reviewed by working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
+Each row keeps a fault that a case showed, with its fix and the test or run that covers it.
+R13 to R17 were found after the plan was fixed and changed the architecture.
+The specification describes the design as fixed.
+
+None of the covering runs has passed yet. The testbench is being written, so its runs and the Murphi models (``make model``)
+belong to the trial-netlist milestone, and the flow and sign-off runs to the first full pass to GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A buffer row of 213 um centred on the core overlapped channel 0's tables, which sat in the same band.
+     - high
+     - Tables in a two-tier block in the west, buffer row east of it with a pin channel per macro and a centre gap.
+       Row and column sums are written in the specification.
+     - CI floorplan check (inside the core, no overlap, halos, orientation) and the first placement's run record.
+       First pass to GDS.
+   * - R2
+     - With 101 to 115 held, two arrivals beyond the window on consecutive cycles from both channels skipped twice,
+       and the second store overwrote the still-held 101.
+     - high
+     - Superseded by R14. A store takes a free pool entry, so a held entry is never overwritten. An arrival to a full
+       input FIFO is dropped and counted.
+     - Murphi models; reseq run with back-to-back held arrivals from both channels while ``desc_ready`` is low.
+       Trial netlist.
+   * - R3
+     - Software disabled profile 2 during a 1024-QAM codeword and wrote row 40 while the lookup still read that table.
+     - high
+     - In-use flag per profile from a codeword's first lookup to its last. Table access only while the profile is
+       disabled and not in use, otherwise ``apb_pslverr``.
+     - apb run: a write to the active profile's table during traffic (error, LLRs unchanged) and to an idle disabled one
+       (written and read back). Trial netlist.
+   * - R4
+     - After an odd number of accesses, ``rst_n`` alone cleared the core side of the toggle handshake and the last write
+       was replayed two cycles after the release.
+     - high
+     - A side in reset copies the other side's synchronized toggle. APB accesses during a core reset end with
+       ``apb_pslverr``.
+     - reset_core and reset_apb runs, each after an odd number of accesses and with an access in the first cycle after
+       the release. Trial netlist.
+   * - R5
+     - 128-QAM demapped as a 16 x 8 rectangle gave confident wrong signs for the 32 arm points of the cross.
+     - high
+     - Cross-fold stage before the axis folds. The constellations and the approximation are defined in the specification.
+     - orders run: reference-model LLR vectors for every order, arm points and the cut corners included. Trial netlist.
+   * - R6
+     - A start in the next symbol at index 1,250 was matched inside a codeword longer than a symbol, and with two starts
+       in one beat lane 1 compared with the entry lane 0 had taken.
+     - medium
+     - Symbol count on beats and descriptors, matching within the symbol, lane 1 compared with the next entry,
+       a one-subcarrier codeword dropped and counted.
+     - symbols run: codewords longer than a symbol, two starts in one beat, a missing list. Trial netlist.
+   * - R7
+     - A codeword's payload of 222 words and 3 bytes let a header starting in the last word take pad bytes and be lost.
+     - medium
+     - Valid-byte count on the last payload word of a codeword.
+     - frames run: headers across codeword ends with partial last words. Trial netlist.
+   * - R8
+     - A 16-cycle core reset lost about 19 SC-QAM packets in the pass-through, and ports without ready accepted transfers
+       in reset.
+     - medium
+     - Pass-through without reset. ``ldpc_rd_ready``, ``ldpc_pl_ready`` and ``ldpc_release_ready`` low in reset.
+       A release of an unowned half is ignored and counted.
+     - reset_core run in mid-traffic, pass-through data checked through the reset; ldpc run for unowned releases.
+       Trial netlist.
+   * - R9
+     - A falling-edge ``tdo`` had half a ``tck`` period against a 10 ns output delay, slack about -0.15 ns in every mode.
+     - medium
+     - ``tdo`` from a rising-edge register. The deviation from IEEE 1149.1 is stated with its reason.
+     - Sign-off timing on ``tdo`` in every mode (first pass to GDS); tap run samples ``tdo`` on the rising edge
+       (trial netlist).
+   * - R10
+     - A 50 um array with alternating supplies was modelled as a full 50 um grid per rail. Each rail has half the bumps,
+       and the drop roughly doubles past the limit.
+     - medium
+     - Checkerboard model for the power sources and the shift IR run, mesh sized for it.
+     - Sign-off IR check and our shift IR run. First pass to GDS.
+   * - R11
+     - In shift ``clk`` and ``pclk`` are one clock, and a ``pclk``-launched handshake bit into a ``clk`` D pin showed
+       about -85 ps of hold at FF, which may not be buffered on a functional path.
+     - medium
+     - The shift SDC cuts those receiving D pins by name, because scan enable selects the scan input.
+       Lockup-latch crossings stay timed.
+     - Sign-off timing and exception checks in shift at the fast corner. First pass to GDS.
+   * - R12
+     - Hold buffers for 2,242 SRAM inputs and for shift were left out of the cell count, and the core was sized with a
+       repair allowance, giving 51% and not 53%.
+     - medium
+     - SRAM clock pins about 60 ps early on the register tree. Hold buffers counted. Starting utilization defined on cells
+       after scan replacement.
+     - Runs table (cells at synthesis now, after repair and routing later) and the CI utilization check.
+       Trial netlist for synthesis, first pass to GDS for the rest.
+   * - R13
+     - In a modem ``tck`` is stopped with ``trst_n`` low. With a synchronous TAP reset, test mode or BIST enable could come up
+       set at power-up, bypassing the reset synchronizers or taking the SRAMs from traffic.
+     - high
+     - TAP state, instruction register, test mode, BIST enable and mask reset asynchronously on ``trst_n``.
+     - tap run with ``trst_n`` pulsed while ``tck`` is stopped; four-state reset simulation. Trial netlist.
+   * - R14
+     - At rate 8/9 (25 frames of 72 bytes a codeword), frames 1 to 20 of a flow in a channel 0 codeword ahead of frame 0
+       in channel 1 made the 16-slot window skip at frame 16 and drop frame 0 as late before the wait expired.
+     - high
+     - Pool of 256 entries shared by all flows, a list per flow and channel in arrival order. A gap is skipped only on
+       timer expiry or a full pool.
+     - reseq run with this case and with a full pool; Murphi models. Trial netlist.
+   * - R15
+     - Codewords A1, B1, A2 on one channel. A frame of profile A that starts in A1 continues in A2, but a single context per
+       channel took B1's bytes as part of it.
+     - high
+     - Eight delineation contexts, one per channel and profile, and the payload carries its profile. A failed codeword ends
+       only its own context's frame.
+     - frames run with interleaved profiles on one channel and a failed codeword between them. Trial netlist.
+   * - R16
+     - A sender at sequence 40,000 after a core reset had every frame dropped as late for 25,536 frames, because E
+       restarted at 0.
+     - high
+     - A flow is unsynchronized after reset and after its FLOW entry is written. The first descriptor sets E.
+     - reseq run (rewritten FLOW entry) and reset_core run (sender far from 0 after the reset). Trial netlist.
+   * - R17
+     - Nine starts in one symbol filled the eight-entry FIFO while the first beat waited for ``last``, and the channel hung.
+       At 16-QAM on 1,900 data subcarriers a symbol without a start made its first beat wait for a later symbol's list.
+     - high
+     - A beat waits only until the FIFO holds two entries or one with ``last``. A ``none`` descriptor marks a symbol
+       without starts. Stale entries are discarded when the next symbol's beat meets them.
+     - symbols run with nine starts in a symbol and symbols without a start. Trial netlist.

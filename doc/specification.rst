@@ -1,0 +1,595 @@
+Specification of ocm
+====================
+
+``ocm`` is the OFDM downstream demapper and bonding resequencer of the cable modem SoC.
+It takes equalized subcarriers of the modem's two OFDM channels, turns them into 4-bit LLRs and packs whole
+codewords into ping-pong buffers for the LDPC decoder beside it. The decoder reads the codewords, decodes them and
+returns the payload, in which we find the MAC frames. Their descriptors leave in sequence order for 16 bonded flows.
+The SC-QAM receiver's 288-bit packet bus crosses the block through two register stages.
+
+The block is hardened flat in ASAP7 at 1.0 GHz, with 13 SRAM macros and its own production test (full scan,
+memory BIST on every macro, an IEEE 1149.1 TAP). There is one level, ``ocm``, with no partitions.
+Ports and registers are specified in "Interface of ocm", which this note does not repeat.
+
+Data flow
+---------
+
+Per channel, a beat of two subcarriers enters the ingress from the equalizer, meets the codeword start descriptors
+decoded from the NCP, and reads its loadings from the active profile's table. Two demapper lanes make up to 12 LLRs each,
+and the packer joins them into rows of 64 LLRs, written to the channel's free buffer half.
+A finished codeword is offered on the LDPC port. The decoder owns the half until it releases it.
+
+The decoded payload comes back 64 bits a cycle. The frame delineator finds the frames in it and passes one descriptor
+per frame to the resequencer, which releases descriptors on ``desc_*`` in sequence order within each flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - count
+   * - channel (ingress, lookup, demapper lanes, packer)
+     - ``u_ch0``, ``u_ch1``
+     - 2
+   * - LDPC port with the four codeword buffers
+     - ``u_ldpc``
+     - 1
+   * - frame delineator
+     - ``u_delin``
+     - 1
+   * - resequencer with the reorder RAM
+     - ``u_reseq``
+     - 1
+   * - pass-through
+     - ``u_pt``
+     - 1
+   * - APB front end, register file
+     - ``u_apb``, ``u_regs``
+     - 1 each
+   * - TAP, BIST controller
+     - ``u_tap``, ``u_bist``
+     - 1 each
+   * - reset synchronizers
+     - ``u_rst_core``, ``u_rst_apb``
+     - 1 each
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - contents
+   * - ``clk``
+     - 1.0 ns (4.0 ns in scan shift)
+     - datapath, buffers, delineator, resequencer, register file, BIST controller
+   * - ``pclk``
+     - 4.0 ns
+     - APB front end
+   * - ``tck``
+     - 20 ns at least
+     - TAP controller and its registers
+
+The three clocks are asynchronous to each other except in scan shift, where the tester drives ``clk`` and ``pclk``
+in phase at 250 MHz and they are timed as one clock. Apart from clock-gate outputs there is no generated clock.
+
+Registers use synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
+``rst_n`` and ``presetn`` each pass through a reset synchronizer (two flops, asynchronous assertion, release on the
+second clock edge). The synchronizer flops and the TAP are the only flops with an asynchronous reset.
+A clock-gated register with a synchronous reset has its gate enabled during reset.
+
+Each reset acts alone:
+
+* ``rst_n`` resets the whole ``clk`` domain, configuration, counters and buffer ownership included.
+  Every ready and valid output is ANDed with the inverted core reset at the top, and ``ldpc_rd_ready``, ``ldpc_pl_ready``
+  and ``ldpc_release_ready`` are the inverted core reset itself. The synchronizer asserts asynchronously,
+  so these outputs fall with ``rst_n`` and no port accepts a transfer while the logic behind it is in reset.
+  APB accesses meanwhile complete with ``apb_pslverr`` and no effect. The pass-through has no reset.
+* ``presetn`` resets the APB front end. ``apb_pready`` stays low until the front end is out of reset.
+  The core keeps its configuration.
+* ``trst_n`` clears the TAP state, instruction register, test mode, BIST enable and BIST mask asynchronously,
+  without a ``tck`` edge. In the modem ``tck`` is stopped with ``trst_n`` low, so a synchronous reset could leave
+  test mode or BIST enable set at power-up. Test mode would bypass the reset synchronizers and BIST enable
+  would take the SRAMs away from traffic.
+
+The APB handshake is a toggle pair across two reset domains. A side in reset copies the other side's synchronized toggle,
+so the release of either reset makes no edge and no access is replayed or lost.
+
+The block has four modes. Test mode and BIST enable are the TAP registers ``test_mode_q`` and ``bist_enable_q``,
+and each mode's SDC sets them by case analysis on those register outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - test mode
+     - ``scan_en``
+     - BIST enable
+     - use
+   * - func
+     - 1.0 ns
+     - 0
+     - 0
+     - 0
+     - traffic
+   * - shift
+     - 4.0 ns, ``pclk`` in phase
+     - 1
+     - 1
+     - 0
+     - scan load and unload
+   * - capture
+     - 1.0 ns
+     - 1
+     - 0
+     - 0
+     - at-speed capture
+   * - bist
+     - 1.0 ns
+     - 0
+     - 0
+     - 1
+     - March C- on the macros
+
+Test mode bypasses both reset synchronizers, so the tester drives the resets directly.
+In shift the few functional crossings between ``clk`` and ``pclk`` (the APB handshake) capture nothing, because scan enable
+selects the scan input. Their receiving D pins are cut by name in the shift SDC with that reason.
+Scan paths across the two trees, lockup latches included, stay timed.
+
+Units and pipeline
+------------------
+
+Ingress
+~~~~~~~
+
+The ingress registers each beat behind a two-entry skid buffer, so ``eqC_ready`` is a register output.
+Descriptors enter an eight-entry FIFO. A beat is processed once the FIFO holds two entries, or one entry with ``last`` set.
+Lane 0 compares its index and symbol with the head entry and lane 1 with the next entry when lane 0 matched,
+otherwise with the head. Matched entries leave in the same cycle.
+After the last start of a symbol the remaining beats can wait for the next symbol's first descriptors.
+
+The rule needs no list to fit in the FIFO. Waiting for ``last`` would hang the channel on a symbol with nine starts,
+because they fill the eight entries first. A symbol without a start sends a ``none`` descriptor with ``last``,
+so its beats pass at once. At 16-QAM on 1,900 data subcarriers some symbols have no start, and without ``none``
+their first beat would wait for a later symbol's list.
+
+There are no first and last beat flags on the equalizer port. An entry whose symbol is 1 to 8 behind the beat's is stale
+and is discarded when a beat meets it, one a cycle, while that beat waits. Descriptors are matched within their own symbol only.
+Without the symbol count, a start at index 1,250 of the next symbol was matched inside a codeword longer than a symbol
+(16-QAM on about 3,800 subcarriers). The counting rules are in "Interface of ocm", "Descriptor matching".
+
+Bit-loading lookup
+~~~~~~~~~~~~~~~~~~
+
+Each profile has its own 256x128 table (32 loadings of 4 bits a row), so one row holds both subcarriers of a beat.
+When a codeword boundary falls between the lanes, the old and the new profile's tables are read in the same cycle.
+A profile is in use from the first lookup of a codeword on it to its last lookup, and the APB reaches a table only
+while its profile is disabled and not in use. A codeword that names a disabled profile reads no table.
+
+Demapper lanes
+~~~~~~~~~~~~~~
+
+``LANES`` is 2 per channel, four lanes in all. A lane takes one subcarrier a cycle and makes up to 12 LLRs with the
+arithmetic of "Interface of ocm", "LLRs". We plan about seven stages: cross fold, gain product, three stages of two axis folds,
+scale and saturate. The latency is fixed and exported as ``LATENCY`` in ``ocm_pkg``. With ``LANES`` = 1 the block also builds,
+and takes a beat every two cycles.
+
+Constellations
+~~~~~~~~~~~~~~
+
+For loading *b* the block uses a rectangular grid of 2\ :sup:`mI` columns by 2\ :sup:`mQ` rows at odd multiples of Δ,
+with mI, mQ and Δ as defined in "Interface of ocm", "LLRs". Each axis carries a Gray label. Bit *k* of an axis is 0 where
+that axis's fold value f\ :sub:`k`, computed at the point, is positive. This is the reflected Gray code with bit 0 as the sign bit.
+The equalizer scales its output so that the points fall on this grid (Δ = 512 at 16-QAM, 32 at 4096-QAM).
+
+* Even *b* (16, 64, 256, 1024, 4096-QAM). The constellation is the square grid itself.
+* Odd *b* (128, 512, 2048-QAM). The constellation is a cross. With H = 2\ :sup:`mQ`, the columns with \|I\| > 1.5·HΔ
+  are moved into arms above and below the body. Point (I, Q) of those columns goes to
+  (sign(I)·(HΔ - \|Q\|), sign(Q)·(\|I\| - HΔ/2)) and keeps its label.
+  The body is 1.5·H columns by H rows and each arm H columns by H/4 rows. At 128-QAM (H = 8) the arms are the rows
+  \|Q\| = 9Δ and 11Δ with \|I\| up to 7Δ, and the outer columns 13Δ and 15Δ are empty.
+
+The cross fold of the interface is the inverse of this move. It is applied where \|y\| > HΔ and returns an arm point to
+its place in the grid, so the axis folds then run as for the rectangle.
+
+The fold result is the max-log LLR with each axis taken on its own, in the customary simplified form.
+It differs from the exact minimum-distance value in these places:
+
+* Square constellations. The sign always equals the bit of the nearest point. The magnitude equals the exact value
+  (scaled by 1/(4Δ)) while the received coordinate is within 2Δ of the bit's nearest decision boundary, and is smaller beyond.
+* Cross, arm-to-body boundary (\|y\| near HΔ, \|x\| ≤ HΔ). The fold decides arm or body correctly, but the bits in which
+  an arm point and the body point next to it differ get full-size magnitudes where the exact value is near zero.
+* Cross, cut corners (\|x\| > HΔ and \|y\| > HΔ). The fold gives y the wrong sign, so Q\ :sub:`0` is inverted,
+  with a magnitude that grows with \|x\| - HΔ. A body point at \|I\| = (H + 1)Δ in the top row reaches this region
+  with 1Δ of noise.
+* Cross, beyond the body (\|x\| > 1.5·HΔ with \|y\| ≤ HΔ). The point is taken as the empty outer column,
+  so I\ :sub:`2` has the wrong sign, with a magnitude of \|x\| - 1.5·HΔ.
+
+The 4-bit saturation hides most of the magnitude differences. The sign errors occur only for received points
+at least 1Δ beyond the outer points next to them.
+
+Packer
+~~~~~~
+
+The packer joins the lanes' LLRs (0 to 24 a beat) into a 64-LLR row and writes each full row to the codeword's half.
+A boundary inside a beat splits it. Lane 0's LLRs close the old codeword and lane 1's open the new one in the other half,
+in the same cycle and without a bubble. The old codeword's closing row can coincide with a full row of it, so a one-row
+buffer holds the flush for the next cycle, when only the old half is written. The new codeword cannot fill a row in one
+beat, so the two halves never need the same cycle.
+
+Codeword buffers and ownership
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel has two 256x256 halves (16,200 LLRs in 254 rows). A half is free, filling, offered or owned
+(register ``HALF_STATE``). The packer writes only a filling half and the decoder reads only an owned one, so the SRAM port
+needs no arbitration. A beat that opens a codeword waits until the channel's next half is free, and ``eqC_ready``
+falls behind it.
+
+LDPC port
+~~~~~~~~~
+
+Finished codewords wait in an offer queue of four in completion order. A row read takes four cycles from the port:
+the request is registered in the cycle it is accepted (n), the address and the ownership check in n + 1, the SRAM is clocked
+with the bank select in n + 2, the output register loads in n + 3, and the decoder samples the data at edge n + 4.
+A request to a half that is not owned reads no SRAM and returns zeros with ``ldpc_rd_error``.
+A released half is not reported free until the reads accepted before the release have passed the SRAM.
+
+Frame delineator
+~~~~~~~~~~~~~~~~
+
+The delineator has eight contexts, one for each channel and profile, and the payload carries its profile
+(``ldpc_pl_profile``). A context holds a partial header, the bytes left of the current frame and the captured fields.
+The contexts sit in a register file. The word's context is read, updated and written back in a two-stage pipeline,
+with a bypass for back-to-back words of one context.
+
+One context per channel was not enough. With codewords A1, B1, A2 on one channel, a frame of profile A that starts in A1
+continues in A2. A single context took B1's bytes as part of A's frame.
+A codeword with ``failed`` set ends only the frame of its own context. While hunting, the delineator checks a header at each
+of the word's eight byte positions (eight CRC-12 checks over the current and the previous word).
+A frame is at least 8 bytes, so at most one frame ends per word and one descriptor leaves per cycle.
+
+Resequencer
+~~~~~~~~~~~
+
+Descriptors enter a 16-entry input FIFO. The head is classified by the flow table. Unsequenced ones and the in-order ones
+of a flow that holds nothing leave without a RAM access. The rules are in "Interface of ocm", "Resequencing". We implement
+them with these structures:
+
+* A pool of 256 entries in the reorder RAM, shared by all flows. An entry holds the length, sequence number,
+  service ID and profile of a held descriptor. Flow, channel and the skipped count are known at release.
+* 32 lists, one for each flow and channel, in arrival order. Each list has head and tail pointers and the sequence numbers
+  of its head and tail in registers. A link table (256 x 8 bits) and a free map (256 bits) are registers too.
+* Per flow: the synchronized flag, the expected number E, the gap timer (counted in ticks of a shared 256-cycle prescaler)
+  and the pending skipped count.
+
+Within a list the sequence numbers increase, because a descriptor not after its list's tail is dropped as late.
+The flow's next due entry is therefore the lower of its two list heads, and the lowest held sequence number on a skip
+is found the same way. A store takes a free entry, so a held entry is never overwritten.
+The RAM is single-port. A release of a held entry reads it and then reads the list's new head to refresh the head's sequence number.
+When a store and a release both wait they alternate, so the input FIFO is served at least every other cycle.
+
+The pool replaced a window of 16 slots per flow. At rate 8/9 a codeword carries about 1,800 bytes, 25 frames of 72 bytes.
+With frames 1 to 20 of a flow in a channel 0 codeword ahead of frame 0 in channel 1, the window skipped forward at frame 16
+and then dropped frame 0 as late, although the wait had not expired. The pool skips a gap only when the timer expires or
+when it is full. A full pool holds 256 frames of all flows ahead of their gaps. At the highest frame rate (a 64-bit word
+a cycle and frames of at least 64 bytes, at most one frame per 8 cycles) that is a skew of 2,048 cycles, about 2.0 us.
+The default wait (16 units, 4,096 cycles) is longer, so at that rate the pool and not the timer bounds the skew.
+
+A flow starts unsynchronized after reset and after its FLOW entry is written, and its first descriptor sets E.
+With E reset to 0, a sender at sequence 40,000 after a core reset had every frame dropped as late for 25,536 frames.
+
+Pass-through
+~~~~~~~~~~~~
+
+Two register stages from ``pt_in_*`` to ``pt_out_*``. The data stages are clock gated by valid, the valid flops run freely,
+and there is no reset, so a core reset never drops SC-QAM packets.
+
+APB and registers
+~~~~~~~~~~~~~~~~~
+
+The front end on ``pclk`` holds the access and toggles a request to the register file on ``clk``, which answers with a toggle.
+Both cross through two-flop synchronizers. A table row is written from a 96-bit staging register when its fourth word arrives.
+The register file refuses table accesses to a profile that is enabled or in use, and FLOW writes to a flow that holds entries.
+
+TAP
+~~~
+
+IEEE 1149.1 controller with a 4-bit instruction register (IDCODE, SCAN, BIST_CTRL, BIST_STATUS, BYPASS) and no boundary register,
+since the chip's boundary scan lies elsewhere. The state, instruction register, ``test_mode_q``, ``bist_enable_q`` and the mask
+reset asynchronously on ``trst_n``. ``tdo`` comes from a rising-edge register, not the falling edge of the standard,
+because a falling-edge launch leaves only half a period for the path, and against the 10 ns output delay it fails
+by about 0.15 ns (estimate).
+
+``bist_enable_q`` drives the collars' mode directly (it is static) and reaches the controller through a two-flop synchronizer
+and an edge detector as the start pulse. Running and done return to ``tck`` through two-flop synchronizers. The fail flags,
+first macro and address are stable once done is seen.
+
+Memory BIST
+~~~~~~~~~~~
+
+The controller runs March C- at full speed on all unmasked macros in parallel, 10 operations per address, so a run takes
+about 2,600 cycles (2.6 us). It sends commands over a bus that is registered at every collar, so the distance to the tables
+and the reorder RAM costs latency, not frequency. A collar compares ``rd_out`` in the cycle after the read (XOR and a
+256-input OR) into a sticky fail flag and keeps the address of its first miscompare.
+The first failing macro reported is the lowest-numbered macro whose fail flag is set, with its collar's first failing address.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - count
+     - size (um)
+     - BIST numbers
+   * - codeword buffer halves
+     - ``fakeram7_256x256``
+     - 4
+     - 33.25 x 84
+     - 0 to 3
+   * - bit-loading tables
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84
+     - 4 to 11
+   * - reorder pool
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42
+     - 12
+
+The macros take 23,110 um2. Their pins lie on the left edge on M4, and M1 to M4 are blocked over them, so M5 to M7 pass over.
+Each macro sits in a wrapper with its BIST collar, and the chip enable is forced off while ``scan_en`` is high.
+The fakeram views are typical only, so timing carries a 10% derate on them and every power and IR figure resting on them is an estimate.
+
+Size and floorplan
+------------------
+
+The cell counts below are estimates. They include the resequencer pool and the eight delineation contexts,
+and will be replaced by the first synthesis (``LANES`` = 2 to be confirmed by it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - flops
+   * - demapper lanes (4)
+     - 15,000
+     - 1,700
+   * - ingress, descriptor FIFO, lookup (2)
+     - 4,500
+     - 1,200
+   * - packer and buffer control (2)
+     - 10,000
+     - 1,600
+   * - LDPC port
+     - 2,000
+     - 600
+   * - frame delineator, eight contexts
+     - 6,500
+     - 1,550
+   * - resequencer, pool lists, link table, input FIFO
+     - 10,500
+     - 4,700
+   * - pass-through
+     - 700
+     - 578
+   * - APB, register file, synchronizers
+     - 2,000
+     - 600
+   * - TAP
+     - 400
+     - 100
+   * - BIST controller and 13 collars
+     - 7,000
+     - 400
+   * - total at synthesis (to be confirmed by the first synthesis)
+     - about 58,600
+     - about 13,000
+
+Layout adds hold and repair buffers, 5,000 to 10,000 by estimate, so the routed block has about 64,000 to 69,000 cells.
+The 2,242 SRAM inputs need 55 ps of hold at every corner. We connect the SRAM clock pins to the register tree about 60 ps early,
+which covers most of it at no cost to the read path.
+
+Outline
+~~~~~~~
+
+Starting utilization is the area of the cells after scan replacement plus the macros, over the core, at the floorplan.
+About 12,900 scan flops at 0.36 um2 and 45,600 other cells at 0.09 um2 make about 8,850 um2. With 23,110 um2 of macros,
+53% gives a core of 60,300 um2, which at 3:2 is 301 x 201 um. We take a core of 300 x 200 um (60,000 um2, 53.3%),
+long edges north and south. The outline is recomputed from the first synthesis.
+
+Floorplan
+~~~~~~~~~
+
+The channels flow from the west edge to the north edge, and frames from the north edge to the east.
+Columns, west to east:
+
+* x 0 to 8: equalizer pins and ingress registers.
+* x 8 to 100: table block, 4 x 16.72 + 2 x 8 (pin channels) + 4 (gap) + 4 (halos) = 90.88 um in 92.
+  In each tier two pairs face each other (MY then R0) across an 8 um pin channel that holds the lookup select and the collars.
+* x 100 to 108: gap, which takes the width that the rounded outline adds.
+* x 108 to 300: buffer row and logic area, 4 x 33.25 + 4 x 11 (pin channels) + 15 (centre gap) = 192 um.
+  Each buffer is R0 with its own pin channel on its west side. The centre gap (x 196.5 to 211.5) holds the LDPC input and
+  address registers, the bank select and the 256 output registers, under the LDPC pins. Buffers 0 to 3 lie west to east,
+  and buffer 3 is flush with the east edge.
+
+Rows, south to north:
+
+* Table block: 4 + 84 (channel 1 tier) + 24 (channel between tiers) + 84 (channel 0 tier) + 4 = 200 um.
+* East of x 108: 114 (logic area) + 2 (halo) + 84 (buffer row, y 116 to 200, flush with the north edge) = 200 um.
+
+The logic area (x 108 to 300, y 0 to 114, about 20,900 um2 after the reorder RAM) holds channel 0's lookup, lanes and packer
+above channel 1's, the delineator and the resequencer east of them, and the APB, TAP and BIST controller at the east edge.
+The reorder RAM (R0) stands against the east edge (x 283 to 300, y 30 to 72) beside ``desc_*``.
+Channel 1's write bus runs north-east past channel 0's logic to buffers 2 and 3, with a register stage if placement asks for one.
+
+The pass-through runs up the east side. Stage 1 sits at the south pins (x 236 to 298), stage 2 just south of buffers 2 and 3,
+and the last hop goes over those buffers on M7 to the north pins. Only R0 and MY are used, each macro has a 2 um halo,
+and narrow channel mouths get soft blockages. The scripts find every object by query.
+
+The buffer pin channel is 11 um wide, 7 um of it free of halo. It carries 266 inputs up from the packer on 706 vertical
+tracks (M3, M5 and M7), 38% of them. The 256 outputs run on M6 over the buffers that lie between the pin channel and the centre gap.
+Over buffer 1, the busiest, buffers 0 and 1 use 512 of the 1,312 tracks (39%). A table pin channel of 8 um has 513 vertical tracks for the two tables' 276 inputs.
+
+Pins
+~~~~
+
+Counted from the port widths in "Interface of ocm". Capacity assumes a pin on every second track of the edge's two layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - capacity
+     - use
+   * - west (200 um)
+     - ``eq0_*``, ``eq1_*`` (106 each)
+     - 212
+     - M4, M6
+     - 3,645
+     - 5.8%
+   * - north (300 um)
+     - ``ldpc_*`` (371), ``pt_out_*`` (289)
+     - 660
+     - M5, M7
+     - 5,469
+     - 12.1%
+   * - south (300 um)
+     - ``pt_in_*`` (289), ``clk``, ``rst_n``
+     - 291
+     - M5, M7
+     - 5,469
+     - 5.3%
+   * - east (200 um)
+     - ``desc_*`` (66), APB (85), ``pclk``, ``presetn``, TAP (5), scan (33)
+     - 191
+     - M4, M6
+     - 3,645
+     - 5.2%
+   * - total
+     -
+     - 1,354
+     -
+     -
+     -
+
+The groups are local, so the local use matters more. The LDPC pins spread over x 165 to 235 on M5 and M7 (1,276 places, 29%).
+The ``pt_out_*`` pins lie over buffers 2 and 3 on M7 only (x 236 to 298, 484 places, 60%), and ``pt_in_*`` under them on the
+south edge (1,130 places, 26%). Channel 0's equalizer pins take the upper half of the west edge and channel 1's the lower half.
+
+Timing budgets
+--------------
+
+At SS, 0.63 V, 100 C, a 1.0 ns period less 30 ps of uncertainty leaves 970 ps. The figures are estimates from the plan
+and will be replaced by the placed timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - equalizer inputs, 400 ps outside
+     - 570 ps to the first flop, which sits within 30 um of its pin
+   * - LDPC port, 450 ps outside
+     - 520 ps, output registers in the centre gap under the pins
+   * - descriptors, 500 ps outside
+     - 470 ps
+   * - pass-through, 550 ps outside on each side
+     - 420 ps, the last hop of about 90 um on M7 taking about 200 ps
+   * - pass-through stage 1 to stage 2, about 110 um
+     - one cycle
+   * - APB (2.0 ns outside) and TAP (10 ns outside)
+     - half the period
+   * - buffer read: clk to ``rd_out`` 218 ps x 1.1, 4:1 bank select, up to 90 um of wire, setup
+     - about 470 ps
+   * - demapper fold stage (two folds of 20-bit abs and subtract)
+     - about 550 ps
+   * - resequencer link-table read (256:1 by 8 bits) and head update
+     - about 500 ps
+   * - BIST compare: ``rd_out``, XOR, 256-input OR, fail flop
+     - about 450 ps
+
+Placed timing at SS, with scan flops, clock gates, 5% OCV and the uncertainty, must be within 5% of the period
+(no worse than -50 ps) before routing starts. Shift hold at FF is mended on scan-in pins only, never on functional D paths.
+SRAM input hold is met mainly by the early SRAM clock.
+
+DFT
+---
+
+Every ``clk`` and ``pclk`` flop becomes a scan flop (SDFH, which has only QN, so chains invert). There are 16 chains on
+``scan_in[15:0]`` and ``scan_out[15:0]``, stitched in placement order after the first global placement.
+About 12,900 scan flops (estimate) give chains of about 810, and the 2% limit allows at most 16 flops between the longest
+and the shortest. A load then takes about 810 shift cycles, 3.2 us at 250 MHz.
+
+* A DLLx1 lockup latch is placed wherever a chain passes from one clock tree to the other. The ``pclk`` flops are kept
+  on one chain segment to have only two such crossings.
+* Clock gates are ICGx1 behind the ``clock_gate`` wrapper, with SE on ``scan_en``, so every gated clock runs in shift.
+* The SRAMs are black boxes for test. Their outputs are unknown in capture, and the collars hold the chip enables off in shift.
+
+Off the chains stay the TAP with all ``tck`` flops (they hold test mode through scan and reset on ``trst_n``), the four
+reset synchronizer flops (asynchronous reset, bypassed in test mode) and the clock-gate latches.
+
+Power and IR
+------------
+
+Power rails are followpins on M1 and M2, the mesh is on M8 and M9, and via stacks reach the rails and the macros' M4 supply pins.
+Signals use M1 to M7.
+
+The bumps form a 50 um array with VDD and VSS on alternate sites, a checkerboard, so each rail has a bump every 70.7 um on
+the diagonal. On the 300 x 200 um core that is 24 sites, 12 per rail. Each bump is modelled as a 20 um landing pad with feed
+points on the M9 straps under it. A rail's bumps carry twice the current of a grid with a bump of each rail every 50 um,
+and the mesh is sized for that.
+
+The limit is 3% static drop per rail at 1.25 times the higher of full load (both channels bursting) and scan shift.
+Static drop is linear in current, so the check runs the full-load workload at 1.0 times against 2.4%.
+Shift drop comes from our own run on the activity of the shift simulation, where every chain toggles at 250 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power (estimate)
+   * - four 256x256 buffers at 6 mW
+     - 24 mW
+   * - nine smaller macros at 2 mW
+     - 18 mW
+   * - logic at full load
+     - 40 to 60 mW
+   * - total
+     - 82 to 102 mW, 1.4 to 1.7 W/mm2
+
+The SRAM figures are the specification's, and the logic figure is an estimate until the workload's activity is annotated.
+Every IR result rests on the typical-only fakeram views and is an estimate.
+
+Throughput
+----------
+
+With two lanes a channel accepts one beat, two subcarriers, a cycle: 4,000 subcarriers per 1,000 cycles for both channels,
+with no bubble at a profile switch, mid-beat included. At 4096-QAM that is 48 LLRs a cycle, about 43 payload bits at rate 8/9,
+within the 64-bit payload port.
+
+The testbench's workload run drives both channels at full burst rate with mid-beat profile switches and prints
+``FIGURE subcarriers_per_kcycle`` (both channels) and ``FIGURE lane_occupancy_permille`` (subcarriers accepted per lane-cycle),
+over the window from the first to the last accepted beat. The specification asks at least 1,980 and 990.
+A design without bubbles gives 4,000 and 1,000 with two lanes, and 2,000 and 1,000 with one.
+
+Verification
+------------
+
+* The self-checking testbench runs workload, orders, symbols, frames, reseq, apb, ldpc, reset_core, reset_apb, tap and bist_fault,
+  on RTL and on netlists.
+* The resequencer's ordering is model-checked in Murphi (``make model``): one model of the messages and one of the
+  pipeline, cycle by cycle, at the smallest size at which requests collide.
+* Our own scripts cover the scan shift through every chain, BIST on the final netlist with a good and a seeded bad macro,
+  a four-state reset simulation, chain balance, utilization, SLVT share (at most 32% of cells), pin sides, macro orientation
+  and keep-outs, routing layers, clock skew and insertion delay, and IR drop in shift at 1.25 times.
