@@ -1,0 +1,32 @@
+set core_period 1000
+set apb_period 4000
+source constraints/clocks.tcl
+
+# TEST STATE
+# March test at speed: BIST on, scan and test mode off.
+set_case_analysis 0 [get_ports scan_en]
+source constraints/test_state.tcl
+hold_register u_tap.test_mode_q* 0
+hold_register u_tap.bist_enable_q* 1
+
+source constraints/interfaces.tcl
+
+# SCAN PORTS
+# Outside shift, scan_in reaches only SI pins, which scan enable deselects, and scan_out shows the
+# last flop of a chain, which the tester reads in shift only.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
+# RESETS
+# Each reset enters its own reset synchronizer and is bounded by the period of its domain. Its
+# assertion also reaches the ready outputs of that domain directly, within the same bound.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 4000 -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+# trst_n clears the TAP registers directly, as IEEE 1149.1 asks, with no tck edge.
+set_max_delay -ignore_clock_latency 20000 -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+set async_pairs {clk pclk pclk clk clk tck tck clk pclk tck tck pclk}
+source constraints/crossings.tcl
