@@ -1,0 +1,102 @@
+source flow/common.tcl
+
+load_stage floorplan
+set block [ord::get_db_block]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# MESH
+# The mesh and the rails are built in two passes. With M8 in the same grid as the rails the
+# generator takes M8 as the only way up from M2, finds no crossing and stops (PDN-0179).
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+define_pdn_grid -name mesh -voltage_domains CORE
+foreach layer $power_layers {
+    add_pdn_stripe -grid mesh -layer $layer -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+        -offset $mesh_offset -extend_to_core_ring
+}
+# The deck's cut spacing on V8 needs a wider pitch than the via rule's own.
+add_pdn_connect -grid mesh -layers $power_layers -cut_pitch 0.114
+
+# MACRO GRID
+# Two columns of cuts an M4 supply pin keep most of M5 to M7 over the macros free for signals.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers [list M4 [lindex $power_layers end]] -max_columns 2
+
+pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt
+pdngen -reset
+
+# RAILS
+# The rails rise to M9 in stacks two cuts wide, so that each costs M3 to M7 only a track or two.
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins [lindex $power_layers end]
+foreach layer $rail_layers {
+    add_pdn_stripe -grid core -layer $layer -width $rail_width -followpins
+}
+add_pdn_stripe -grid core -layer [lindex $power_layers end] -width $mesh_width -spacing $mesh_spacing \
+    -pitch $mesh_pitch -offset $mesh_offset -extend_to_core_ring
+add_pdn_connect -grid core -layers $rail_layers
+add_pdn_connect -grid core -layers [list [lindex $rail_layers end] [lindex $power_layers end]] -max_columns 2
+
+pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# BUMP FEED POINTS
+# The bump array is centred on the die, VDD on sites where column plus row is even. Each bump
+# feeds the M9 straps of its own net that pass under its pad, at the pad's centre line and edges.
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set columns [expr {int(floor($die_width / $bump_pitch)) + 1}]
+set rows [expr {int(floor($die_height / $bump_pitch)) + 1}]
+set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+
+set straps [dict create VDD {} VSS {}]
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            dict lappend straps $name [list [microns [$box xCenter]] [microns [$box yMin]] [microns [$box yMax]]]
+        }
+    }
+}
+
+set sources [dict create VDD {} VSS {}]
+for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+        set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+        set bump_x [expr {$x0 + $column * $bump_pitch}]
+        set bump_y [expr {$y0 + $row * $bump_pitch}]
+        foreach strap [dict get $straps $net] {
+            lassign $strap x low high
+            if {abs($x - $bump_x) > $bump_pad / 2} {
+                continue
+            }
+            foreach dy [list [expr {-$bump_pad / 2}] 0.0 [expr {$bump_pad / 2}]] {
+                set y [expr {$bump_y + $dy}]
+                set point [format {["M9", %.3f, %.3f]} $x $y]
+                if {$y >= $low && $y <= $high && $point ni [dict get $sources $net]} {
+                    dict lappend sources $net $point
+                }
+            }
+        }
+    }
+}
+set out [open $build_dir/power_sources.toml w]
+puts $out "\[power.sources\]"
+foreach net {VDD VSS} {
+    puts $out "$net = \[\n    [join [dict get $sources $net] ",\n    "],\n\]"
+}
+close $out
+puts "power grid: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points"
+
+save_stage power_grid
