@@ -1,0 +1,45 @@
+# EQUIVALENCE
+# Proves the last netlist of the placement flow equal to the RTL in functional mode: scan enable
+# held low, the scan outputs taken off both designs, macros compared at their pins.
+EQ_NETLIST ?= build/ocm/detail_place.v
+EQ_DIR := build/ocm/equivalence
+EQ_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(EQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(EQ_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(EQ_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(EQ_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(EQ_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+	$(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(EQ_LIB_DIR)/$(macro).lib)
+EQ_REF_LIBS := $(EQ_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(EQ_LIB_DIR)/$(macro).lib)
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+.PHONY: equivalence
+# The checker refuses inputs in its working folder and paths through links, so it runs in the real
+# folder with its inputs one level below.
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top ocm -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt \
+		$(foreach lib,$(EQ_REF_LIBS),--lib $(lib)) --remove-port scan_out \
+		$(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref.log; exit 1)
+	$(PYTHON) tests/strip_scan_outputs.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'ocm'"; \
+	  echo "verilog_design2_top: 'ocm'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'pclk', 'tck']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 2400"; \
+	  echo "threads: 8"; } > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+		status=$$?; grep -E "Verdict" eqcheck.log | cut -c1-400; exit $$status
