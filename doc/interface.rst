@@ -41,7 +41,8 @@ Clocks and resets
      - 1
      - TAP reset, active low, acts without a ``tck`` edge
 
-Each reset acts alone:
+At power-up, ``rst_n`` and ``presetn`` must be low together for at least four ``pclk`` cycles with both clocks running,
+so that both sides of the APB handshake start from a known state. After that, each reset acts alone:
 
 * ``rst_n`` low returns the whole ``clk`` domain to its reset state, configuration included.
   From the first rising edge of ``clk`` with ``rst_n`` low, and combinationally from the falling edge of ``rst_n``,

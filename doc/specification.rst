@@ -78,14 +78,19 @@ in phase at 250 MHz and they are timed as one clock. Apart from clock-gate outpu
 Registers use synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
 ``rst_n`` and ``presetn`` each pass through a reset synchronizer (two flops, asynchronous assertion, release on the
 second clock edge). The synchronizer flops and the TAP are the only flops with an asynchronous reset.
+The core registers take a registered copy of the synchronizer's output, so that the assertion of the core reset is a
+timed path from a flop like its release, and not a path from the pin to ten thousand D pins.
 A clock-gated register with a synchronous reset has its gate enabled during reset.
+At power-up ``rst_n`` and ``presetn`` must be low together for at least four ``pclk`` cycles with both clocks running.
+A four-state simulation of the netlist showed that two ``pclk`` cycles leave the APB request toggle unknown when the
+core leaves reset.
 
 Each reset acts alone:
 
 * ``rst_n`` resets the whole ``clk`` domain, configuration, counters and buffer ownership included.
-  Every ready and valid output is ANDed with the inverted core reset at the top, and ``ldpc_rd_ready``, ``ldpc_pl_ready``
-  and ``ldpc_release_ready`` are the inverted core reset itself. The synchronizer asserts asynchronously,
-  so these outputs fall with ``rst_n`` and no port accepts a transfer while the logic behind it is in reset.
+  Every ready and valid output is held low at the top from the synchronizer's asynchronous assertion until the
+  registered copy has also fallen, so these outputs fall with ``rst_n``, stay low for two cycles after its release,
+  and no port accepts a transfer while the logic behind it is in reset.
   APB accesses meanwhile complete with ``apb_pslverr`` and no effect. The pass-through has no reset.
 * ``presetn`` resets the APB front end. ``apb_pready`` stays low until the front end is out of reset.
   The core keeps its configuration.
@@ -94,8 +99,11 @@ Each reset acts alone:
   test mode or BIST enable set at power-up. Test mode would bypass the reset synchronizers and BIST enable
   would take the SRAMs away from traffic.
 
-The APB handshake is a toggle pair across two reset domains. A side in reset copies the other side's synchronized toggle,
-so the release of either reset makes no edge and no access is replayed or lost.
+The APB handshake is a toggle pair across two reset domains. While the core is in reset, or sees the front end in reset,
+it copies the front end's synchronized request toggle into its acknowledge, so its release makes no edge.
+The front end holds its own toggle through ``presetn`` instead of copying, because copying would cancel a request that the
+core may already have performed, and it starts no new access until the core has seen it leave reset.
+So no access is replayed or lost across a reset of either side.
 
 The block has four modes. Test mode and BIST enable are the TAP registers ``test_mode_q`` and ``bist_enable_q``,
 and each mode's SDC sets them by case analysis on those register outputs.
@@ -146,10 +154,12 @@ Ingress
 ~~~~~~~
 
 The ingress registers each beat behind a two-entry skid buffer, so ``eqC_ready`` is a register output.
-Descriptors enter an eight-entry FIFO. A beat is processed once the FIFO holds two entries, or one entry with ``last`` set.
+Descriptors enter an eight-entry FIFO. A beat is processed once the FIFO holds two entries, or one entry with ``last`` set,
+or once the entry marked ``last`` of the beat's own symbol has left the FIFO.
 Lane 0 compares its index and symbol with the head entry and lane 1 with the next entry when lane 0 matched,
 otherwise with the head. Matched entries leave in the same cycle.
-After the last start of a symbol the remaining beats can wait for the next symbol's first descriptors.
+The last rule lets the rest of a symbol pass once its list is used up. Without it those beats would wait for the next
+symbol's list, which the NCP decoder may only be able to produce from beats that are themselves waiting.
 
 The rule needs no list to fit in the FIFO. Waiting for ``last`` would hang the channel on a symbol with nine starts,
 because they fill the eight entries first. A symbol without a start sends a ``none`` descriptor with ``last``,
@@ -173,8 +183,9 @@ Demapper lanes
 ~~~~~~~~~~~~~~
 
 ``LANES`` is 2 per channel, four lanes in all. A lane takes one subcarrier a cycle and makes up to 12 LLRs with the
-arithmetic of "Interface of ocm", "LLRs". We plan about seven stages: cross fold, gain product, three stages of two axis folds,
-scale and saturate. The latency is fixed and exported as ``LATENCY`` in ``ocm_pkg``. With ``LANES`` = 1 the block also builds,
+arithmetic of "Interface of ocm", "LLRs". It has six stages: cross fold, gain product (one product per axis, since gain times T minus
+the magnitude of gain times f equals gain times the fold), two stages of two folds, one of the last fold, and the final scale and
+saturate, with each fold's scale and saturate in the stage after it. The latency is fixed and exported as ``LATENCY`` in ``ocm_pkg``. With ``LANES`` = 1 the block also builds,
 and takes a beat every two cycles.
 
 Constellations

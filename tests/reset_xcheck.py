@@ -29,11 +29,14 @@ for register in ("test_mode_q", "bist_enable_q"):
 build = pathlib.Path(args.build)
 build.mkdir(parents=True, exist_ok=True)
 count = len(probes)
+names = ", ".join(f'"{register}"' for register, _, _ in probes)
+pins = ", ".join(f"dut.{name} .QN" for _, name, _ in probes)
+cleared = "".join("1" if cleared else "0" for _, _, cleared in probes)
 header = [
     f"localparam int PROBES = {count};",
-    "string probe_names [PROBES] = '{" + ", ".join(f'"{register}"' for register, _, _ in probes) + "};",
-    f"wire [PROBES-1:0] probe_value = ~{{" + ", ".join(f"dut.{name} .QN" for _, name, _ in probes) + "};",
-    f"localparam logic [PROBES-1:0] probe_cleared = {count}'b" + "".join("1" if cleared else "0" for *_, cleared in probes) + ";",
+    f"string probe_names [PROBES] = '{{{names}}};",
+    f"wire [PROBES-1:0] probe_value = ~{{{pins}}};",
+    f"localparam logic [PROBES-1:0] probe_cleared = {count}'b{cleared};",
 ]
 (build / "reset_xcheck_probes.svh").write_text("\n".join(header) + "\n")
 
@@ -43,12 +46,14 @@ gate_run.write_file_list(files, args.cells, args.netlist, "reset_xcheck_tb.sv", 
 plusargs = ["+no_trst"] if args.no_trst else []
 if args.reset_cycles:
     plusargs.append(f"+reset_cycles={args.reset_cycles}")
-code, output, seconds = gate_run.simulate(args.simulator, files, "reset_xcheck_tb", plusargs, build / "reset_xcheck.log")
+code, output, seconds = gate_run.simulate(args.simulator, files, "reset_xcheck_tb", plusargs,
+                                          build / "reset_xcheck.log")
 
 for line in output.splitlines():
     if line.startswith("XCHECK"):
         print(line)
-print(f"reset xcheck: trst_n {'high' if args.no_trst else 'low'}, {count} TAP flops probed, simulation {seconds:.1f} s")
+print(f"reset xcheck: trst_n {'high' if args.no_trst else 'low'}, {count} TAP flops probed, "
+      f"simulation {seconds:.1f} s")
 if code != 0 or not re.search(r"^XCHECK PASS, 0 problems", output, re.MULTILINE):
     print(f"reset xcheck FAIL: simulator exit code {code}, see {build / 'reset_xcheck.log'}")
     sys.exit(1)

@@ -76,13 +76,13 @@ module scan_shift_tb;
     tap_reset_to_idle();
     tap_instruction(4'b0010, captured);
     $display("SCAN capture_ir %b", captured);
-    $display("SCAN test_mode %b", test_mode_probe);
 
     // SHIFT
     // Inputs change on the falling edge of clk, and scan_out is sampled there, before the
     // rising edge that shifts the next bit.
     @(negedge clk);
     scan_en = 1'b1;
+    $display("SCAN test_mode %b", test_mode_probe);
     for (int k = 0; k < cycles; k++) begin
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
