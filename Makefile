@@ -1,0 +1,42 @@
+# fosston-ocm: RTL to GDS for the level ocm
+SHELL := /bin/bash
+LANES ?= 2
+PYTHON ?= python3
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
+
+.PHONY: all ci bench model-test cases synth signoff early model clean
+
+all: place
+
+include tools/synth.mk
+include tools/layout.mk
+include flow/layout.mk
+include tools/eqcheck.mk
+include tb/bench.mk
+-include tests/checks.mk
+-include tools/poppy.mk
+-include model/murphi/model.mk
+
+synth: $(SYNTH_NETLIST)
+
+# SIGN-OFF
+# The first run of early needs no routed layout: constraints and taps on the placed design.
+early: $(LAYOUT_DIR)/detail_place.def
+	signoff run signoff/ocm.toml --early $(LAYOUT_DIR)/detail_place.def
+
+signoff:
+	signoff run signoff/ocm.toml
+
+# CONTINUOUS INTEGRATION
+# Bench and lock first, then the flow through placement with its own checks.
+ci: model-test
+	signoff run signoff/ocm.toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) check_targets check_targets_bad
+	$(MAKE) equivalence
+	$(MAKE) early
+
+clean:
+	rm -rf build/*
