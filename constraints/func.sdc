@@ -12,10 +12,11 @@ hold_register u_tap.bist_enable_q* 0
 source constraints/interfaces.tcl
 
 # SCAN PORTS
-# Outside shift, scan_in reaches only SI pins, which scan enable deselects, and scan_out shows the
-# last flop of a chain, which the tester reads in shift only.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# Outside shift the tester neither drives nor reads them at speed; they keep half the period.
+set_input_delay {*}$core -max 500 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # RESETS
 # Each reset enters its own reset synchronizer and is bounded by the period of its domain. Its

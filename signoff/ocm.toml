@@ -43,3 +43,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after the first global placement"
+
+# The specification budgets the scan ports in shift only. Outside shift they carry no test data at
+# speed, and the constraints give them half the core period so that no endpoint is left untimed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
