@@ -1,6 +1,6 @@
 # fosston-ocm: RTL to GDS for the level ocm
 SHELL := /bin/bash
-LANES ?= 2
+LANES ?= 1
 PYTHON ?= python3
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

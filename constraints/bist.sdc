@@ -21,7 +21,10 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # RESETS
 # Each reset enters its own reset synchronizer and is bounded by the period of its domain. Its
 # assertion also reaches the ready outputs of that domain directly, within the same bound.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+# rst_n also has a synchronizer on pclk, so that the APB side answers at once, and that side is
+# bounded by the pclk period.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 4000 -from [get_ports rst_n] -to [get_clocks pclk]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 4000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]

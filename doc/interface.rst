@@ -388,6 +388,8 @@ Resequencing
 ~~~~~~~~~~~~
 
 Descriptors from the delineator enter an input FIFO of 16. When it is full an arrival is dropped and counts in ``FIFO_DROP``.
+The resequencer takes at least one arrival every three cycles, so only a sustained run of frames shorter than 24 bytes
+can fill the FIFO.
 The FIFO head is classified by the flow table: the lowest flow whose entry is enabled and holds the service ID, else unsequenced.
 Unsequenced descriptors are released at once. For a sequenced one, with E the flow's expected sequence number and all
 differences taken modulo 2\ :sup:`16`:

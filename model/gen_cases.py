@@ -591,10 +591,11 @@ def reseq():
 
     # pool full: 256 held, the next arrival skips
     pool_first = len(s.payload)
+    # one frame every four cycles: the resequencer takes one arrival every three
     one(1, 0x106, 1000, gap=3000)
     for seq_number in range(1002, 1002 + 256):
-        one(0 if seq_number < 1130 else 1, 0x106, seq_number, gap=1)
-    one(1, 0x106, 1258, gap=1)
+        one(0 if seq_number < 1130 else 1, 0x106, seq_number, gap=3)
+    one(1, 0x106, 1258, gap=3)
     one(1, 0x106, 1001, gap=50)
 
     # model events at the FLOW write; the bench writes it while the payload holds
