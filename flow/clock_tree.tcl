@@ -13,7 +13,7 @@ set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set pin [$inst findITerm clk]
-        lappend srams [list $inst [[$pin getNet] getName]]
+        lappend srams [list $inst [clock_root $pin]]
         $pin disconnect
     }
 }
@@ -105,7 +105,9 @@ set mean [mean_clock_arrival clk]
 set target [expr {$mean - $sram_clock_lead}]
 set buffer_master [$db findMaster $sram_clock_buffer]
 set taps [tree_nets clk]
-set report [open $build_dir/sram_clock.rpt w]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set report [open $report_dir/sram_clock.rpt w]
 puts $report [format "mean register arrival of clk %.1f ps, SRAM target %.1f ps" $mean $target]
 foreach entry $srams {
     lassign $entry sram clock
@@ -181,13 +183,14 @@ close $report
 
 detailed_placement
 check_placement
+read_sdc $sdc_dir/func.sdc
 estimate_parasitics -placement
 
 # REGISTERS AT PORTS
 # Registers on port paths must sit close to the mean arrival of their clock. Clocks, resets and
 # the scan enable carry no port budget.
 set untimed_inputs {clk pclk tck rst_n presetn trst_n scan_en}
-set report [open $build_dir/port_registers.rpt w]
+set report [open $report_dir/port_registers.rpt w]
 foreach clock {clk pclk tck} {
     set mean [mean_clock_arrival $clock]
     set registers [dict create]
@@ -208,8 +211,8 @@ foreach clock {clk pclk tck} {
     set far {}
     set worst 0.0
     foreach name [dict keys $registers] {
-        set clock_pin [get_pins -quiet $name/CLK]
-        if {$clock_pin eq ""} {
+        # clock gates are no registers
+        if {[get_pins -quiet $name/CLK] eq "" || [get_pins -quiet $name/GCLK] ne ""} {
             continue
         }
         set arrival [clock_arrival $name/CLK $clock]
@@ -234,5 +237,6 @@ foreach clock {clk pclk tck} {
 }
 close $report
 
-report_clock_skew -digits 1 > $build_dir/clock_skew.rpt
+report_clock_skew -digits 1 > $report_dir/clock_skew.rpt
+report_stage clock_tree
 save_stage clock_tree

@@ -173,3 +173,105 @@ proc scan_flops {} {
 proc master_area {master} {
     return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+
+# Shift hold is mended on the scan inputs only. The functional D pins and the SRAM pins see the
+# same paths in capture mode, whose repair covers them, so they leave the shift scenes until
+# the shift constraints are read again.
+proc scan_hold_only {} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getName]
+        }
+    }
+    set_mode shift
+    set_false_path -hold -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
+    set_false_path -hold -to [get_pins -of_objects [get_cells $macros] -filter "direction == input"]
+    set_mode [lindex $::timing_modes 0]
+}
+
+# The TAP's test-state registers are held by case analysis in every mode, which hides the slew
+# of the nets that they fan out on to every collar. Design rules are repaired with them released
+# in the first mode, whose constraints are then read again.
+proc repair_design_rules {} {
+    set mode [lindex $::timing_modes 0]
+    set_mode $mode
+    unset_case_analysis [get_pins -of_objects [get_cells $::test_state_registers] -filter "direction == output"]
+    repair_design -case_ports -slew_margin $::slew_margin -cap_margin $::cap_margin
+    read_sdc -mode $mode $::sdc_dir/$mode.sdc
+}
+
+# STAGE REPORTS
+# Worst slack and the sum of the negative ones in one scene, in ps
+proc scene_slack {scene delay} {
+    with_output_to_variable text [list report_checks -scenes $scene -path_delay $delay \
+        -group_path_count 1 -endpoint_path_count 1 -format end -digits 1]
+    set worst ""
+    foreach line [split $text \n] {
+        if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    set total 0.0
+    set count 0
+    if {$worst ne "" && $worst < 0} {
+        with_output_to_variable text [list report_checks -scenes $scene -path_delay $delay -slack_max 0 \
+            -group_path_count 100000 -endpoint_path_count 1 -format end -digits 1]
+        foreach line [split $text \n] {
+            if {[regexp {(-?[0-9.]+) \(VIOLATED\)\s*$} $line -> slack]} {
+                set total [expr {$total + $slack}]
+                incr count
+            }
+        }
+    }
+    return [list $worst $total $count]
+}
+
+proc cell_figures {} {
+    set block [ord::get_db_block]
+    set cells 0
+    set slvt 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[lsearch -exact $::filler_cells [$master getName]] >= 0} {
+            continue
+        }
+        set area [expr {$area + [master_area $master]}]
+        if {[$master isBlock] || [$master getName] eq $::tap_cell} {
+            continue
+        }
+        incr cells
+        if {[string match $::slvt_pattern [$master getName]]} {
+            incr slvt
+        }
+    }
+    set core [[$block getCoreArea] area]
+    set core [expr {$core / double([$block getDbUnitsPerMicron]) ** 2}]
+    return [list $cells $slvt $area [expr {100.0 * $area / $core}]]
+}
+
+# Writes reports/STAGE.rpt with slack per scene and the cell figures, and any lines given
+proc report_stage {stage {lines {}}} {
+    set report_dir $::build_dir/reports
+    file mkdir $report_dir
+    set out [open $report_dir/$stage.rpt w]
+    puts $out [format "%-12s %10s %10s %6s %10s %10s %6s" scene "setup wns" "setup tns" fails "hold wns" "hold tns" fails]
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        lassign [scene_slack $scene max] setup_worst setup_total setup_count
+        lassign [scene_slack $scene min] hold_worst hold_total hold_count
+        puts $out [format "%-12s %10s %10.1f %6d %10s %10.1f %6d" $scene $setup_worst $setup_total $setup_count \
+            $hold_worst $hold_total $hold_count]
+    }
+    lassign [cell_figures] cells slvt area utilization
+    puts $out [format "cells %d (taps, fill and macros aside), SLVT %d (%.1f %%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+    puts $out [format "area %.0f um2 with macros and taps, fill aside, utilization %.1f %%" $area $utilization]
+    foreach line $lines {
+        puts $out $line
+    }
+    close $out
+    puts "report $stage:"
+    puts [exec cat $report_dir/$stage.rpt]
+}

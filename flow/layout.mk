@@ -37,6 +37,29 @@ $(LAYOUT_DIR)/detail_place.odb: flow/detail_place.tcl $(LAYOUT_DIR)/scan_stitch.
 $(LAYOUT_DIR)/clock_tree.odb: flow/clock_tree.tcl $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_COMMON) $(LAYOUT_SDC)
 	$(call layout_stage,flow/clock_tree.tcl,clock_tree)
 
+$(LAYOUT_DIR)/timing_repair.odb: flow/timing_repair.tcl $(LAYOUT_DIR)/clock_tree.odb $(LAYOUT_COMMON) $(LAYOUT_SDC)
+	$(call layout_stage,flow/timing_repair.tcl,timing_repair)
+
+$(LAYOUT_DIR)/global_route.odb: flow/global_route.tcl $(LAYOUT_DIR)/timing_repair.odb $(LAYOUT_COMMON) $(LAYOUT_SDC)
+	$(call layout_stage,flow/global_route.tcl,global_route)
+
+$(LAYOUT_DIR)/route.odb: flow/route.tcl $(LAYOUT_DIR)/global_route.odb $(LAYOUT_COMMON)
+	$(call layout_stage,flow/route.tcl,route)
+
+# FINISH
+# The GDS is streamed from the final DEF, so that it holds the same cells and wires as the database.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: flow/finish.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_COMMON)
+	$(call layout_stage,flow/finish.tcl,finish)
+
+$(LAYOUT_DIR)/final.gds: flow/merge_gds.py $(LAYOUT_DIR)/final.def flow/settings.tcl
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(LAYOUT_DIR)/final.def --output $@ \
+		> $(LAYOUT_DIR)/merge_gds.log 2>&1 || (tail -30 $(LAYOUT_DIR)/merge_gds.log; exit 1)
+
+$(LAYOUT_DIR)/reports/final.rpt: flow/final_report.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_COMMON) $(LAYOUT_SDC)
+	$(call layout_stage,flow/final_report.tcl,final_report)
+
 $(LAYOUT_DIR)/reports/summary_%.rpt: flow/report_timing.tcl $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_SDC)
 	@mkdir -p $(LAYOUT_DIR)/reports
 	MODE=$* NETLIST=$(LAYOUT_NETLIST) BUILD_DIR=$(LAYOUT_DIR) $(LAYOUT) flow/report_timing.tcl \
@@ -48,10 +71,17 @@ runs/ocm_detail_place.png: flow/picture.tcl $(LAYOUT_DIR)/detail_place.odb
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(LAYOUT_DIR) PICTURE_STAGE=detail_place PICTURE=$@ \
 		$(IMAGE_VIEWER) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -30 $(LAYOUT_DIR)/picture.log; exit 1)
 
-.PHONY: floorplan power_grid place layout_timing layout_picture check_targets check_targets_bad
+.PHONY: floorplan power_grid place clock_tree timing_repair global_route route layout final_report layout_timing \
+	layout_picture check_targets check_targets_bad
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 power_grid: $(LAYOUT_DIR)/power_grid.odb
 place: $(LAYOUT_DIR)/detail_place.odb
+clock_tree: $(LAYOUT_DIR)/clock_tree.odb
+timing_repair: $(LAYOUT_DIR)/timing_repair.odb
+global_route: $(LAYOUT_DIR)/global_route.odb
+route: $(LAYOUT_DIR)/route.odb
+layout: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
+final_report: $(LAYOUT_DIR)/reports/final.rpt
 layout_timing: $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_DIR)/reports/summary_$(mode).rpt)
 layout_picture: runs/ocm_detail_place.png
 

@@ -19,6 +19,12 @@ foreach name {VDD VSS} {
     }
 }
 
+# microns per pixel
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+
 file mkdir [file dirname $image]
-save_image -resolution 0.25 $image
+save_image -resolution $resolution $image
 exit

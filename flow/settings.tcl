@@ -128,20 +128,34 @@ set timing_modes {func capture bist shift}
 set corners {ss ff}
 set report_path_count 200
 set setup_margin 5                    ;# ps
-set hold_margin 5                     ;# ps
+set hold_margin 12                    ;# ps, detailed routing took 9 ps of hold at FF
+set slew_margin 20                    ;# percent, extraction read slews 21 % over the estimates
+set cap_margin 10                     ;# percent
+set clock_ports {clk pclk tck}
+set port_buffer BUFx4_ASAP7_75t_R
+set port_cell_pattern {^(BUF|INV)}    ;# cells that may stand alone at a port
+set test_state_registers {u_tap.test_mode_q* u_tap.bist_enable_q*}
 set slvt_limit 0.32                   ;# share of cells
 set slvt_pattern *_ASAP7_75t_SL
 
 # GLOBAL ROUTE
-set layer_adjustments {M2-M7 0.25}
+# M2 and M3 carry the pin access. M6 is the only horizontal layer over the buffer row, where the
+# macro grid's via stacks already take tracks, so it is left whole.
+set layer_adjustments {M2-M3 0.25 M4-M5 0.15 M6 0.0 M7 0.15}
+set congestion_iterations 100
 set antenna_margin 10                 ;# percent below the allowed ratios
 
 # DETAILED ROUTE
 set route_iterations 64
 
 # FINISH
-set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Each threshold flavour has its own implant, so gaps take fillers of their neighbours' flavour.
+set filler_cells {}
+foreach flavour {R L SL} {
+    foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${base}_ASAP7_75t_$flavour
+    }
+}
 set gds_layer_tech $platform_dir/KLayout/asap7.lyt
 set cell_gds [list \
     $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
