@@ -40,3 +40,8 @@ ci: model-test
 
 clean:
 	rm -rf build/*
+
+# The sign-off configuration takes the bump feed points that the power grid stage writes.
+signoff/power_sources.toml: $(LAYOUT_DIR)/power_grid.odb
+	{ echo "# Bump feed points of the power grid stage, copied from $(LAYOUT_DIR)/power_sources.toml by make."; \
+	  cat $(LAYOUT_DIR)/power_sources.toml; } > $@

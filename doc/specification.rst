@@ -269,18 +269,38 @@ Descriptors enter a 16-entry input FIFO. The head is classified by the flow tabl
 of a flow that holds nothing leave without a RAM access. The rules are in "Interface of ocm", "Resequencing". We implement
 them with these structures:
 
-* A pool of 256 entries in the reorder RAM, shared by all flows. An entry holds the length, sequence number,
-  service ID and profile of a held descriptor. Flow, channel and the skipped count are known at release.
-* 32 lists, one for each flow and channel, in arrival order. Each list has head and tail pointers and the sequence numbers
-  of its head and tail in registers. A link table (256 x 8 bits) and a free map (256 bits) are registers too.
-* Per flow: the synchronized flag, the expected number E, the gap timer (counted in ticks of a shared 256-cycle prescaler)
-  and the pending skipped count.
+* A pool of 256 entries, shared by all flows. Every held descriptor takes one entry from a free list. An entry's descriptor
+  lies in the reorder RAM, except at the head of its list, where the descriptor is also kept in the list's head register.
+* 32 lists, one for each flow and channel, in arrival order, with head and tail pointers, the head descriptor and the
+  tail's sequence number in registers. The link table (256 x 8 bits) is registers too.
+* Per flow: the synchronized flag, the expected number E and the gap timer, counted in ticks of a shared 256-cycle prescaler.
+
+The pipeline has six stages: FIFO, classification, registered flags, pick, execute (at most one RAM access) and the
+output. A flow's operations are picked in this order: the drop of a copy that has fallen behind, the release of a due head,
+a timer skip, and last the flow's next arrival, which waits until the flow has no due head and all its head registers are
+loaded. A flow is locked for two cycles after it executes, so the resequencer takes at least one arrival every three
+cycles, and one of a flow every three cycles.
 
 Within a list the sequence numbers increase, because a descriptor not after its list's tail is dropped as late.
 The flow's next due entry is therefore the lower of its two list heads, and the lowest held sequence number on a skip
 is found the same way. A store takes a free entry, so a held entry is never overwritten.
-The RAM is single-port. A release of a held entry reads it and then reads the list's new head to refresh the head's sequence number.
-When a store and a release both wait they alternate, so the input FIFO is served at least every other cycle.
+
+The pipeline was model-checked before the RTL was written, in two Murphi models (``make model``): one of the rules as
+messages, and one of the pipeline cycle by cycle, both with 2 flows, 2 channels, a pool of 3 entries and sequence numbers
+modulo 8. They check that every entry is on exactly one list or the free list, that a released descriptor is the one stored,
+that each release of a flow is 1 to 4 after the previous one with the skipped numbers counted, that arrivals equal
+releases, drops and held entries in every step, and that the pool drains with the output ready. To stay under five minutes
+the pipeline model has a FIFO of one entry, a wait of one tick, and flow 1 arriving on channel 0 only, in order or one or two
+ahead, while flow 0 carries the duplicate, late and skip cases. What the models found is now the design:
+
+* An arrival taken while its flow held a due entry could leave that entry two behind, to be released out of order once
+  the 16-bit difference wrapped. Hence the order of operations above.
+* After a release the other channel's copy of the same number must be dropped before anything else in the flow moves E.
+* A skip on a full pool releases the lowest held entry and looks at the arrival again afterwards; on a tie the held entry wins
+  and the arrival falls behind.
+* When the arriving flow holds nothing and the pool is full of other flows, the flow skips to the arrival itself.
+* A skip can be 32,767 numbers, so a release is 1 to 32,768 after the previous one of its flow.
+* ``flow_busy`` covers held entries and an arrival of the flow in the pipeline, so a FLOW write is refused then.
 
 The pool replaced a window of 16 slots per flow. At rate 8/9 a codeword carries about 1,800 bytes, 25 frames of 72 bytes.
 With frames 1 to 20 of a flow in a channel 0 codeword ahead of frame 0 in channel 1, the window skipped forward at frame 16
@@ -361,66 +381,57 @@ The fakeram views are typical only, so timing carries a 10% derate on them and e
 Size and floorplan
 ------------------
 
-The cell counts below are estimates. They include the resequencer pool and the eight delineation contexts,
-and will be replaced by the first synthesis (``LANES`` = 2 to be confirmed by it).
+The first synthesis of the full design (run record "First synthesis of the full netlist") gave 63,515 cells and 16,391
+flops with one demapper lane per channel, against the plan's estimate of 52,000. Two lanes per channel gave 70,216, so
+``LANES`` is 1, the nearer. The netlist is flat, so the table gives flops by unit, which the register names keep.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - cells
      - flops
-   * - demapper lanes (4)
-     - 15,000
-     - 1,700
-   * - ingress, descriptor FIFO, lookup (2)
-     - 4,500
-     - 1,200
-   * - packer and buffer control (2)
-     - 10,000
-     - 1,600
-   * - LDPC port
-     - 2,000
-     - 600
+   * - resequencer: input FIFO, pool lists with their head descriptors, 256-entry link table, timers
+     - 7,173
+   * - packers (2)
+     - 2,404
    * - frame delineator, eight contexts
-     - 6,500
-     - 1,550
-   * - resequencer, pool lists, link table, input FIFO
-     - 10,500
-     - 4,700
+     - 1,668
+   * - bit-loading lookup with the table access port (2)
+     - 1,142
+   * - demapper lanes (2)
+     - 895
+   * - ingress, descriptor FIFO and matching (2)
+     - 894
+   * - register file and counters
+     - 869
    * - pass-through
-     - 700
      - 578
-   * - APB, register file, synchronizers
-     - 2,000
-     - 600
-   * - TAP
-     - 400
-     - 100
-   * - BIST controller and 13 collars
-     - 7,000
-     - 400
-   * - total at synthesis (to be confirmed by the first synthesis)
-     - about 58,600
-     - about 13,000
+   * - LDPC port
+     - 538
+   * - APB front end, BIST controller, TAP, synchronizers
+     - 230
+   * - total
+     - 16,391
 
-Layout adds hold and repair buffers, 5,000 to 10,000 by estimate, so the routed block has about 64,000 to 69,000 cells.
-The 2,242 SRAM inputs need 55 ps of hold at every corner. We connect the SRAM clock pins to the register tree about 60 ps early,
-which covers most of it at no cost to the read path.
+The resequencer is the main difference from the plan. Keeping each list's head descriptor and the link table in flops lets
+a list release one entry a cycle with one RAM access, and replaced a window of 16 frames per flow that lost data.
+Layout adds hold and repair buffers; the runs table gives the counts after each stage.
 
 Outline
 ~~~~~~~
 
 Starting utilization is the area of the cells after scan replacement plus the macros, over the core, at the floorplan.
-About 12,900 scan flops at 0.36 um2 and 45,600 other cells at 0.09 um2 make about 8,850 um2. With 23,110 um2 of macros,
-53% gives a core of 60,300 um2, which at 3:2 is 301 x 201 um. We take a core of 300 x 200 um (60,000 um2, 53.3%),
-long edges north and south. The outline is recomputed from the first synthesis.
+The floorplan script computes the core from the netlist: 16,321 scan flops and the other cells come to about 10,700 um2,
+and with 23,110 um2 of macros 53% gives a core of 309.4 x 206.3 um (63,827 um2) at 3:2, long edges north and south,
+and a die of 312.7 x 208.4 um. The placed design starts at 52.95%.
 
 Floorplan
 ~~~~~~~~~
 
 The channels flow from the west edge to the north edge, and frames from the north edge to the east.
-Columns, west to east:
+The sums below are worked for the plan's core of 300 x 200 um. The floorplan script places the macros by the same margins
+on the core that it computes, so the extra 9 um of width and 6 um of height of the built core go to the gap east of the
+table block and to the logic area. Columns, west to east:
 
 * x 0 to 8: equalizer pins and ingress registers.
 * x 8 to 100: table block, 4 x 16.72 + 2 x 8 (pin channels) + 4 (gap) + 4 (halos) = 90.88 um in 92.

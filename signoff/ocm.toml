@@ -1,4 +1,4 @@
-include = "signoff/ocm.limits.toml"
+include = ["signoff/ocm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -36,6 +36,11 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+# POWER
+# The full-load workload gives the activity; the SRAMs add the specification's fixed power.
+[power]
+workload = "test=workload +lanes=2"
 
 # SCAN
 [[inserted]]

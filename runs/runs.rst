@@ -1,0 +1,50 @@
+Runs
+====
+
+One line per run that reached a stage. Slack is the worst over the at-speed modes (func, capture,
+bist) at the slow corner, hold the worst over all modes at the fast corner. Area is the cells'
+area with taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - r01 first synthesis, LANES = 1
+     - 5fd64e2
+     - synthesis
+     - -91 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 32,176
+     - 63,374
+   * - r01 first synthesis, LANES = 2
+     - 5fd64e2
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 33,062
+     - 70,216
+   * - r03 first placement
+     - 27673b8
+     - detail placement
+     - +35.8
+     - 0
+     - not repaired
+     - not routed
+     - 
+     - 34,524
+     - 67,800
