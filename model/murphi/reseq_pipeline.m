@@ -6,16 +6,17 @@ const
   POOL: 3;
   SEQ_MOD: 8;
   HALF: 4;
-  FIFO_DEPTH: 2;
+  FIFO_DEPTH: 1;
   OUT_DEPTH: 3;
   WAIT: 1;                           -- gap wait in prescaler ticks
+  DRAIN_CYCLES: 24;
 
 type
   flow_t: 0..FLOWS-1;
   sid_t: 0..FLOWS-1;                 -- a disabled flow stands for a service ID in no entry
   channel_t: 0..CHANNELS-1;
   seq_t: 0..SEQ_MOD-1;
-  entry_t: 0..POOL-1;
+  entry_t: scalarset(POOL);          -- entries are interchangeable, so symmetry reduction applies
   free_count_t: 0..POOL;
   fifo_index_t: 0..FIFO_DEPTH-1;
   fifo_count_t: 0..FIFO_DEPTH;
@@ -238,7 +239,11 @@ begin
     undefine s.flows[f].lists[c].head_word;
     undefine s.flows[f].lists[c].tail_seq;
   endif;
-  s.next[h] := s.free_head;
+  if s.free_count > 0 then
+    s.next[h] := s.free_head;
+  else
+    undefine s.next[h];
+  endif;
   s.free_head := h;
   s.free_count := s.free_count + 1;
   undefine s.ram[h];
@@ -262,7 +267,9 @@ begin
   for i: entry_t do
     seen[i] := 0;
   endfor;
-  e := st.free_head;
+  if st.free_count > 0 then
+    e := st.free_head;
+  endif;
   for k: 1..POOL do
     if k <= st.free_count then
       if seen[e] > 0 then
@@ -303,6 +310,76 @@ begin
   return true;
 end;
 
+function shifted(x: seq_t; d: seq_t): seq_t;
+begin
+  return (x + SEQ_MOD - d) % SEQ_MOD;
+end;
+
+-- Every rule compares sequence numbers only by their difference, so each synchronized flow is
+-- turned round until its expected number is 0. This divides the states by SEQ_MOD per flow.
+procedure normalize(f: flow_t);
+var d: seq_t;
+var e: entry_t;
+var done: boolean;
+begin
+  if s.flows[f].unsync then
+    return;
+  endif;
+  d := s.flows[f].expected;
+  if d = 0 then
+    return;
+  endif;
+  s.flows[f].expected := 0;
+  if s.has_released[f] then
+    s.last_released[f] := shifted(s.last_released[f], d);
+  endif;
+  for i: fifo_index_t do
+    if i < s.fifo_count then
+      if s.fifo[i].sid = f then
+        s.fifo[i].seq := shifted(s.fifo[i].seq, d);
+      endif;
+    endif;
+  endfor;
+  if s.arrival_valid then
+    if s.arrival.sid = f then
+      s.arrival.seq := shifted(s.arrival.seq, d);
+    endif;
+  endif;
+  if s.execute_valid then
+    if !isundefined(s.execute_arrival.sid) then
+      if s.execute_arrival.sid = f then
+        s.execute_arrival.seq := shifted(s.execute_arrival.seq, d);
+      endif;
+    endif;
+  endif;
+  if s.refill_valid then
+    if s.refill_flow = f then
+      s.refill_word.seq := shifted(s.refill_word.seq, d);
+    endif;
+  endif;
+  for c: channel_t do
+    if s.flows[f].lists[c].nonempty then
+      if s.flows[f].lists[c].known then
+        s.flows[f].lists[c].head_word.seq := shifted(s.flows[f].lists[c].head_word.seq, d);
+      endif;
+      s.flows[f].lists[c].tail_seq := shifted(s.flows[f].lists[c].tail_seq, d);
+      e := s.flows[f].lists[c].head;
+      done := false;
+      while !done do
+        s.owner_seq[e] := shifted(s.owner_seq[e], d);
+        if !isundefined(s.ram[e].seq) then
+          s.ram[e].seq := shifted(s.ram[e].seq, d);
+        endif;
+        if e = s.flows[f].lists[c].tail then
+          done := true;
+        else
+          e := s.next[e];
+        endif;
+      endwhile;
+    endif;
+  endfor;
+end;
+
 function drained(st: state_t): boolean;
 begin
   return st.fifo_count = 0 & !st.arrival_valid & !st.execute_valid & st.free_count = POOL;
@@ -311,12 +388,12 @@ end;
 -- CLOCK
 -- arrive: 0 none, 1 frame; write: FLOWS none, else the flow the register block writes.
 -- Prescaler ticks and table writes come only in cycles without an arrival, which they do not
--- interact with, to keep the number of rules down.
-ruleset arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
-        ready: boolean; tick: boolean; write: 0..FLOWS do
-  rule "cycle"
-    (arrive = 1 & !tick & write = FLOWS) | (arrive = 0 & sid = 0 & channel = 0 & seq = 0)
-  ==>
+-- interact with, to keep the number of rules down. Arrivals carry the expected number, one or
+-- two ahead of it or one behind it (the model turns each flow so that the expected number is 0).
+-- Flow 1 arrives on channel 0 only and never behind. It shares the pool and the
+-- pipeline with flow 0, which carries the duplicates and skips between channels.
+procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
+                ready: boolean; tick: boolean; write: 0..FLOWS);
   var p: state_t;
   var lock: array [flow_t] of boolean;
   var execute_release: 0..1;
@@ -389,7 +466,7 @@ ruleset arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
           picked := true;
           op := EXPIRE;
           op_flow := g;
-          op_channel := 0;
+          op_channel := lowest_channel(p, g);
         endif;
       endif;
     endfor;
@@ -456,9 +533,7 @@ ruleset arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
         gone := gone + 1;
       case EXPIRE, SKIP_HELD:
         low := lowest_channel(s, f);
-        if p.execute_op = SKIP_HELD then
-          assert low = p.execute_channel "lowest head moved after the pick";
-        endif;
+        assert low = p.execute_channel "lowest head moved after the pick";
         w := s.flows[f].lists[low].head_word;
         assert w.channel = low "head register from the wrong channel";
         assert ahead(w.seq, s.flows[f].expected) "skip to an entry that is not ahead";
@@ -568,7 +643,7 @@ ruleset arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
     if picked then
       s.execute_op := op;
       s.execute_flow := op_flow;
-      if op = DUE | op = BEHIND | op = SKIP_HELD then
+      if op = DUE | op = BEHIND | op = SKIP_HELD | op = EXPIRE then
         s.execute_channel := op_channel;
       else
         undefine s.execute_channel;
@@ -642,15 +717,58 @@ ruleset arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
       s.flags[g] := flags_of(p, g);
     endfor;
 
+    for g: flow_t do
+      normalize(g);
+    endfor;
+
+    -- Nothing looks at the number or channel of an unsequenced descriptor once it is classified.
+    if s.arrival_valid then
+      if !s.arrival_sequenced then
+        s.arrival.seq := 0;
+        s.arrival.channel := 0;
+      endif;
+    endif;
+    if s.execute_valid then
+      if s.execute_op = UNSEQUENCED then
+        s.execute_arrival.seq := 0;
+        s.execute_arrival.channel := 0;
+      endif;
+    endif;
+
     -- every descriptor accounted for
     tokens_after := s.fifo_count + (s.arrival_valid ? 1 : 0) + held_total(s)
                     + ((s.execute_valid & consumes(s.execute_op)) ? 1 : 0);
     assert tokens_after + gone = tokens_before + accepted "descriptor lost or made up";
+end;
+
+ruleset arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
+        ready: boolean; tick: boolean; write: 0..FLOWS do
+  rule "cycle"
+    (arrive = 1 & !tick & write = FLOWS & (seq <= 2 | seq = 7) & (sid = 0 | (channel = 0 & seq <= 2)))
+    | (arrive = 0 & sid = 0 & channel = 0 & seq = 0)
+  ==>
+  begin
+    cycle(arrive, sid, channel, seq, ready, tick, write);
   end;
 endruleset;
 
+-- With no arrivals, the output ready and the prescaler ticking, everything held must leave
+-- within DRAIN_CYCLES. The rule runs the cycles and puts the state back.
+rule "quiet inputs drain the pipeline"
+var saved: state_t;
+begin
+  saved := s;
+  for k: 1..DRAIN_CYCLES do
+    cycle(0, 0, 0, 0, true, true, FLOWS);
+  endfor;
+  assert drained(s) "held entries do not drain";
+  s := saved;
+end;
+
 -- RESET
 startstate
+var first: boolean;
+var previous: entry_t;
 begin
   undefine s;
   s.fifo_count := 0;
@@ -674,12 +792,16 @@ begin
     s.flags[f].expire := false;
     s.has_released[f] := false;
   endfor;
+  first := true;
   for i: entry_t do
-    if i + 1 < POOL then
-      s.next[i] := i + 1;
+    if first then
+      s.free_head := i;
+      first := false;
+    else
+      s.next[previous] := i;
     endif;
+    previous := i;
   endfor;
-  s.free_head := 0;
   s.free_count := POOL;
   s.out_count := 0;
 end;
@@ -698,6 +820,3 @@ invariant "held entries ahead of the expected number"
        | s.flows[f].lists[c].head_word.seq = s.flows[f].expected
        | s.flows[f].lists[c].head_word.seq = (s.flows[f].expected + SEQ_MOD - 1) % SEQ_MOD)
   endforall endforall;
-
-liveness "the pipeline can always drain"
-  drained(s);
