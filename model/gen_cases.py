@@ -8,8 +8,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
 
 # bench operations
-WRITE, READ, START, WAIT_DONE, IDLE, DESC_READY, WAIT_BEATS, WAIT_DESC, WAIT_WORDS, LOOSE, ACCOUNT, HOLD, PAUSE = (
-    0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0E)
+WRITE, READ, START, WAIT_DONE, IDLE, DESC_READY, WAIT_BEATS, WAIT_DESC, WAIT_WORDS, LOOSE, ACCOUNT, HOLD, TIMED, PAUSE = (
+    0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0D, 0x0E)
 
 COUNTER_NAMES = ['ncp_unmatched', 'short_cw', 'loading_error', 'llr_overflow', 'disabled_cw']
 RD_UNOWNED, RELEASE_UNOWNED, HEADER_ERROR, FRAME_FAILED, FIFO_DROP, LATE_DROP, LOST = range(0x60, 0x7C, 4)
@@ -473,12 +473,21 @@ def codewords():
                                                       (140, 1), (150, 0), (170, 2), (254, 0)],
             [(300, 1)], [(9, 2)], [], [], [], [], [], [(11, 0)], [(1, 1)]],
         1: [[(0, 2)], [(128, 0)], [], [], [], [], [], [(7, 1)], 'missing', [(64, 2), (65, 0), (66, 1), (67, 2)],
-            [(250, 0)], [], 'missing', [(1, 0)], [], [], [], [], [], [(5, 2)]],
+            [(250, 0)], [], 'missing', [(1, 0)], [], [], [], [], [], [(5, 2)],
+            [(3, 0), (14, 2), (22, 0), (37, 1), (45, 2), (58, 0), (66, 2), (79, 1), (88, 0), (101, 2), (110, 0),
+             (123, 1), (137, 2), (150, 0), (164, 2), (181, 1), (199, 0)],
+            ('late', [(5, 1)]),
+            ('late', [(1, 0), (2, 2), (5, 0), (7, 1), (9, 2), (12, 0), (14, 2), (17, 1), (19, 0), (20, 2), (22, 1),
+                      (25, 0)]),
+            [(5, 0), (260, 1)], [(0, 2), (40, 0)]],
     }
     for channel in range(2):
         for symbol, starts in enumerate(lists[channel]):
             first = s.add_symbol(channel, symbol, size, low_order_points(s, 4 if channel == 0 else 6))
-            if starts != 'missing':
+            if isinstance(starts, tuple):
+                # a list sent only when its own symbol begins, so the FIFO drains through every fill level
+                s.add_list(channel, first, symbol, starts[1])
+            elif starts != 'missing':
                 s.add_list(channel, max(0, first - size), symbol, [start for start in starts])
         s.add_list(channel, max(0, len(s.beats[channel]) - size), len(lists[channel]), [])
     s.run_channels()
@@ -539,6 +548,27 @@ def frames():
     g = frame(44) + frame(28)
     s.add_codeword_payload(0, 3, f)
     s.add_codeword_payload(1, 1, g)
+
+    # hunting after a failed codeword finds a header ending at every byte of a word
+    for offset in range(8):
+        s.add_codeword_payload(1, 2, frame(16) + frame(40)[:20])
+        s.add_codeword_payload(1, 2, bytes(rng.getrandbits(8) for _ in range(24)), failed=True)
+        s.add_codeword_payload(1, 2, bytes(offset) + frame(20) + frame(9))
+
+    # a valid header that ends before a bad header in the same word is not taken
+    h = b''
+    for end in range(7):
+        for bad_end in sorted({7, end + 1}):
+            overlap = bad_end - end
+            while True:
+                decoy = model.header(rng.randint(8, 60), rng.getrandbits(20), rng.getrandbits(16)).to_bytes(8, 'big')
+                bad = decoy[overlap:] + bytes(rng.getrandbits(8) for _ in range(overlap))
+                if not model.header_valid(int.from_bytes(bad, 'big')):
+                    break
+            # the frame before the bad header ends at byte bad_end of a word with the decoy's first bytes
+            length = 24 + (bad_end + 1 - len(h) - 24) % 8
+            h += frame(length)[:length - overlap] + decoy[:overlap] + bad + bytes(3) + frame(12)
+    s.add_codeword_payload(1, 2, h)
     s.run_frames()
     s.ctrl = 0
     s.config_ops()
@@ -601,10 +631,58 @@ def reseq():
     # model events at the FLOW write; the bench writes it while the payload holds
     s.payload[write_at]['events'] = [lambda reseq, now: (reseq.write_flow(5, True, 0x105),
                                                          setattr(reseq, 'wait', 16))]
+
+    # every flow gets a service of its own
+    services = {flow: 0x300 + flow for flow in range(16)}
+    rewrite_at = len(s.payload)
+
+    # pool full with one flow's entries all on channel 0: the lower held head is released
+    one(0, services[10], 7000, gap=1000)
+    for seq_number in range(7002, 7002 + 256):
+        one(0, services[10], seq_number, gap=3)
+    one(1, services[10], 7300, gap=3)
+    after = {flow: 100 * flow for flow in range(16)}
+    after[10] = 7301
+
+    # every list holds three entries and is drained through its links
+    rounds = [(0, 0), (1, 2), (0, 3), (1, 4), (0, 5), (1, 6), (0, 7), (0, 1)]
+    for number, (channel, step) in enumerate(rounds):
+        for flow in range(16):
+            one(channel, services[flow], after[flow] + step, gap=5000 if number == 0 and flow == 0 else 3)
+    for flow in range(16):
+        after[flow] += 8
+
+    # gap timer window with RESEQ_WAIT = 1. Each event is one cycle later against the 256-cycle tick,
+    # so that in some event a tick falls between the release of a held copy and the drop of the
+    # other copy, which must not leave the timer short for the next first hold.
+    timer_at = len(s.payload)
+    timed = []
+    base = after[3]
+    for event in range(24):
+        seq_number = base + 4 * event
+        one(0, services[3], seq_number + 1, gap=5100 if event == 0 else 629)
+        one(1, services[3], seq_number + 1, gap=3)
+        one(0, services[3], seq_number, gap=3)
+        timed.append((len(s.payload), seq_number + 3))
+        one(0, services[3], seq_number + 3, gap=130)
+
+    # in-order arrivals while desc_ready is low wait for space in the output queue
+    blocked_at = len(s.payload)
+    for number in range(10):
+        one(number % 2, services[5], after[5] + number, gap=1000 if number == 0 else 3)
+
+    def rewrite(reseq, now):
+        for flow, service in services.items():
+            assert reseq.write_flow(flow, True, service)
+
+    s.payload[rewrite_at]['events'] = [rewrite]
+    s.payload[timer_at]['events'] = [lambda reseq, now: setattr(reseq, 'wait', 1)]
     s.run_frames()
 
     s.config_ops()
     s.op(START)
+    for word, seq_number in timed:
+        s.op(TIMED, word + 1, (3 << 16) | (seq_number & 0xFFFF), (256 << 16) | (2 * 256 + 32 + 64))
     s.op(WAIT_WORDS, data=write_at)
     s.op(HOLD, data=1)
     s.op(IDLE, data=300)
@@ -612,6 +690,25 @@ def reseq():
     s.write(0x0010, 16)
     s.op(HOLD, data=0)
     s.op(WAIT_WORDS, data=pool_first)
+    s.op(WAIT_WORDS, data=rewrite_at)
+    s.op(HOLD, data=1)
+    s.op(IDLE, data=2000)
+    for flow, service in services.items():
+        s.write(0x0080 + 4 * flow, 0x80000000 | service)
+    s.op(HOLD, data=0)
+    s.op(WAIT_WORDS, data=timer_at)
+    s.op(HOLD, data=1)
+    s.op(IDLE, data=300)
+    s.write(0x0010, 1)
+    s.op(HOLD, data=0)
+    s.op(WAIT_WORDS, data=blocked_at)
+    s.op(HOLD, data=1)
+    s.op(WAIT_DESC, data=len(s.released) - 10)
+    s.op(DESC_READY, data=2)
+    s.op(HOLD, data=0)
+    s.op(WAIT_WORDS, data=blocked_at + 10)
+    s.op(IDLE, data=300)
+    s.op(DESC_READY, data=0)
     s.op(WAIT_DONE)
     s.op(IDLE, data=10000)
     s.counter_ops()

@@ -19,11 +19,13 @@ module fakeram_256x128 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
   // "reseq" is 12, "buf0".."buf3" are 0..3, "table0".."table3" are 4..7, or 8..11 when the path
   // also holds "ch1". Substrings keep this working on flattened and escaped netlist names.
   // Select the fault with +ram_fault=<macro> +ram_fault_addr=<address> +ram_fault_bit=<bit>
-  // and optionally +ram_fault_value=<0|1> (stuck-at value, 0 by default).
+  // and optionally +ram_fault_value=<0|1> (stuck-at value, 0 by default) and
+  // +ram_fault_addr2=<address> (a second word with the same stuck bit).
   reg [8*512-1:0] path;
   integer macro_number;
   integer fault_macro;
   integer fault_addr;
+  integer fault_addr2;
   integer fault_bit;
   integer fault_value;
   reg fault_enable;
@@ -59,6 +61,7 @@ module fakeram_256x128 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
 
     fault_enable = 1'b0;
     fault_addr = 0;
+    fault_addr2 = -1;
     fault_bit = 0;
     fault_value = 0;
     if ($value$plusargs("ram_fault=%d", fault_macro)) begin
@@ -70,6 +73,8 @@ module fakeram_256x128 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
           fault_bit = 0;
         if (!$value$plusargs("ram_fault_value=%d", fault_value))
           fault_value = 0;
+        if (!$value$plusargs("ram_fault_addr2=%d", fault_addr2))
+          fault_addr2 = -1;
         $display("%m: macro %0d, bit %0d of word %0d stuck at %0d", macro_number, fault_bit, fault_addr, fault_value);
       end
     end
@@ -80,7 +85,7 @@ module fakeram_256x128 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
     input [ADDR_WIDTH-1:0] address;
     begin
       stored_word = mem[address];
-      if (fault_enable && address == fault_addr[ADDR_WIDTH-1:0])
+      if (fault_enable && (address == fault_addr[ADDR_WIDTH-1:0] || fault_addr2 == address))
         stored_word[fault_bit] = fault_value[0];
     end
   endfunction
