@@ -131,7 +131,7 @@ foreach entry $srams {
         error "clock tree: no tree net of $clock within $sram_tap_reach um of [$sram getName]/clk"
     }
 
-    set buffer [odb::dbInst_create $block $buffer_master [$sram getName]_clock]
+    set buffer [odb::dbInst_create $block $buffer_master [$sram getName]_clock_buffer]
     set leaf [odb::dbNet_create $block [$sram getName]_clock]
     $leaf setSigType CLOCK
     [$buffer findITerm Y] connect $leaf

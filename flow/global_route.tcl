@@ -46,6 +46,9 @@ repair_design_rules
 repair_timing -setup -setup_margin $setup_margin
 scan_hold_only
 repair_timing -hold -hold_margin $hold_margin
+
+# Setup and hold repair add drivers of their own, so slew and load are checked once more.
+repair_design_rules
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 check_placement
