@@ -26,13 +26,15 @@ synth: $(SYNTH_NETLIST)
 early: $(LAYOUT_DIR)/detail_place.def
 	signoff run signoff/ocm.toml --early $(LAYOUT_DIR)/detail_place.def
 
-signoff:
+# The whole sign-off on the routed design, then the project's own checks on the final netlist.
+signoff: layout signoff/power_sources.toml
 	signoff run signoff/ocm.toml
+	$(MAKE) scan_shift scan_shift_bad bist_netlist bist_netlist_bad reset_xcheck reset_xcheck_bad
 
 # CONTINUOUS INTEGRATION
 # Bench and lock first, then the flow through placement with its own checks.
 ci: model-test
-	signoff run signoff/ocm.toml --only lock,design,bench
+	signoff run signoff/ocm.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) check_targets check_targets_bad
 	$(MAKE) equivalence

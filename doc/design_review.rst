@@ -7,8 +7,8 @@ Each row keeps a fault that a case showed, with its fix and the test or run that
 R13 to R17 were found after the plan was fixed and changed the architecture.
 The specification describes the design as fixed.
 
-None of the covering runs has passed yet. The testbench is being written, so its runs and the Murphi models (``make model``)
-belong to the trial-netlist milestone, and the flow and sign-off runs to the first full pass to GDS.
+R18 to R21 came from our own runs and reasoning during the trial netlist. The testbench runs named below all pass on the
+RTL (sign-off bench check, commit 27673b8 and later). Sign-off figures that close a finding are in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ belong to the trial-netlist milestone, and the flow and sign-off runs to the fir
      - high
      - A side in reset copies the other side's synchronized toggle. APB accesses during a core reset end with
        ``apb_pslverr``.
-     - reset_core and reset_apb runs, each after an odd number of accesses and with an access in the first cycle after
+     - reset_core and reset_split runs, each after an odd number of accesses and with an access in the first cycle after
        the release. Trial netlist.
    * - R5
      - 128-QAM demapped as a 16 x 8 rectangle gave confident wrong signs for the 32 arm points of the cross.
@@ -60,7 +60,7 @@ belong to the trial-netlist milestone, and the flow and sign-off runs to the fir
      - medium
      - Symbol count on beats and descriptors, matching within the symbol, lane 1 compared with the next entry,
        a one-subcarrier codeword dropped and counted.
-     - symbols run: codewords longer than a symbol, two starts in one beat, a missing list. Trial netlist.
+     - codewords run: codewords longer than a symbol, two starts in one beat, a missing list. Trial netlist.
    * - R7
      - A codeword's payload of 222 words and 3 bytes let a header starting in the last word take pad bytes and be lost.
      - medium
@@ -133,4 +133,30 @@ belong to the trial-netlist milestone, and the flow and sign-off runs to the fir
      - high
      - A beat waits only until the FIFO holds two entries or one with ``last``. A ``none`` descriptor marks a symbol
        without starts. Stale entries are discarded when the next symbol's beat meets them.
-     - symbols run with nine starts in a symbol and symbols without a start. Trial netlist.
+     - codewords run with eleven starts in a symbol and symbols without a start. Trial netlist.
+   * - R18
+     - A received cross-constellation point in a cut corner, or past the outermost column, took a wrong sign: Q0 inverted
+       in the corner and I2 past the column, with only one grid unit of noise on a top-row point.
+     - high
+     - The cross fold limits the magnitude of x to the nearest arm column inside the fold and to the outermost body column
+       outside it.
+     - orders run: cut-corner and beyond-edge points of every odd loading against the model.
+   * - R19
+     - Once the last descriptor of a symbol had matched, the FIFO could be empty and the rest of the symbol waited for the
+       next symbol's list, which the NCP decoder may only make from those beats.
+     - high
+     - A beat also passes once the entry marked ``last`` of its own symbol has left the FIFO.
+     - codewords run (full-rate symbols after their last start) and workload run (no bubble, 2,000 subcarriers per
+       1,000 cycles).
+   * - R20
+     - With ``rst_n`` and ``presetn`` low for only two ``pclk`` cycles at power-up, the APB request toggle was still unknown
+       when the core left reset, and the handshake outputs went unknown (four-state netlist simulation).
+     - medium
+     - Power-up reset of at least four ``pclk`` cycles with both clocks running, stated in the interface.
+     - Four-state reset check on the netlist (``make reset_xcheck``), which fails with the shorter reset.
+   * - R21
+     - An APB access made right after ``rst_n`` fell took three wait states, because the front end learned of the core
+       reset through a two-flop synchronizer.
+     - low
+     - The front end takes the core reset from its pin through its own reset synchronizer on ``pclk``, which asserts at once.
+     - reset_core run: access in the core reset with no wait state and ``apb_pslverr``.

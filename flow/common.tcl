@@ -193,11 +193,14 @@ proc scan_hold_only {} {
 # The TAP's test-state registers are held by case analysis in every mode, which hides the slew
 # of the nets that they fan out on to every collar. Design rules are repaired with them released
 # in the first mode, whose constraints are then read again.
-proc repair_design_rules {} {
+proc repair_design_rules {{slew_margin ""}} {
+    if {$slew_margin eq ""} {
+        set slew_margin $::slew_margin
+    }
     set mode [lindex $::timing_modes 0]
     set_mode $mode
     unset_case_analysis [get_pins -of_objects [get_cells $::test_state_registers] -filter "direction == output"]
-    repair_design -case_ports -slew_margin $::slew_margin -cap_margin $::cap_margin
+    repair_design -case_ports -slew_margin $slew_margin -cap_margin $::cap_margin
     read_sdc -mode $mode $::sdc_dir/$mode.sdc
 }
 

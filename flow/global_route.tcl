@@ -47,8 +47,9 @@ repair_timing -setup -setup_margin $setup_margin
 scan_hold_only
 repair_timing -hold -hold_margin $hold_margin
 
-# Setup and hold repair add drivers of their own, so slew and load are checked once more.
-repair_design_rules
+# Setup and hold repair add drivers of their own, so slew and load are checked once more, with
+# the wider margin that the routed extraction calls for.
+repair_design_rules $routed_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 check_placement

@@ -130,6 +130,7 @@ set report_path_count 200
 set setup_margin 5                    ;# ps
 set hold_margin 12                    ;# ps, detailed routing took 9 ps of hold at FF
 set slew_margin 20                    ;# percent, extraction read slews 21 % over the estimates
+set routed_slew_margin 40             ;# percent, a weak driver's routed slew read 35 % over its global-route estimate
 set cap_margin 10                     ;# percent
 set clock_ports {clk pclk tck}
 set port_buffer BUFx4_ASAP7_75t_R

@@ -26,8 +26,12 @@ foreach bterm [$block getBTerms] {
     if {!$bare} {
         continue
     }
+    # The port keeps a net of its own name, so that a netlist written from the layout has no
+    # second net named like the port. The logic's side takes the new name.
     set buffer [odb::dbInst_create $block $buffer_master port_buffer_$buffered]
-    set port_net [odb::dbNet_create $block port_net_$buffered]
+    set port_name [$net getName]
+    $net rename port_logic_$buffered
+    set port_net [odb::dbNet_create $block $port_name]
     $bterm disconnect
     $bterm connect $port_net
     if {[$bterm getIoType] eq "INPUT"} {
