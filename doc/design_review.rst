@@ -24,8 +24,8 @@ RTL (sign-off bench check, commit 27673b8 and later). Sign-off figures that clos
      - high
      - Tables in a two-tier block in the west, buffer row east of it with a pin channel per macro and a centre gap.
        Row and column sums are written in the specification.
-     - CI floorplan check (inside the core, no overlap, halos, orientation) and the first placement's run record.
-       First pass to GDS.
+     - CI floorplan check (inside the core, no overlap, halos, orientation) and the first placement's run record;
+       the sign-off's macro and placement checks pass.
    * - R2
      - With 101 to 115 held, two arrivals beyond the window on consecutive cycles from both channels skipped twice,
        and the second store overwrote the still-held 101.
@@ -78,29 +78,31 @@ RTL (sign-off bench check, commit 27673b8 and later). Sign-off figures that clos
      - A falling-edge ``tdo`` had half a ``tck`` period against a 10 ns output delay, slack about -0.15 ns in every mode.
      - medium
      - ``tdo`` from a rising-edge register. The deviation from IEEE 1149.1 is stated with its reason.
-     - Sign-off timing on ``tdo`` in every mode (first pass to GDS); tap run samples ``tdo`` on the rising edge
-       (trial netlist).
+     - Sign-off timing on ``tdo`` in every mode: met in the first whole sign-off run. The tap run samples ``tdo``
+       on the rising edge.
    * - R10
      - A 50 um array with alternating supplies was modelled as a full 50 um grid per rail. Each rail has half the bumps,
        and the drop roughly doubles past the limit.
      - medium
      - Checkerboard model for the power sources and the shift IR run, mesh sized for it.
-     - Sign-off IR check and our shift IR run. First pass to GDS.
+     - Sign-off IR check: the sources follow the checkerboard, but the first whole run fails at 119.5% because of
+       obstructed grid vias, which is open. Our shift IR run is not written yet.
    * - R11
      - In shift ``clk`` and ``pclk`` are one clock, and a ``pclk``-launched handshake bit into a ``clk`` D pin showed
        about -85 ps of hold at FF, which may not be buffered on a functional path.
      - medium
-     - The shift SDC cuts those receiving D pins by name, because scan enable selects the scan input.
+     - The shift SDC takes the hold check off those receiving D pins, because scan enable selects the scan input.
        Lockup-latch crossings stay timed.
-     - Sign-off timing and exception checks in shift at the fast corner. First pass to GDS.
+     - Sign-off timing, exception and constraint checks in shift at the fast corner: met in the first whole run.
+       The D pins keep a bound of one shift period, since the sign-off wants every crossing bounded.
    * - R12
      - Hold buffers for 2,242 SRAM inputs and for shift were left out of the cell count, and the core was sized with a
        repair allowance, giving 51% and not 53%.
      - medium
      - SRAM clock pins about 60 ps early on the register tree. Hold buffers counted. Starting utilization defined on cells
        after scan replacement.
-     - Runs table (cells at synthesis now, after repair and routing later) and the CI utilization check.
-       Trial netlist for synthesis, first pass to GDS for the rest.
+     - Runs table (63,515 cells at synthesis, 77,239 routed) and the CI utilization check (52.95%).
+       SRAM clocks 46 to 73 ps early; hold met at FF in every mode.
    * - R13
      - In a modem ``tck`` is stopped with ``trst_n`` low. With a synchronous TAP reset, test mode or BIST enable could come up
        set at power-up, bypassing the reset synchronizers or taking the SRAMs from traffic.

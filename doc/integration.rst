@@ -110,35 +110,36 @@ The drop in the package and above the bumps adds to it and must be budgeted at c
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database into ``build/handoff/``:
+``make layout`` writes the views of the routed database into ``build/ocm/``, and ``make final_report`` adds the
+parasitics with its timing report:
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
+     - file
    * - GDS
-     - merged layout with the macros
-   * - LEF
-     - abstract with pins, blockages and the power pins
-   * - Liberty
-     - timing model of the block at SS and FF
+     - ``final.gds``, merged layout; the fakeram macros are empty cells, taken by their LEF
    * - netlist
-     - the routed scan netlist, with the chain order
+     - ``final.v`` (and ``final_pg.v`` with supplies), the routed scan netlist; the chain order is ``scan_chains.txt``
    * - SPEF
-     - extracted parasitics
+     - ``final.spef``, extracted parasitics (``make final_report``)
    * - SDC
-     - one file for each mode (func, shift, capture, bist)
+     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``, ``bist.sdc``
+   * - TAP and BIST register map
+     - "Interface of ocm", "TAP and test"
+
+The LEF abstract and the Liberty timing model of the block are not built yet.
 
 Open
 ----
 
-This is the trial-netlist milestone. Open are:
+The RTL is frozen at commit 27673b8, and the first whole sign-off run (run record "First whole sign-off run")
+passes every check but two. Open are:
 
-* The first synthesis, which replaces the cell and flop estimates, confirms two lanes a channel and fixes the outline.
-* Placement, routing, and every timing, IR, DRC and LVS figure. Nothing in these notes is measured yet.
-* The testbench runs and the Murphi models of the resequencer, on RTL and on the trial netlist.
-* Scan insertion and chain stitching, the scan shift simulation through every chain, and BIST on the final netlist.
-* Power and IR from the workload's activity. They rest on the typical-only fakeram views and stay estimates.
-* Liberty for the block at FF rests on the same views, so its SRAM arcs are estimates too.
+* Static IR drop (119.5% on VDD against 2.4%) and 1,679 DRC markers, all in the power grid, which needs to be rebuilt in one
+  pass with the kit's via pitches. No IR figure in these notes holds until then.
+* IR drop in scan shift at 1.25 times, from the shift simulation's activity.
+* The LEF abstract and the Liberty model of the block, at SS and FF from separate sessions.
+* Power and IR rest on the typical-only fakeram views and stay estimates, as will the Liberty model's SRAM arcs.
 * A check of the odd-order label map against the constellation mapping of the DOCSIS 3.1 Physical Layer Specification.

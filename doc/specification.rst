@@ -11,6 +11,9 @@ The block is hardened flat in ASAP7 at 1.0 GHz, with 13 SRAM macros and its own 
 memory BIST on every macro, an IEEE 1149.1 TAP). There is one level, ``ocm``, with no partitions.
 Ports and registers are specified in "Interface of ocm", which this note does not repeat.
 
+The RTL is frozen at commit 27673b8. A later change needs a reason from a report, a review or a failing test,
+written in its commit.
+
 Data flow
 ---------
 

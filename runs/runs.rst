@@ -48,3 +48,23 @@ area with taps and macros.
      - 
      - 34,524
      - 67,800
+   * - r04 first route
+     - fe34589
+     - routed, GDS
+     - +58.5 (flow)
+     - 0
+     - +12.0 (flow)
+     - 0
+     - 0 (router)
+     - 35,380
+     - 77,239
+   * - r05 first whole sign-off
+     - fe34589
+     - sign-off
+     - +60.3
+     - 0
+     - +9.3
+     - 0
+     - 1,679 (grid vias)
+     - 35,380
+     - 77,239
