@@ -13,10 +13,10 @@ all: place
 include tools/synth.mk
 include tools/layout.mk
 include flow/layout.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tb/bench.mk
 -include tests/checks.mk
--include tools/poppy.mk
+-include tools/gate_sim.mk
 -include model/murphi/model.mk
 
 synth: $(SYNTH_NETLIST)

@@ -38,7 +38,7 @@ var
     seq: seq_t;
   end;
 
--- HELPERS
+-- FUNCTIONS
 function distance(a: seq_t; b: seq_t): seq_t;
 begin
   return (a + SEQ_MOD - b) % SEQ_MOD;

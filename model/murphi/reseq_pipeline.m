@@ -104,7 +104,7 @@ type
 var
   s: state_t;
 
--- HELPERS
+-- FUNCTIONS
 function distance(a: seq_t; b: seq_t): seq_t;
 begin
   return (a + SEQ_MOD - b) % SEQ_MOD;
