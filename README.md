@@ -11,6 +11,8 @@ are in [doc/interface.rst](doc/interface.rst).
 
 ![layout](runs/ocm_layout.png)
 
+The placed design of run r03: tables west, codeword buffers along the north edge, reorder RAM east.
+
 ## Targets and results
 
 Figures come from the first whole sign-off run (run record r05) on commit fe34589 (RTL unchanged since
@@ -40,12 +42,14 @@ Figures come from the first whole sign-off run (run record r05) on commit fe3458
 ## Status
 
 The block is **not signed off**. The first whole sign-off run (r05) passes every check but two, which
-stand in [signoff/pending](signoff/pending): static IR drop and DRC, both in the power grid. The grid stage
+stand in [signoff/pending](signoff/pending): static IR drop and DRC, both in the power grid. Its record check
+also failed, as no figures were recorded yet; partial runs have since recorded the size, placement and bench
+figures in `runs/signoff.csv`. The grid stage
 builds the M8/M9 mesh in a second pass that leaves most via stacks from the rails obstructed, and its M6 to M7
 via arrays are at too fine a pitch. Reworking the grid script, then rerunning the layout and the sign-off,
 is the next work.
 
-Closed: the RTL and its testbench (twelve runs, coverage 90%, mutants 28 of 30 and 18 of 20), equivalence
+Closed: the RTL and its testbench (twelve runs, coverage at the 90% bar, mutants 28 of 30 and 18 of 20), equivalence
 of the placed and the final netlist with the RTL, gate-level simulation of both netlists, timing in all four
 modes at both corners, electrical rules, crossings, structure, placement, routing, LVS, power, the
 floorplan and scan targets, and the own netlist checks (every chain shifts, BIST names a seeded fault,
