@@ -33,12 +33,15 @@ signoff: layout signoff/power_sources.toml
 
 # CONTINUOUS INTEGRATION
 # Bench and lock first, then the flow through placement with its own checks.
+# Make stops at the first step that fails, so the last line counts the steps when all passed.
+CI_STEPS := model-test sign-off-function place check_targets check_targets_bad equivalence early
 ci: model-test
 	signoff run signoff/ocm.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) check_targets check_targets_bad
 	$(MAKE) equivalence
 	$(MAKE) early
+	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
 	rm -rf build/*
