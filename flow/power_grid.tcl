@@ -9,38 +9,32 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# MESH
-# The mesh and the rails are built in two passes. With M8 in the same grid as the rails the
-# generator takes M8 as the only way up from M2, finds no crossing and stops (PDN-0179).
+# CORE GRID
+# One grid from the rails to M9. Narrow M7 straps take the rails up, because a stack from M2
+# straight to M9 is blocked wherever an M8 strap lies over the rail. The V6 and V8 cut pitches
+# are the deck's spacing rules, wider than the generator's default arrays.
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-define_pdn_grid -name mesh -voltage_domains CORE
-foreach layer $power_layers {
-    add_pdn_stripe -grid mesh -layer $layer -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-        -offset $mesh_offset -extend_to_core_ring
-}
-# The deck's cut spacing on V8 needs a wider pitch than the via rule's own.
-add_pdn_connect -grid mesh -layers $power_layers -cut_pitch 0.114
-
-# MACRO GRID
-# Two columns of cuts an M4 supply pin keep most of M5 to M7 over the macros free for signals.
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers [list M4 [lindex $power_layers end]] -max_columns 2
-
-pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt
-pdngen -reset
-
-# RAILS
-# The rails rise to M9 in stacks two cuts wide, so that each costs M3 to M7 only a track or two.
-set_voltage_domain -name CORE -power VDD -ground VSS
+set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins [lindex $power_layers end]
 foreach layer $rail_layers {
     add_pdn_stripe -grid core -layer $layer -width $rail_width -followpins
 }
-add_pdn_stripe -grid core -layer [lindex $power_layers end] -width $mesh_width -spacing $mesh_spacing \
-    -pitch $mesh_pitch -offset $mesh_offset -extend_to_core_ring
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $strap_offset -extend_to_core_ring
+foreach layer $power_layers {
+    add_pdn_stripe -grid core -layer $layer -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+        -offset $mesh_offset -extend_to_core_ring
+}
 add_pdn_connect -grid core -layers $rail_layers
-add_pdn_connect -grid core -layers [list [lindex $rail_layers end] [lindex $power_layers end]] -max_columns 2
+add_pdn_connect -grid core -layers [list [lindex $rail_layers end] $strap_layer] -max_columns 2 -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid core -layers [list $strap_layer [lindex $power_layers 0]]
+add_pdn_connect -grid core -layers $power_layers -cut_pitch $v8_cut_pitch
+
+# MACRO GRID
+# The macros' M4 supply pins join the M7 straps that cross them, two columns of cuts a pin.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers [list M4 $strap_layer] -max_columns 2 -cut_pitch $v6_cut_pitch
 
 pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt
 

@@ -87,6 +87,12 @@ set rail_layers {M1 M2}
 
 # POWER GRID
 set rail_width 0.018
+set strap_layer M7
+set strap_width 0.16
+set strap_pitch 16.0                  ;# per net, twice the mesh pitch
+set strap_offset 1.0
+set v6_cut_pitch 0.078                ;# 32 nm cuts at the deck's 45 nm spacing
+set v8_cut_pitch 0.114
 set mesh_width 1.6
 set mesh_pitch 8.0                    ;# per net, VDD and VSS straps alternate at half this
 set mesh_offset 2.0

@@ -1,10 +1,10 @@
 # Bump feed points of the power grid stage, copied from build/ocm/power_sources.toml by make.
 [power.sources]
 VDD = [
-    ["M9", 15.620, 14.220],
-    ["M9", 7.620, 14.220],
     ["M9", 15.620, 4.220],
+    ["M9", 15.620, 14.220],
     ["M9", 7.620, 4.220],
+    ["M9", 7.620, 14.220],
     ["M9", 15.620, 94.220],
     ["M9", 15.620, 104.220],
     ["M9", 15.620, 114.220],
@@ -12,32 +12,31 @@ VDD = [
     ["M9", 7.620, 104.220],
     ["M9", 7.620, 114.220],
     ["M9", 15.620, 194.220],
+    ["M9", 15.620, 204.220],
     ["M9", 7.620, 194.220],
     ["M9", 7.620, 204.220],
-    ["M9", 15.620, 204.220],
     ["M9", 63.620, 44.220],
     ["M9", 63.620, 54.220],
     ["M9", 63.620, 64.220],
-    ["M9", 47.620, 44.220],
-    ["M9", 47.620, 54.220],
-    ["M9", 47.620, 64.220],
     ["M9", 55.620, 44.220],
     ["M9", 55.620, 54.220],
     ["M9", 55.620, 64.220],
+    ["M9", 47.620, 44.220],
+    ["M9", 47.620, 54.220],
+    ["M9", 47.620, 64.220],
     ["M9", 63.620, 144.220],
     ["M9", 63.620, 154.220],
     ["M9", 63.620, 164.220],
-    ["M9", 47.620, 144.220],
-    ["M9", 47.620, 154.220],
-    ["M9", 47.620, 164.220],
     ["M9", 55.620, 144.220],
     ["M9", 55.620, 154.220],
     ["M9", 55.620, 164.220],
-    ["M9", 111.620, 14.220],
-    ["M9", 103.620, 14.220],
-    ["M9", 101.556, 14.220],
+    ["M9", 47.620, 144.220],
+    ["M9", 47.620, 154.220],
+    ["M9", 47.620, 164.220],
     ["M9", 111.620, 4.220],
+    ["M9", 111.620, 14.220],
     ["M9", 103.620, 4.220],
+    ["M9", 103.620, 14.220],
     ["M9", 111.620, 94.220],
     ["M9", 111.620, 104.220],
     ["M9", 111.620, 114.220],
@@ -48,8 +47,6 @@ VDD = [
     ["M9", 111.620, 204.220],
     ["M9", 103.620, 194.220],
     ["M9", 103.620, 204.220],
-    ["M9", 101.556, 194.220],
-    ["M9", 101.556, 204.220],
     ["M9", 159.620, 44.220],
     ["M9", 159.620, 54.220],
     ["M9", 159.620, 64.220],
@@ -62,12 +59,12 @@ VDD = [
     ["M9", 151.620, 144.220],
     ["M9", 151.620, 154.220],
     ["M9", 151.620, 164.220],
-    ["M9", 215.620, 14.220],
-    ["M9", 207.620, 14.220],
-    ["M9", 199.620, 14.220],
     ["M9", 215.620, 4.220],
+    ["M9", 215.620, 14.220],
     ["M9", 207.620, 4.220],
+    ["M9", 207.620, 14.220],
     ["M9", 199.620, 4.220],
+    ["M9", 199.620, 14.220],
     ["M9", 215.620, 94.220],
     ["M9", 215.620, 104.220],
     ["M9", 215.620, 114.220],
@@ -101,15 +98,11 @@ VDD = [
     ["M9", 247.620, 144.220],
     ["M9", 247.620, 154.220],
     ["M9", 247.620, 164.220],
-    ["M9", 303.620, 14.220],
-    ["M9", 310.116, 4.220],
     ["M9", 303.620, 4.220],
+    ["M9", 303.620, 14.220],
     ["M9", 303.620, 94.220],
     ["M9", 303.620, 104.220],
     ["M9", 303.620, 114.220],
-    ["M9", 309.716, 94.220],
-    ["M9", 309.716, 104.220],
-    ["M9", 309.716, 114.220],
     ["M9", 303.620, 194.220],
     ["M9", 303.620, 204.220],
 ]
@@ -126,10 +119,10 @@ VSS = [
     ["M9", 3.620, 144.220],
     ["M9", 3.620, 154.220],
     ["M9", 3.620, 164.220],
-    ["M9", 59.620, 14.220],
-    ["M9", 51.620, 14.220],
     ["M9", 59.620, 4.220],
+    ["M9", 59.620, 14.220],
     ["M9", 51.620, 4.220],
+    ["M9", 51.620, 14.220],
     ["M9", 59.620, 94.220],
     ["M9", 59.620, 104.220],
     ["M9", 59.620, 114.220],
@@ -137,8 +130,8 @@ VSS = [
     ["M9", 51.620, 104.220],
     ["M9", 51.620, 114.220],
     ["M9", 59.620, 194.220],
-    ["M9", 51.620, 194.220],
     ["M9", 59.620, 204.220],
+    ["M9", 51.620, 194.220],
     ["M9", 51.620, 204.220],
     ["M9", 115.620, 44.220],
     ["M9", 115.620, 54.220],
@@ -146,8 +139,6 @@ VSS = [
     ["M9", 107.620, 44.220],
     ["M9", 107.620, 54.220],
     ["M9", 107.620, 64.220],
-    ["M9", 101.716, 64.220],
-    ["M9", 101.716, 44.220],
     ["M9", 99.620, 44.220],
     ["M9", 99.620, 54.220],
     ["M9", 99.620, 64.220],
@@ -157,9 +148,6 @@ VSS = [
     ["M9", 107.620, 144.220],
     ["M9", 107.620, 154.220],
     ["M9", 107.620, 164.220],
-    ["M9", 101.716, 144.220],
-    ["M9", 101.716, 154.220],
-    ["M9", 101.716, 164.220],
     ["M9", 99.620, 144.220],
     ["M9", 99.620, 154.220],
     ["M9", 99.620, 164.220],
