@@ -13,6 +13,8 @@ parser.add_argument("--chains", required=True, help="scan_chains.txt of the scan
 parser.add_argument("--cells", required=True, help="cell models from cell_models.py")
 parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
 parser.add_argument("--build", required=True)
+parser.add_argument("--dump", help="VCD of the netlist's nets over the last shift cycles, with every chain full")
+parser.add_argument("--dump-cycles", type=int, default=256)
 args = parser.parse_args()
 
 # CHAINS
@@ -50,6 +52,25 @@ def path_inversions(net):
     raise RuntimeError(f"buffer loop at {net}")
 
 
+def vcd_span(path):
+    """First and last time step of a VCD file in ns, or None."""
+    units = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
+    header = []
+    first = last = None
+    with open(path, "rb") as vcd:
+        for line in vcd:
+            if first is None and not line.startswith(b"#"):
+                header.append(line)
+            elif line.startswith(b"#"):
+                last = int(line[1:])
+                first = last if first is None else first
+    scale = re.search(rb"\$timescale\s+(\d+)\s*([munpf]?s)\s+\$end", b"".join(header))
+    if not scale or first is None:
+        return None
+    step = int(scale.group(1)) * units[scale.group(2).decode()]
+    return first * step, last * step
+
+
 expected = {}
 inverters = {}
 for chain in sorted(flops):
@@ -70,9 +91,16 @@ if len(test_mode) != 1:
 (build / "scan_shift_probes.svh").write_text(f"wire test_mode_probe = ~dut.{test_mode[0]} .QN;\n")
 files = build / "scan_shift.f"
 gate_run.write_file_list(files, args.cells, args.netlist, "scan_shift_tb.sv", include=[build.resolve()])
-cycles = max(length for length, _ in expected.values()) + 256
-code, output, seconds = gate_run.simulate(args.simulator, files, "scan_shift_tb", [f"+cycles={cycles}"],
-                                          build / "scan_shift.log")
+longest = max(length for length, _ in expected.values())
+cycles = longest + 256
+plusargs = [f"+cycles={cycles}"]
+if args.dump:
+    dump = pathlib.Path(args.dump).resolve()
+    dump.parent.mkdir(parents=True, exist_ok=True)
+    dump.unlink(missing_ok=True)
+    cycles = max(cycles, longest + 1 + args.dump_cycles)
+    plusargs = [f"+cycles={cycles}", f"+dump={dump}", f"+dump_cycles={args.dump_cycles}"]
+code, output, seconds = gate_run.simulate(args.simulator, files, "scan_shift_tb", plusargs, build / "scan_shift.log")
 
 # RESULTS
 failures = []
@@ -108,6 +136,24 @@ for chain in range(16):
 
 print(f"scan shift: {sum(len(names) for names in flops.values())} flops, {cycles} shift cycles, "
       f"simulation {seconds:.1f} s")
+
+# DUMP
+# The dump must span exactly the window that the testbench reports.
+if args.dump:
+    window = [float(value) for value in re.findall(r"^SCAN dump (?:from|to) ([0-9.]+) ns", output, re.MULTILINE)]
+    span = vcd_span(dump) if dump.exists() else None
+    if len(window) != 2:
+        failures.append("dump: the testbench reported no window")
+    elif span is None:
+        failures.append(f"dump: no time steps in {dump}")
+    elif any(abs(seen - want) > 0.001 for seen, want in zip(span, window)):
+        failures.append(f"dump: {dump} spans {span[0]:.3f} to {span[1]:.3f} ns, "
+                        f"the window {window[0]:.3f} to {window[1]:.3f} ns")
+    else:
+        period = (window[1] - window[0]) / args.dump_cycles
+        print(f"scan shift dump: {args.dump_cycles} shift cycles of {period:.3f} ns from {window[0]:.3f} ns, "
+              f"{dump.stat().st_size / 1e6:.1f} MB in {dump}")
+
 for failure in failures:
     print(f"scan shift FAIL: {failure}")
 sys.exit(1 if failures else 0)

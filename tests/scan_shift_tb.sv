@@ -49,14 +49,28 @@ module scan_shift_tb;
   endfunction
 
   int cycles;
+  string dump_file;
+  int dump_cycles;
   logic [3:0] captured;
   bit [31:0] state;
   int delay;
   bit inverted;
 
+  // ACTIVITY DUMP
+  // The nets of the flat netlist alone, without the cells' insides, over the last dump_cycles
+  // rising edges of the run.
+  task automatic start_dump();
+    $display("SCAN dump from %0.3f ns", $realtime);
+    $dumpfile(dump_file);
+    $dumpvars(1, dut);
+  endtask
+
   initial begin
     if (!$value$plusargs("cycles=%d", cycles) || cycles > MAX_CYCLES)
       $fatal(1, "scan shift: +cycles=<N> up to %0d is needed", MAX_CYCLES);
+    if ($value$plusargs("dump=%s", dump_file) &&
+        (!$value$plusargs("dump_cycles=%d", dump_cycles) || dump_cycles < 1 || dump_cycles >= cycles))
+      $fatal(1, "scan shift: +dump=<file> needs +dump_cycles=<N> below +cycles");
     for (int chain = 0; chain < CHAINS; chain++) begin
       state = 32'h9E3779B9 ^ (chain * 32'h01000193 + 1);
       for (int k = 0; k < cycles; k++) begin
@@ -85,6 +99,8 @@ module scan_shift_tb;
     $display("SCAN test_mode %b", test_mode_probe);
     for (int k = 0; k < cycles; k++) begin
       @(negedge clk);
+      if (dump_file != "" && k == cycles - dump_cycles - 1)
+        start_dump();
       for (int chain = 0; chain < CHAINS; chain++) begin
         observed[chain][k] = scan_out[chain];
         scan_in[chain] = pattern[chain][k];
@@ -99,6 +115,8 @@ module scan_shift_tb;
       else
         $display("SCAN chain %0d length %0d %s", chain, delay, inverted ? "inverted" : "plain");
     end
+    if (dump_file != "")
+      $display("SCAN dump to %0.3f ns", $realtime);
     $finish;
   end
 
