@@ -13,9 +13,12 @@ all: place
 include tools/synth.mk
 include tools/layout.mk
 include flow/layout.mk
+-include flow/handoff.mk
 include tools/equivalence.mk
 include tb/bench.mk
 -include tests/checks.mk
+-include tests/layout_checks.mk
+-include tests/ir_checks.mk
 -include tools/gate_sim.mk
 -include model/murphi/model.mk
 
@@ -27,9 +30,13 @@ early: $(LAYOUT_DIR)/detail_place.def
 	signoff run signoff/ocm.toml --early $(LAYOUT_DIR)/detail_place.def
 
 # The whole sign-off on the routed design, then the project's own checks on the final netlist.
+# The own checks run whatever the verdict, and make fails if either part does.
+OWN_CHECKS := scan_shift scan_shift_bad bist_netlist bist_netlist_bad reset_xcheck reset_xcheck_bad \
+	slvt_share slvt_share_bad final_utilization final_utilization_bad clock_skew clock_skew_bad \
+	shift_ir shift_ir_bad handoff
 signoff: layout signoff/power_sources.toml
-	signoff run signoff/ocm.toml
-	$(MAKE) scan_shift scan_shift_bad bist_netlist bist_netlist_bad reset_xcheck reset_xcheck_bad
+	status=0; signoff run signoff/ocm.toml || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION
 # Bench and lock first, then the flow through placement with its own checks.

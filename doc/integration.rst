@@ -110,8 +110,8 @@ The drop in the package and above the bumps adds to it and must be budgeted at c
 Hand-off views
 --------------
 
-``make layout`` writes the views of the routed database into ``build/ocm/``, and ``make final_report`` adds the
-parasitics with its timing report:
+``make handoff`` writes the views of the routed block into ``build/ocm/handoff/``. It then reads the abstract and
+both timing models back into an empty session and compares their pins with the ports of the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -119,17 +119,34 @@ parasitics with its timing report:
    * - view
      - file
    * - GDS
-     - ``final.gds``, merged layout; the fakeram macros are empty cells, taken by their LEF
+     - ``ocm.gds``, merged layout; the fakeram macros are empty cells, taken by their LEF
+   * - abstract
+     - ``ocm.lef``, pins at the die edge on M4 to M7, VDD and VSS on the M9 straps, every layer from M1 to M9 blocked
+       over the whole die
+   * - timing model
+     - ``ocm_ss.lib`` and ``ocm_ff.lib``, func mode at SS and FF, on the extracted parasitics
    * - netlist
-     - ``final.v`` (and ``final_pg.v`` with supplies), the routed scan netlist; the chain order is ``scan_chains.txt``
+     - ``ocm.v`` (and ``ocm_pg.v`` with supplies), the routed scan netlist
+   * - scan chains
+     - ``scan_chains.txt``, the chain order, inversions included
    * - SPEF
-     - ``final.spef``, extracted parasitics (``make final_report``)
+     - ``ocm.spef``, extracted parasitics, one set for both corners
    * - SDC
-     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``, ``bist.sdc``
+     - ``sdc/func.sdc``, ``shift.sdc``, ``capture.sdc``, ``bist.sdc`` and the files they source
    * - TAP and BIST register map
      - "Interface of ocm", "TAP and test"
 
-The LEF abstract and the Liberty timing model of the block are not built yet.
+The block leaves no room for the chip's wires, so the abstract blocks each layer whole rather than tracing our shapes.
+The chip's router reaches the pins through the blockage.
+
+Each timing model comes from a session that holds only that corner's libraries, because with both loaded the fast model
+gets the slow clock-to-output. The models carry no driving cell on the inputs, so the chip's own drivers are timed in
+their place. They leave out the exceptions that name an end point, which here are the bounds on ``rst_n``, so its
+setup arcs can be tighter than in the block's own timing.
+
+The SDC files source their neighbours in ``sdc/``, so the folder reads from anywhere. The port budgets count from the
+mean clock arrival at the registers once the Tcl variable ``clock_tree_built`` is set to 1 ahead of the SDC. Without
+it they count from the clock edge.
 
 Open
 ----
