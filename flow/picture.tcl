@@ -12,10 +12,16 @@ if {[info exists ::env(PICTURE)]} {
 read_lefs
 read_def $build_dir/$stage.def
 
-# The M8 and M9 mesh would cover the cells, so its wires leave this session's copy.
+# The grid and its pins on the M9 straps would cover the cells, so they leave this session's copy.
 foreach name {VDD VSS} {
-    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+    set net [[ord::get_db_block] findNet $name]
+    foreach swire [$net getSWires] {
         odb::dbSWire_destroy $swire
+    }
+    foreach port [$net getBTerms] {
+        foreach pin [$port getBPins] {
+            odb::dbBPin_destroy $pin
+        }
     }
 }
 
