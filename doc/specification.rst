@@ -568,10 +568,15 @@ Power and IR
 ------------
 
 Power rails are followpins on M1 and M2, and the mesh is on M8 and M9 (1.6 um straps, one of each net every 8 um).
-Narrow M7 straps (0.16 um, one of each net every 16 um) join the two: via stacks rise from the rails and from the macros'
+Narrow M7 straps (0.16 um, one of each net every 8 um) join the two: via stacks rise from the rails and from the macros'
 M4 supply pins to M7, and M7 meets M8 at every crossing. A stack from M2 straight to M9 is blocked wherever an M8 strap
 lies over the rail, which left two thirds of the rail stacks out of the first layout. The V6 cuts stand at 78 nm and
-the V8 cuts at 114 nm, the deck's spacing rules. Signals use M1 to M7, and the M7 straps take about 3% of the M7 tracks.
+the V8 cuts at 114 nm, the deck's spacing rules. Signals use M1 to M7, and the M7 straps take about 6% of the M7 tracks.
+
+The rails are 18 nm wide, about 28 ohm/um for M1 and M2 together, so the strap pitch along a rail sets the local drop
+where cells are dense. The pass-through's port buffers, packed against the south edge under its 288 input pins, draw
+about 20 uA per um of rail, which is 20e-6 x 28 x 8^2 / 8 = 4.5 mV in the middle of an 8 um span. At 16 um the same
+spot read 26 mV, over the limit.
 
 The bumps form a 50 um array with VDD and VSS on alternate sites, a checkerboard, so each rail has a bump every 70.7 um on
 the diagonal. On the 300 x 200 um core that is 24 sites, 12 per rail. Each bump is modelled as a 20 um landing pad with feed

@@ -89,7 +89,7 @@ set rail_layers {M1 M2}
 set rail_width 0.018
 set strap_layer M7
 set strap_width 0.16
-set strap_pitch 16.0                  ;# per net, twice the mesh pitch
+set strap_pitch 8.0                   ;# per net, as the mesh
 set strap_offset 1.0
 set v6_cut_pitch 0.078                ;# 32 nm cuts at the deck's 45 nm spacing
 set v8_cut_pitch 0.114
@@ -147,8 +147,9 @@ set slvt_pattern *_ASAP7_75t_SL
 
 # GLOBAL ROUTE
 # M2 and M3 carry the pin access. M6 is the only horizontal layer over the buffer row, where the
-# macro grid's via stacks already take tracks, so it is left whole.
-set layer_adjustments {M2-M3 0.25 M4-M5 0.15 M6 0.0 M7 0.15}
+# macro grid's via stacks already take tracks, so it is left whole. The rail stacks under every M7
+# strap block part of M4 and M5 as obstructions that the router counts, so those keep 12% in reserve.
+set layer_adjustments {M2-M3 0.25 M4-M5 0.12 M6 0.0 M7 0.15}
 set congestion_iterations 100
 set antenna_margin 10                 ;# percent below the allowed ratios
 
