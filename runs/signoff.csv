@@ -1,7 +1,16 @@
 name,figure,value
 ocm,bench_lane_occupancy_permille,1000
 ocm,bench_subcarriers_per_kcycle,2000
-ocm,cell_area_um2,11993.2
+ocm,cell_area_um2,11963.5
 ocm,core_area_um2,63827.2
 ocm,die_area_um2,65170.9
+ocm,excepted_endpoints,1350
+ocm,exceptions,38
+ocm,hold_slack_ns,0.005332
+ocm,max_delays_ns,25
+ocm,period_ns,1
+ocm,power_mw,96.6987
+ocm,setup_slack_ns,0.03812
 ocm,synth_cells,63502
+ocm,timed_endpoints,142848
+ocm,wire_length_um,729251
