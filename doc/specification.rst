@@ -619,8 +619,10 @@ A design without bubbles gives 4,000 and 1,000 with two lanes, and 2,000 and 1,0
 Verification
 ------------
 
-* The self-checking testbench runs workload, orders, symbols, frames, reseq, apb, ldpc, reset_core, reset_apb, tap and bist_fault,
-  on RTL and on netlists.
+* The self-checking testbench runs workload, orders, codewords, frames, reseq, reseq_drops, apb, ldpc, reset_core,
+  reset_split, tap and bist_fault, on RTL and on netlists. The codewords run ends with descriptor lists that go stale
+  (a start never reached, a symbol without starts, lists that arrive late), and bist_fault seeds a stuck bit in every
+  macro and checks each collar's fail flag and first address through the mask.
 * The resequencer's ordering is model-checked in Murphi (``make model``): one model of the messages and one of the
   pipeline, cycle by cycle, at the smallest size at which requests collide.
 * Our own scripts cover the scan shift through every chain, BIST on the final netlist with a good and a seeded bad macro,

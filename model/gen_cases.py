@@ -501,6 +501,50 @@ def codewords():
           s.channel_counters)
 
 
+def stale():
+    s = Scenario('stale', 111)
+    size = 64
+    for channel in range(2):
+        s.tables[channel][0][:size] = [4] * size
+        s.tables[channel][1][:size] = [0 if k % 16 == 9 else 6 for k in range(size)]
+        for profile in (0, 1):
+            s.use_rows(channel, profile, 0, size)
+            s.profile_enable[channel][profile] = True
+
+    # Stale entries stand at the FIFO head when the next symbol's first beat arrives, and the starts in
+    # its first beats match only after they are discarded. With one lane a single stale entry is
+    # discarded while the ingress is still busy with the last beat, so symbols 2, 4 and 8 follow a gap.
+    lists = [
+        [(0, 0)],
+        [],
+        [(0, 1)],
+        [(10, 0), (100, 1)],
+        [(1, 0)],
+        [(70, 1), (80, 0), (90, 1)],
+        [(0, 1), (2, 0), (5, 1)],
+        ('late', []),
+        ('late', [(0, 0), (20, 1)]),
+        [(31, 0)],
+    ]
+    for channel in range(2):
+        for symbol, starts in enumerate(lists):
+            first = s.add_symbol(channel, symbol, size, low_order_points(s, 4 if channel == 0 else 6),
+                                 gap=6 if symbol in (2, 4, 8) else 0)
+            if isinstance(starts, tuple):
+                s.add_list(channel, first, symbol, starts[1])
+            else:
+                s.add_list(channel, max(0, first - size), symbol, starts)
+        s.add_list(channel, max(0, len(s.beats[channel]) - size), len(lists), [])
+    s.run_channels()
+    s.run_frames()
+    s.config_ops()
+    s.op(START)
+    s.op(WAIT_DONE)
+    s.counter_ops()
+    s.write_files()
+    print('stale:', [[(c.profile, c.half, len(c.llrs)) for c in cws] for cws in s.codewords], s.channel_counters)
+
+
 def frames():
     s = Scenario('frames', 61)
     s.flows = {7: 0x77777}
@@ -812,7 +856,7 @@ def ldpc():
 
 
 if __name__ == '__main__':
-    wanted = sys.argv[1:] or ['orders', 'workload', 'codewords', 'frames', 'reseq', 'reseq_drops', 'apb', 'ldpc',
-                              'reset', 'split']
+    wanted = sys.argv[1:] or ['orders', 'workload', 'codewords', 'stale', 'frames', 'reseq', 'reseq_drops', 'apb',
+                              'ldpc', 'reset', 'split']
     for name in wanted:
         globals()[name]()
