@@ -85,8 +85,9 @@ RTL (sign-off bench check, commit 27673b8 and later). Sign-off figures that clos
        and the drop roughly doubles past the limit.
      - medium
      - Checkerboard model for the power sources and the shift IR run, mesh sized for it.
-     - Sign-off IR check: the sources follow the checkerboard, but the first whole run fails at 119.5% because of
-       obstructed grid vias, which is open. Our shift IR run is not written yet.
+     - Sign-off IR check with the checkerboard sources: 1.88% on VDD and 1.50% on VSS at 1.0 times full load
+       against 2.4% (run r08). Our shift IR check on the shift simulation's activity: 0.81% and 0.96% at 1.25 times
+       against 3% (run r07 layout), and it fails with the feed points of one bump a rail.
    * - R11
      - In shift ``clk`` and ``pclk`` are one clock, and a ``pclk``-launched handshake bit into a ``clk`` D pin showed
        about -85 ps of hold at FF, which may not be buffered on a functional path.
@@ -101,8 +102,8 @@ RTL (sign-off bench check, commit 27673b8 and later). Sign-off figures that clos
      - medium
      - SRAM clock pins about 60 ps early on the register tree. Hold buffers counted. Starting utilization defined on cells
        after scan replacement.
-     - Runs table (63,515 cells at synthesis, 77,239 routed) and the CI utilization check (52.95%).
-       SRAM clocks 46 to 73 ps early; hold met at FF in every mode.
+     - Runs table (63,502 cells at synthesis, 77,165 routed in r07) and the CI utilization check (52.95%).
+       SRAM clocks 44 to 65 ps early in r07; hold met at FF in every mode (+5.3 ps, run r08).
    * - R13
      - In a modem ``tck`` is stopped with ``trst_n`` low. With a synchronous TAP reset, test mode or BIST enable could come up
        set at power-up, bypassing the reset synchronizers or taking the SRAMs from traffic.

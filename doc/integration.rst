@@ -102,7 +102,8 @@ Power and bumps
 ---------------
 
 The block's power comes from a bump array at 50 um pitch with VDD and VSS on alternate sites, 12 bumps per rail over the
-core, each taken as a 20 um pad feeding the M9 straps under it. The power mesh is on M8 and M9. Our IR figures hold only
+core, each taken as a 20 um pad feeding the M9 straps under it. The power mesh is on M8 and M9, and narrow M7 straps
+join it to the rails. Our IR figures hold only
 for that source model. If the chip's bumps sit otherwise over the block, the IR check must be run again with the chip's sources.
 The block's own share of the drop is 3% per rail at 1.25 times the higher of full load and scan shift.
 The drop in the package and above the bumps adds to it and must be budgeted at chip level.
@@ -151,12 +152,8 @@ it they count from the clock edge.
 Open
 ----
 
-The RTL is frozen at commit 27673b8, and the first whole sign-off run (run record "First whole sign-off run")
-passes every check but two. Open are:
+The RTL is frozen at commit 27673b8, and the whole sign-off run r08 (commit 3131029) ended in SIGNOFF PASS.
+Open are:
 
-* Static IR drop (119.5% on VDD against 2.4%) and 1,679 DRC markers, all in the power grid, which needs to be rebuilt in one
-  pass with the kit's via pitches. No IR figure in these notes holds until then.
-* IR drop in scan shift at 1.25 times, from the shift simulation's activity.
-* The LEF abstract and the Liberty model of the block, at SS and FF from separate sessions.
-* Power and IR rest on the typical-only fakeram views and stay estimates, as will the Liberty model's SRAM arcs.
+* Power and IR rest on the typical-only fakeram views and stay estimates, as do the timing models' SRAM arcs.
 * A check of the odd-order label map against the constellation mapping of the DOCSIS 3.1 Physical Layer Specification.

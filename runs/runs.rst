@@ -68,3 +68,33 @@ area with taps and macros.
      - 1,679 (grid vias)
      - 35,380
      - 77,239
+   * - r06 grid in one pass, M7 straps at 16 um
+     - fa001dd
+     - routed, sign-off IR only
+     - +26.0 (flow)
+     - 0
+     - +12.0 (flow)
+     - 0
+     - not run
+     - 35,491
+     - 78,543
+   * - r07 M7 straps at 8 um, whole sign-off
+     - 595754f
+     - sign-off
+     - +38.1
+     - 0
+     - +5.3
+     - 0
+     - 0 (judged classes)
+     - 35,350
+     - 77,165
+   * - r08 whole sign-off, pending list removed
+     - 3131029
+     - sign-off, SIGNOFF PASS
+     - +38.1
+     - 0
+     - +5.3
+     - 0
+     - 0 (judged classes)
+     - 35,350
+     - 77,165

@@ -11,52 +11,52 @@ are in [doc/interface.rst](doc/interface.rst).
 
 ![layout](runs/ocm_layout.png)
 
-The placed design of run r03: tables west, codeword buffers along the north edge, reorder RAM east.
+The routed design of run r07, supply grid and fill hidden: tables west, codeword buffers along the north edge,
+reorder RAM east.
 
 ## Targets and results
 
-Figures come from the first whole sign-off run (run record r05) on commit fe34589 (RTL unchanged since
-27673b8) unless a row names another run. Runs are listed in
-[runs/runs.rst](runs/runs.rst).
+Figures come from the whole sign-off run r08 on commit 3131029 (layout of 595754f, RTL frozen at 27673b8),
+which ended in SIGNOFF PASS, and from the project's own checks on the same layout (run record r07), unless a row
+names another run. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met in func, capture, bist; 250 MHz in shift | met in every mode at SS and FF with extracted parasitics and 5% OCV (sign-off slack: 78 of 78 items) | r05 |
-| APB and TAP clocks | 250 MHz and 50 MHz, asynchronous | met; crossings bounded and listed by scheme | r05 |
-| uncertainty | 30 ps setup, 10 ps hold | in the constraints of all four modes | r05 |
-| port budgets | 400 / 450 / 500 / 550 ps, APB and TAP half their period | at the mean clock arrival; port registers within 13.3 ps of the mean | r04, r05 |
-| scan chains | 16, lengths within 2% | 16 chains of 1,020 or 1,021 (0.10%), every chain shifts on the final netlist | r03, r05 |
-| outline | 3:2, long edges north and south, 53% starting utilization | core 309.4 x 206.3 um, 52.95% | r03 |
+| core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met in func, capture, bist; 250 MHz in shift | met in every mode at SS and FF with extracted parasitics and 5% OCV; worst setup +38.1 ps, worst hold +5.3 ps (78 of 78 items) | r08 |
+| APB and TAP clocks | 250 MHz and 50 MHz, asynchronous | met; crossings bounded and listed by scheme | r08 |
+| uncertainty | 30 ps setup, 10 ps hold | in the constraints of all four modes | r08 |
+| port budgets | 400 / 450 / 500 / 550 ps, APB and TAP half their period | at the mean clock arrival; port registers within 11.1 ps of the mean | r07, r08 |
+| scan chains | 16, lengths within 2% | 16 chains of 1,020 or 1,021 (0.10%), every chain shifts on the final netlist | r07 |
+| outline | 3:2, long edges north and south, 53% starting utilization | core 309.4 x 206.3 um, die 312.7 x 208.4 um, 52.95%; 55.38% final | r03, r07 |
 | pin sides | equalizer west, LDPC and pass-through out north, pass-through in south, rest east | all 1,356 pins on their edges | r03 |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 (cell pins on M1), mesh on M8 and M9 | r03, r05 |
-| SLVT share | at most 32% of cells | 5.0% | r04 |
-| static IR at 1.25 times full load | under 3% per rail (2.4% at 1.0 times) | **not met**: 119.5% VDD, 115.7% VSS, grid fault (see status) | r05 |
-| IR in scan shift | under 3% at 1.25 times | **not run** | |
-| throughput | at least 1,980 subcarriers per 1,000 cycles, 990 per mille of the lanes | 2,000 and 1,000 | bench workload |
-| DRC | no class of error beyond a stock block's | **not met**: 1,678 V6 spacing markers in the grid's via arrays, 1 M9 spacing | r05 |
-| LVS, routing, antennas | clean | clean | r05 |
-| cells | about 52,000 (estimate) | 63,515 at synthesis, 77,239 routed | r01, r04 |
-| power at full load, typical corner | | 97 mW with the SRAMs' fixed 42 mW (estimate: the SRAM views are typical only) | r05 |
-
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 (cell pins on M1); mesh on M8 and M9, fed from the M1/M2 rails through M7 straps | r07, r08 |
+| SLVT share | at most 32% of cells | 3.79% | r07 |
+| static IR, full load | under 3% per rail at 1.25 times (2.4% at 1.0 times) | 1.88% VDD, 1.50% VSS at 1.0 times (estimate: SRAM views typical only) | r08 |
+| static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW) | r07 |
+| clock trees | | clk 296 ps insertion, 31.1 ps register skew, SRAM pins 62 ps early; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check) | r07 |
+| throughput | at least 1,980 subcarriers per 1,000 cycles, 990 per mille of the lanes | 2,000 and 1,000 | r08 bench |
+| DRC | no class of error beyond a stock block's | none in the judged classes (the deck ran on 135 of 672 windows) | r08 |
+| LVS, routing, antennas | clean | clean | r08 |
+| cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | r08, r07 |
+| power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | r08 |
 
 ## Status
 
-The block is **not signed off**. The first whole sign-off run (r05) passes every check but two, which
-stand in [signoff/pending](signoff/pending): static IR drop and DRC, both in the power grid. Its record check
-also failed, as no figures were recorded yet; partial runs have since recorded the size, placement and bench
-figures in `runs/signoff.csv`. The grid stage
-builds the M8/M9 mesh in a second pass that leaves most via stacks from the rails obstructed, and its M6 to M7
-via arrays are at too fine a pitch. Reworking the grid script, then rerunning the layout and the sign-off,
-is the next work.
+The block is **signed off** at the level `ocm`: the whole sign-off run r08 (commit 3131029) ended in
+SIGNOFF PASS with 29 checks passed, and the project's own checks pass on the same layout, each also seen to
+fail on its bad input (run record r07): scan shift through all 16 chains, BIST naming a seeded fault, the
+four-state reset check, SLVT share, start and final utilization, clock insertion and skew per clock, static
+IR in scan shift at 1.25 times, and the hand-off views read back against the netlist's ports. There is no
+pending item.
 
-Closed: the RTL and its testbench (twelve runs, coverage at the 90% bar, mutants 28 of 30 and 18 of 20), equivalence
-of the placed and the final netlist with the RTL, gate-level simulation of both netlists, timing in all four
-modes at both corners, electrical rules, crossings, structure, placement, routing, LVS, power, the
-floorplan and scan targets, and the own netlist checks (every chain shifts, BIST names a seeded fault,
-no control output unknown after reset with tck stopped).
+The bench was improved after r08: the codewords run now ends with stale descriptor lists, and bist_fault
+seeds a fault in every macro. The sign-off's bench, coverage, mutation and gate-level checks were rerun on it
+(run r09); two mutants survive (16 and 22), and the record argues both equivalent in zero-delay simulation.
 
-Open: IR drop and the grid's DRC markers; the shift IR run at 1.25 times; the LEF and Liberty hand-off views
-(the Makefile builds GDS, netlist, SPEF and the SDC set, not yet an abstract or a timing model).
+Known limits: power and IR rest on the fakeram views, which are typical only, so they are estimates; the DRC
+check samples windows of the die; the equivalence of 357 of 52,422 compare points rests on random
+simulation. The odd-order label map is not yet checked against the constellation mapping of the DOCSIS 3.1
+Physical Layer Specification.
 
 RTL freeze: the RTL is frozen at commit 27673b8. Later RTL changes need a reason from a report, a review or a
 failing test, written in their commit.
@@ -78,9 +78,12 @@ the placed design's constraints and taps. It took 13 minutes on the 15 cores of 
 | `make synth` | synthesis to `build/ocm/synth/ocm.v` |
 | `make place` | floorplan, power grid, scan replacement, global placement, chain stitching, detail placement |
 | `make layout` | clock trees, timing repair, global and detailed routing, fill, final netlist and parasitics, merged GDS |
-| `make signoff` | the whole sign-off run and the project's own checks on the final netlist |
+| `make signoff` | the whole sign-off run, then every own check and its bad case, and the hand-off views |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make scan_shift bist_netlist reset_xcheck` | own netlist checks: every chain shifts, BIST on the netlist, four-state reset |
+| `make slvt_share final_utilization clock_skew` | own layout checks: SLVT share, start and final utilization, clock insertion and skew |
+| `make shift_ir` | own static IR check in scan shift at 1.25 times, on the shift simulation's activity |
+| `make handoff` | hand-off views in `build/ocm/handoff/`: LEF, Liberty at SS and FF, SPEF, netlists, chain order, GDS, SDC |
 | `make model` | the Murphi models of the resequencer (Debian package rumur; not run in CI) |
 
 Every result rebuilds from the committed files with `make signoff`. `build/` may be a link to a
@@ -97,7 +100,7 @@ step, with versions, is in [tools/README.rst](tools/README.rst).
 | `rtl/` | SystemVerilog, one module per file; top `ocm` |
 | `tb/` | testbench, run list, SRAM and clock-gate simulation models |
 | `model/` | Python reference model, vector generator, Murphi models |
-| `tests/` | own netlist checks (scan shift, BIST, four-state reset), bad cases in `tests/cases/` |
+| `tests/` | own checks on the final netlist and layout (scan shift, BIST, four-state reset, SLVT, utilization, clocks, shift IR), bad cases in `tests/cases/` |
 | `constraints/` | SDC by mode: `func`, `shift`, `capture`, `bist` |
 | `flow/` | layout scripts on OpenROAD commands, one per stage |
 | `tools/` | everything that names a specific synthesis, layout, simulation or equivalence tool |
