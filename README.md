@@ -71,7 +71,7 @@ The test command, which CI runs, is
 It runs the reference model's self-test, the sign-off command's lock, design, testbench, coverage and
 mutation checks, the flow through detail placement, the floorplan and scan target check (and its failure
 on a turned macro), the equivalence proof of the placed netlist against the RTL, and the early sign-off of
-the placed design's constraints and taps. It took 13 minutes on the 15 cores of the build machine.
+the placed design's constraints and taps. From a clean clone with an empty HOME it took 11 minutes on the 15 cores of the build machine (commit a19c9c3).
 
 | target | what it does |
 |---|---|
