@@ -71,6 +71,11 @@ runs/ocm_detail_place.png: flow/picture.tcl $(LAYOUT_DIR)/detail_place.odb
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(LAYOUT_DIR) PICTURE_STAGE=detail_place PICTURE=$@ \
 		$(IMAGE_VIEWER) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -30 $(LAYOUT_DIR)/picture.log; exit 1)
 
+# The README's picture: the routed design at 0.6 um a pixel.
+runs/ocm_layout.png: flow/picture.tcl $(LAYOUT_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(LAYOUT_DIR) PICTURE_STAGE=final PICTURE_RESOLUTION=0.6 PICTURE=$@ \
+		$(IMAGE_VIEWER) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -30 $(LAYOUT_DIR)/picture.log; exit 1)
+
 .PHONY: floorplan power_grid place clock_tree timing_repair global_route route layout final_report layout_timing \
 	layout_picture check_targets check_targets_bad
 floorplan: $(LAYOUT_DIR)/floorplan.odb
@@ -83,7 +88,7 @@ route: $(LAYOUT_DIR)/route.odb
 layout: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 final_report: $(LAYOUT_DIR)/reports/final.rpt
 layout_timing: $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_DIR)/reports/summary_$(mode).rpt)
-layout_picture: runs/ocm_detail_place.png
+layout_picture: runs/ocm_detail_place.png runs/ocm_layout.png
 
 check_targets: $(LAYOUT_DIR)/detail_place.odb
 	$(PYTHON) flow/check_targets.py --def $(LAYOUT_DIR)/detail_place.def \
