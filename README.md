@@ -83,6 +83,7 @@ the placed design's constraints and taps. From a clean clone with an empty HOME 
 | `make scan_shift bist_netlist reset_xcheck` | own netlist checks: every chain shifts, BIST on the netlist, four-state reset |
 | `make slvt_share final_utilization clock_skew` | own layout checks: SLVT share, start and final utilization, clock insertion and skew |
 | `make shift_ir` | own static IR check in scan shift at 1.25 times, on the shift simulation's activity |
+| `make layout_picture` | the pictures in `runs/` of the placed and the routed design |
 | `make handoff` | hand-off views in `build/ocm/handoff/`: LEF, Liberty at SS and FF, SPEF, netlists, chain order, GDS, SDC |
 | `make model` | the Murphi models of the resequencer (Debian package rumur; not run in CI) |
 
