@@ -98,3 +98,13 @@ area with taps and macros.
      - 0 (judged classes)
      - 35,350
      - 77,165
+   * - r10 clean rebuild, make signoff
+     - 3bbac91
+     - sign-off and own checks, SIGNOFF PASS
+     - +38.1
+     - 0
+     - +5.3
+     - 0
+     - 0 (judged classes)
+     - 35,350
+     - 77,165

@@ -47,7 +47,8 @@ SIGNOFF PASS with 29 checks passed, and the project's own checks pass on the sam
 fail on its bad input (run record r07): scan shift through all 16 chains, BIST naming a seeded fault, the
 four-state reset check, SLVT share, start and final utilization, clock insertion and skew per clock, static
 IR in scan shift at 1.25 times, and the hand-off views read back against the netlist's ports. There is no
-pending item.
+pending item. A clean clone's `make signoff` at commit 3bbac91 rebuilt the same final layout byte for
+byte and passed again, own checks and hand-off views included (run record r10, 72 minutes).
 
 The bench was improved after r08: the codewords run now ends with stale descriptor lists, and bist_fault
 seeds a fault in every macro. The sign-off's bench, coverage, mutation and gate-level checks were rerun on it
