@@ -10,6 +10,21 @@ SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 all: place
 
+# CONTENT STAMPS
+# A step is redone when the content of its sources changes, not their dates, so that a new checkout over a
+# kept build folder starts nothing. A stamp holds the checksums of its sources and is written again only
+# when they differ, and make then compares the step's outputs with the stamp's date.
+# $(1) stamp file, $(2) sources.
+define content_stamp
+$(1): stamp_force
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: stamp_force
+stamp_force:
+
 include tools/synth.mk
 include tools/layout.mk
 include flow/layout.mk

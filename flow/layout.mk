@@ -10,54 +10,69 @@ LAYOUT_MODES := func capture bist shift
 IMAGE_VIEWER ?= openroad -no_splash
 PYTHON ?= python3
 
+STAMP_DIR := $(LAYOUT_DIR)/stamps
+
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)
 	NETLIST=$(LAYOUT_NETLIST) BUILD_DIR=$(LAYOUT_DIR) $(LAYOUT) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
 		|| (tail -30 $(LAYOUT_DIR)/$(2).log; exit 1)
 endef
 
-$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl $(LAYOUT_NETLIST) $(LAYOUT_COMMON)
+$(eval $(call content_stamp,$(STAMP_DIR)/floorplan.sum,flow/floorplan.tcl $(LAYOUT_COMMON)))
+$(LAYOUT_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sum $(LAYOUT_NETLIST)
 	$(call layout_stage,flow/floorplan.tcl,floorplan)
 
-$(LAYOUT_DIR)/power_grid.odb: flow/power_grid.tcl $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_COMMON)
+$(eval $(call content_stamp,$(STAMP_DIR)/power_grid.sum,flow/power_grid.tcl $(LAYOUT_COMMON)))
+$(LAYOUT_DIR)/power_grid.odb: $(STAMP_DIR)/power_grid.sum $(LAYOUT_DIR)/floorplan.odb
 	$(call layout_stage,flow/power_grid.tcl,power_grid)
 
-$(LAYOUT_DIR)/scan_insert.odb: flow/scan_insert.tcl $(LAYOUT_DIR)/power_grid.odb $(LAYOUT_COMMON)
+$(eval $(call content_stamp,$(STAMP_DIR)/scan_insert.sum,flow/scan_insert.tcl $(LAYOUT_COMMON)))
+$(LAYOUT_DIR)/scan_insert.odb: $(STAMP_DIR)/scan_insert.sum $(LAYOUT_DIR)/power_grid.odb
 	$(call layout_stage,flow/scan_insert.tcl,scan_insert)
 
-$(LAYOUT_DIR)/global_place.odb: flow/global_place.tcl $(LAYOUT_DIR)/scan_insert.odb $(LAYOUT_COMMON) $(LAYOUT_SDC)
+$(eval $(call content_stamp,$(STAMP_DIR)/global_place.sum,flow/global_place.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC)))
+$(LAYOUT_DIR)/global_place.odb: $(STAMP_DIR)/global_place.sum $(LAYOUT_DIR)/scan_insert.odb
 	$(call layout_stage,flow/global_place.tcl,global_place)
 
-$(LAYOUT_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_DIR)/global_place.odb $(LAYOUT_COMMON)
+$(eval $(call content_stamp,$(STAMP_DIR)/scan_stitch.sum,flow/scan_stitch.tcl $(LAYOUT_COMMON)))
+$(LAYOUT_DIR)/scan_stitch.odb: $(STAMP_DIR)/scan_stitch.sum $(LAYOUT_DIR)/global_place.odb
 	$(call layout_stage,flow/scan_stitch.tcl,scan_stitch)
 
-$(LAYOUT_DIR)/detail_place.odb: flow/detail_place.tcl $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_COMMON) $(LAYOUT_SDC)
+$(eval $(call content_stamp,$(STAMP_DIR)/detail_place.sum,flow/detail_place.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC)))
+$(LAYOUT_DIR)/detail_place.odb: $(STAMP_DIR)/detail_place.sum $(LAYOUT_DIR)/scan_stitch.odb
 	$(call layout_stage,flow/detail_place.tcl,detail_place)
 
-$(LAYOUT_DIR)/clock_tree.odb: flow/clock_tree.tcl $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_COMMON) $(LAYOUT_SDC)
+$(eval $(call content_stamp,$(STAMP_DIR)/clock_tree.sum,flow/clock_tree.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC)))
+$(LAYOUT_DIR)/clock_tree.odb: $(STAMP_DIR)/clock_tree.sum $(LAYOUT_DIR)/detail_place.odb
 	$(call layout_stage,flow/clock_tree.tcl,clock_tree)
 
-$(LAYOUT_DIR)/timing_repair.odb: flow/timing_repair.tcl $(LAYOUT_DIR)/clock_tree.odb $(LAYOUT_COMMON) $(LAYOUT_SDC)
+$(eval $(call content_stamp,$(STAMP_DIR)/timing_repair.sum,flow/timing_repair.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC)))
+$(LAYOUT_DIR)/timing_repair.odb: $(STAMP_DIR)/timing_repair.sum $(LAYOUT_DIR)/clock_tree.odb
 	$(call layout_stage,flow/timing_repair.tcl,timing_repair)
 
-$(LAYOUT_DIR)/global_route.odb: flow/global_route.tcl $(LAYOUT_DIR)/timing_repair.odb $(LAYOUT_COMMON) $(LAYOUT_SDC)
+$(eval $(call content_stamp,$(STAMP_DIR)/global_route.sum,flow/global_route.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC)))
+$(LAYOUT_DIR)/global_route.odb: $(STAMP_DIR)/global_route.sum $(LAYOUT_DIR)/timing_repair.odb
 	$(call layout_stage,flow/global_route.tcl,global_route)
 
-$(LAYOUT_DIR)/route.odb: flow/route.tcl $(LAYOUT_DIR)/global_route.odb $(LAYOUT_COMMON)
+$(eval $(call content_stamp,$(STAMP_DIR)/route.sum,flow/route.tcl $(LAYOUT_COMMON)))
+$(LAYOUT_DIR)/route.odb: $(STAMP_DIR)/route.sum $(LAYOUT_DIR)/global_route.odb
 	$(call layout_stage,flow/route.tcl,route)
 
 # FINISH
 # The GDS is streamed from the final DEF, so that it holds the same cells and wires as the database.
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: flow/finish.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_COMMON)
+$(eval $(call content_stamp,$(STAMP_DIR)/finish.sum,flow/finish.tcl $(LAYOUT_COMMON)))
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(STAMP_DIR)/finish.sum $(LAYOUT_DIR)/route.odb
 	$(call layout_stage,flow/finish.tcl,finish)
 
-$(LAYOUT_DIR)/final.gds: flow/merge_gds.py $(LAYOUT_DIR)/final.def flow/settings.tcl
+$(eval $(call content_stamp,$(STAMP_DIR)/merge_gds.sum,flow/merge_gds.py flow/settings.tcl))
+$(LAYOUT_DIR)/final.gds: $(STAMP_DIR)/merge_gds.sum $(LAYOUT_DIR)/final.def
 	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(LAYOUT_DIR)/final.def --output $@ \
 		> $(LAYOUT_DIR)/merge_gds.log 2>&1 || (tail -30 $(LAYOUT_DIR)/merge_gds.log; exit 1)
 
-$(LAYOUT_DIR)/reports/final.rpt: flow/final_report.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_COMMON) $(LAYOUT_SDC)
+$(eval $(call content_stamp,$(STAMP_DIR)/final_report.sum,flow/final_report.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC)))
+$(LAYOUT_DIR)/reports/final.rpt: $(STAMP_DIR)/final_report.sum $(LAYOUT_DIR)/final.odb
 	$(call layout_stage,flow/final_report.tcl,final_report)
 
 $(LAYOUT_DIR)/reports/summary_%.rpt: flow/report_timing.tcl $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_SDC)
