@@ -185,7 +185,7 @@ while its profile is disabled and not in use. A codeword that names a disabled p
 Demapper lanes
 ~~~~~~~~~~~~~~
 
-``LANES`` is 2 per channel, four lanes in all. A lane takes one subcarrier a cycle and makes up to 12 LLRs with the
+``LANES`` sets the lanes per channel, 1 or 2, and is 1 in this design (see "Size"). A lane takes one subcarrier a cycle and makes up to 12 LLRs with the
 arithmetic of "Interface of ocm", "LLRs". It has six stages: cross fold, gain product (one product per axis, since gain times T minus
 the magnitude of gain times f equals gain times the fold), two stages of two folds, one of the last fold, and the final scale and
 saturate, with each fold's scale and saturate in the stage after it. The latency is fixed and exported as ``LATENCY`` in ``ocm_pkg``. With ``LANES`` = 1 the block also builds,
@@ -615,6 +615,12 @@ The testbench's workload run drives both channels at full burst rate with mid-be
 ``FIGURE subcarriers_per_kcycle`` (both channels) and ``FIGURE lane_occupancy_permille`` (subcarriers accepted per lane-cycle),
 over the window from the first to the last accepted beat. The specification asks at least 1,980 and 990.
 A design without bubbles gives 4,000 and 1,000 with two lanes, and 2,000 and 1,000 with one.
+The testbench takes the lane count from the design and not from a plusarg, because it may not read the
+parameter (the same bench runs on flat netlists). A channel's peak rate over any 64 cycles, rounded, is its
+number of lanes, since a lane takes one subcarrier a cycle. A single gap between beats is not used, because
+the ingress skid buffer can take two beats back to back with one lane. `make bench_lanes2` runs the workload
+on a copy of the RTL with ``LANES`` = 2. Note that a design whose lanes never reach their full rate for 64
+cycles would be counted with fewer lanes, so the lane count rests on the peak and not on the parameter itself.
 
 Verification
 ------------

@@ -40,7 +40,7 @@ model = ["tb/models/fakeram_256x64.v"]
 # POWER
 # The full-load workload gives the activity; the SRAMs add the specification's fixed power.
 [power]
-workload = "test=workload,lanes=2"
+workload = "test=workload"
 
 # SCAN
 [[inserted]]
