@@ -6,7 +6,7 @@ PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: all ci bench model-test cases synth signoff early model clean
+.PHONY: all ci bench model-test cases synth signoff release early model clean
 
 all: place
 
@@ -49,9 +49,14 @@ early: $(LAYOUT_DIR)/detail_place.def
 OWN_CHECKS := scan_shift scan_shift_bad bist_netlist bist_netlist_bad reset_xcheck reset_xcheck_bad \
 	slvt_share slvt_share_bad final_utilization final_utilization_bad clock_skew clock_skew_bad \
 	shift_ir shift_ir_bad handoff
+SIGNOFF_OPTIONS ?=
 signoff: layout signoff/power_sources.toml
-	status=0; signoff run signoff/ocm.toml || status=1; \
+	status=0; signoff run signoff/ocm.toml $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
+
+# A release is the same run under the release bars, where nothing may stand open.
+release:
+	$(MAKE) signoff SIGNOFF_OPTIONS=--release
 
 # CONTINUOUS INTEGRATION
 # Bench and lock first, then the flow through placement with its own checks.

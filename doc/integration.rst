@@ -1,9 +1,9 @@
 Integration notes for ocm
 =========================
 
-``ocm`` is a flat hard block of 300 x 200 um (core, first estimate) with pins on all four edges: equalizers west,
-LDPC decoder and the SC-QAM bus's exit north, the SC-QAM bus's entry south, descriptors, APB, TAP and scan east.
-Ports and registers are in "Interface of ocm". These notes give what the chip has to provide and what it gets.
+``ocm`` is a flat hard block of 312.66 x 208.44 um (die of the final layout, commit 3bbac91) with pins on all four edges:
+equalizers west, LDPC decoder and the SC-QAM bus's exit north, the SC-QAM bus's entry south, descriptors, APB, TAP and
+scan east. Ports and registers are in "Interface of ocm". These notes give what the chip has to provide and what it gets.
 
 Clocks
 ------
@@ -25,29 +25,103 @@ Clocks
      - up to 50 MHz
 
 In shift the tester drives ``clk`` and ``pclk`` from one source at 250 MHz, in phase at the block's pins.
-The block's SDC times them as one clock there, so a skew between them at the boundary comes out of the shift hold margin.
+The shift SDC gives both clocks the same waveform and times them together, so a skew between the two pins moves every
+timed path that starts on one tree and ends on the other. There are two such paths in shift. Chain 15 passes from the
+``clk`` tree to the ``pclk`` tree through the block's only lockup latch, and its last flop, on ``pclk``, drives
+``scan_out[15]``, whose budget counts from ``clk``. No chain passes from ``pclk`` to ``clk``. The functional crossings
+capture nothing in shift, because scan enable selects the scan input, so their hold check is cut and their setup is a
+bound of one period that ignores clock latency.
+
+With *s* the delay of ``pclk`` after ``clk`` at the pins, the worst slacks of these paths in the sign-off's shift timing
+of the final layout (commit 3bbac91) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - check
+     - slack, in phase
+     - slack with skew *s*
+   * - lockup latch to the first ``pclk`` flop of chain 15
+     - hold at FF
+     - 2,182 ps
+     - 2,182 ps - *s*
+   * - lockup latch to the first ``pclk`` flop of chain 15
+     - setup at SS
+     - 1,444 ps
+     - 1,444 ps + *s*
+   * - last flop of chain 15 to ``scan_out[15]``
+     - output hold at FF
+     - 59 ps
+     - 59 ps + *s*
+   * - last flop of chain 15 to ``scan_out[15]``
+     - output setup at SS
+     - 1,818 ps
+     - 1,818 ps - *s*
+
+So ``pclk`` may reach the pins up to 1.8 ns after ``clk`` and up to 59 ps before it. The early side is limited by the
+hold of ``scan_out[15]`` against the minimum output delay of 0. The lockup crossing alone takes ``pclk`` 2.18 ns late
+or 1.44 ns early, because the latch is transparent while ``clk`` is low and passes the data half a shift period ahead
+of the ``pclk`` edge that captures it. A tester that strobes ``scan_out[15]`` with ``pclk`` is held only to the lockup
+figures.
 
 Resets and sequencing
 ---------------------
 
-The three resets are independent, and the block needs no order between them.
+At power-up:
 
-* ``rst_n`` asserts asynchronously and must be released in step with ``clk`` (the block resynchronizes it anyway).
-  ``clk`` must run during the reset, because the registers reset synchronously behind the synchronizer.
-* ``presetn`` likewise on ``pclk``.
-* ``trst_n`` must be low at power-up. It clears the TAP, test mode and BIST enable without ``tck``.
-  Hold it low, or pulse it, before releasing the core from reset.
+1. ``trst_n`` must be low from power-up. It puts the TAP in Test-Logic-Reset without ``tck`` and so clears test mode and
+   BIST enable. Left unknown, test mode would bypass the reset synchronizers, and BIST enable would take the SRAMs away
+   from traffic. In mission mode ``trst_n`` can stay low with ``tck`` stopped.
+2. ``rst_n`` and ``presetn`` must be low together for at least four ``pclk`` cycles, with ``clk`` and ``pclk`` running
+   and ``trst_n`` already asserted. Two cycles leave the APB request toggle unknown when the core leaves reset.
+3. ``rst_n`` is released in step with ``clk`` and ``presetn`` in step with ``pclk``, in either order. The block
+   resynchronizes both.
+4. APB accesses start four or more ``pclk`` cycles after ``rst_n`` rises. An earlier one may end with ``apb_pslverr``
+   and no effect. A bring-up writes the tables of disabled profiles, enables the profiles (``PROFILE_ENABLE``),
+   writes the flow table (``FLOW``) and enables the channels (``CTRL``).
 
-After ``rst_n`` rises, start APB accesses four or more ``pclk`` cycles later. An earlier one may end with
-``apb_pslverr`` and no effect. A bring-up writes the tables of disabled profiles, enables the profiles (``PROFILE_ENABLE``),
-writes the flow table (``FLOW``) and enables the channels (``CTRL``).
+After power-up each reset can be used alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it resets
+     - what the chip must do
+     - first accesses after the release
+   * - ``rst_n``
+     - The whole ``clk`` domain, with configuration, counters, buffer ownership and the BIST status.
+       The ready and valid outputs fall with ``rst_n``.
+     - Run ``clk`` during the reset, because the registers reset synchronously behind the synchronizer.
+       The decoder drops its ownership of every half.
+     - Ready and valid outputs stay low for at least two ``clk`` cycles. APB accesses started four or more ``pclk``
+       cycles after the release are performed, and the bring-up is repeated.
+   * - ``presetn``
+     - The APB front end only. Core configuration, counters and tables are kept.
+     - Run ``pclk`` during the reset.
+     - ``apb_pready`` is low for two ``pclk`` cycles after the release. An access started then waits and is performed.
+   * - ``trst_n``
+     - The TAP state, instruction, test mode, BIST enable and mask, without ``tck``. Not the BIST status.
+     - Nothing more.
+     - A data register scan from Run-Test/Idle reads IDCODE. Traffic is not disturbed, and a BIST run in progress stops.
 
 Test modes through the TAP
 --------------------------
 
-The TAP is IEEE 1149.1 with a 4-bit instruction register and no boundary register. ``tdo`` changes on the rising edge
-of ``tck``, so the tester samples it on the next rising edge. It is never tri-stated. IDCODE is 0x10C3D001, and its
-manufacturer field (0x000) is set at chip level.
+The TAP is IEEE 1149.1 with a 4-bit instruction register and no boundary register. Its instructions, registers and
+BIST macro numbers are in "Interface of ocm", "TAP and test". IDCODE is 0x10C3D001. Its manufacturer field reads 0x000
+and is fixed in the netlist, so a chip that needs its own JEDEC code must give it from the chip's TAP.
+
+``tdo`` departs from the standard in two ways. It changes on the rising edge of ``tck`` instead of the falling edge,
+and it is driven low outside Shift-IR and Shift-DR instead of being tri-stated. The rising-edge launch gives the path
+out of the block a whole ``tck`` period, because launched on the falling edge it would have half a period and fail the
+10 ns output budget (specification, "TAP"). The chip samples ``tdo`` on the rising edge, as under the standard, and
+gets the same bits. That edge also changes ``tdo``, so the chip's capture must meet hold against it. ``tdo`` changes
+no sooner than 122 ps after ``tck`` reaches the TAP's registers (output hold slack at FF in the sign-off's func timing
+of the final layout, against a minimum output delay of 0), and this must cover the hold time of the capturing register
+and the ``tck`` skew between it and the block. A chip that joins ``tdo`` with other test outputs must select it with
+a multiplexer, because it is never released.
 
 Scan:
 
@@ -56,18 +130,66 @@ Scan:
    so ``rst_n`` and ``presetn`` act directly.
 3. Park the TAP in Run-Test/Idle and stop ``tck``. Test mode stays on while SCAN is the current instruction.
 4. Shift with ``scan_en`` high at 250 MHz on ``clk`` and ``pclk``, capture with ``scan_en`` low and at-speed ``clk`` pulses.
-   There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, of about 810 flops each (estimate).
-   The chain order, inversions included, comes with the netlist.
+   There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, of 1,020 flops each and 1,021 on chain 0,
+   so a load takes 1,021 shift cycles (4.1 us at 250 MHz). The chain order comes with the netlist.
 5. Leave by loading another instruction or pulsing ``trst_n``.
 
 Memory BIST:
 
 1. Release ``rst_n`` and run ``clk`` at 1.0 GHz. Traffic must be idle.
-2. Shift instruction 0011 (BIST_CTRL) and write 14 bits, enable (bit 13) set and the macro mask. Update-DR starts the run.
-3. Shift instruction 0100 (BIST_STATUS) and read 27 bits until done (bit 25) is set. A run takes about 2,600 ``clk``
-   cycles (estimate), so a poll 3 us after the start finds it done.
-4. Read the per-macro fail bits, the lowest-numbered failing macro and its first failing address.
+2. Shift instruction 0011 (BIST_CTRL) and write 14 bits with enable (bit 13) clear and the macro mask, then the same
+   mask with enable set. The second Update-DR starts the run. An Update-DR that finds enable already set starts nothing.
+3. Shift instruction 0100 (BIST_STATUS) and read 27 bits until done (bit 25) is set. Done is set 2,568 or 2,569 ``clk``
+   cycles after the Update-DR (2.57 us at 1.0 GHz) and is seen at ``tck`` two ``tck`` cycles later.
+4. Read the per-macro fail bits, the lowest-numbered failing macro and its first failing address. The macro table in
+   "Interface of ocm", "Memory BIST" gives each macro's instance and place on the die.
 5. Write BIST_CTRL with enable clear to return the SRAMs to traffic.
+
+A run leaves every word of the tested macros at zero, and entries held in the reorder RAM or the codeword buffers are
+lost. We reset the core after BIST and write the tables again before traffic.
+
+Test figures
+------------
+
+Counted on the final netlist and chain file of the final layout (commit 3bbac91), except the BIST run time, which was
+measured in the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - scan flops
+     - 16,321, every ``clk`` and ``pclk`` flip-flop except the reset synchronizers
+   * - flops off the chains
+     - 70: the 64 on ``tck`` (TAP) and the 6 of the three reset synchronizers (``u_rst_core``, ``u_rst_apb``,
+       ``u_apb.u_core_reset_sync``)
+   * - chains
+     - 16, chain 0 of 1,021 flops and chains 1 to 15 of 1,020 (0.10% apart)
+   * - clock trees on the chains
+     - chains 0 to 14 on ``clk`` only; chain 15 has 934 ``clk`` flops, the lockup latch and 86 ``pclk`` flops
+   * - lockup latches
+     - 1, ``scan_lockup_15`` (inserted as DLLx1, sized up to DLLx2 by timing repair, on the gated ``clk`` of the flop before it)
+   * - inversion from ``scan_in`` to ``scan_out``
+     - chain 0 inverts, chains 1 to 15 do not
+   * - clock gates
+     - 196 ICGx1, each driving 16 to 288 registers
+   * - registers behind a clock gate
+     - 12,083 of 16,391 flip-flops (73.7%)
+   * - BIST run
+     - 2,566 ``clk`` cycles with running set, done 2,568 or 2,569 cycles after the Update-DR
+
+The counts come from a script that reads the netlist, counts the cells by type and follows the chain file link by link
+through the scan-in pins. A register is behind a clock gate when its clock pin, traced back through the clock-tree buffers,
+reaches an ICGx1 output rather than a clock port. Every register of the 16,391 has its clock pin traced, and every gate drives
+at least one register. The chain file lists chain, position, instance and clock for each flop and the lockup latch, but
+no inversions. Every scan flop shifts through its inverting QN output, and the inversions at each position follow from
+the netlist.
+
+The BIST time was read in the testbench's tap and bist_fault runs on the RTL, from the enable reaching ``clk`` to done,
+in all 15 runs, over 14 masks including none, and was the same for every mask. It matches March C- on 256 words:
+10 operations an address give 2,560 cycles, the controller waits six more for the last compare, and the
+synchronizer and edge detector take two cycles before running is set.
 
 Pass-through
 ------------
@@ -101,12 +223,94 @@ without waiting for the previous symbol's beats to be accepted.
 Power and bumps
 ---------------
 
-The block's power comes from a bump array at 50 um pitch with VDD and VSS on alternate sites, 12 bumps per rail over the
-core, each taken as a 20 um pad feeding the M9 straps under it. The power mesh is on M8 and M9, and narrow M7 straps
-join it to the rails. Our IR figures hold only
-for that source model. If the chip's bumps sit otherwise over the block, the IR check must be run again with the chip's sources.
-The block's own share of the drop is 3% per rail at 1.25 times the higher of full load and scan shift.
-The drop in the package and above the bumps adds to it and must be budgeted at chip level.
+The power mesh is on M8 and M9, and narrow M7 straps join it to the rails. The grid and every IR figure of the block
+assume a bump array at 50 um pitch centred on the die, with VDD and VSS on alternate sites. On the die of
+312.66 x 208.44 um that is 7 columns by 5 rows. Bump centres lie at x = 6.33 + 50\ *i* (*i* = 0 to 6) and
+y = 4.22 + 50\ *j* (*j* = 0 to 4) um from the block's lower-left corner, with VDD where *i* + *j* is even:
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y (um)
+     - x = 6.33
+     - x = 56.33
+     - x = 106.33
+     - x = 156.33
+     - x = 206.33
+     - x = 256.33
+     - x = 306.33
+   * - 204.22
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 154.22
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 104.22
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 54.22
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 4.22
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+That makes 18 VDD and 17 VSS bumps. The outer sites lie 6.33 um from the west and east edges and 4.22 um from the
+south and north edges, so their pads reach past the die. Each bump is taken as a 20 um pad that feeds the M9 straps of
+its own net under it, at the pad's centre line and at its two edges. The power grid stage writes these feed points,
+104 for VDD and 103 for VSS, and both IR checks use them, the sign-off's through its copy in
+``signoff/power_sources.toml``. Our IR figures hold only for that source model. If the chip's bumps sit otherwise over
+the block, the IR check must be run again with the chip's sources.
+
+The block takes 3% of 0.70 V (21 mV) of static drop per rail at 1.25 times the higher of full load and scan shift.
+Static drop is linear in current, so the sign-off checks full load at 1.0 times against 2.4%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - limit
+     - VDD
+     - VSS
+     - run
+   * - full load, 1.0 times
+     - 2.4%
+     - 13.2 mV, 1.88%
+     - 10.5 mV, 1.50%
+     - r07, r08 (estimate: SRAM views typical only)
+   * - scan shift, 1.25 times
+     - 3%
+     - 5.6 mV, 0.81%
+     - 6.7 mV, 0.96%
+     - r07
+
+The drop in the package and above the bumps adds to the block's share and must be budgeted at chip level.
 
 Hand-off views
 --------------
@@ -122,14 +326,13 @@ both timing models back into an empty session and compares their pins with the p
    * - GDS
      - ``ocm.gds``, merged layout; the fakeram macros are empty cells, taken by their LEF
    * - abstract
-     - ``ocm.lef``, pins at the die edge on M4 to M7, VDD and VSS on the M9 straps, every layer from M1 to M9 blocked
-       over the whole die
+     - ``ocm.lef``, 312.66 x 208.44 um, 1,354 signal pins at the die edge on M4 to M7, VDD and VSS on the M9 straps
    * - timing model
      - ``ocm_ss.lib`` and ``ocm_ff.lib``, func mode at SS and FF, on the extracted parasitics
    * - netlist
      - ``ocm.v`` (and ``ocm_pg.v`` with supplies), the routed scan netlist
    * - scan chains
-     - ``scan_chains.txt``, the chain order, inversions included
+     - ``scan_chains.txt``, the chain order with the clock of each flop and the lockup latch
    * - SPEF
      - ``ocm.spef``, extracted parasitics, one set for both corners
    * - SDC
@@ -138,7 +341,11 @@ both timing models back into an empty session and compares their pins with the p
      - "Interface of ocm", "TAP and test"
 
 The block leaves no room for the chip's wires, so the abstract blocks each layer whole rather than tracing our shapes.
-The chip's router reaches the pins through the blockage.
+The hand-off step writes it with every occupied layer bloated to the die. In the abstract of the final layout
+that is one rectangle of the whole die on each routing layer, M1 to M9, and on each of the six threshold-voltage
+implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP). The supply pins are the 39 VDD and 40 VSS straps on M9,
+1.6 um wide and running the height of the core, which carry the bump feed points. The chip's router reaches the signal pins
+through the blockage.
 
 Each timing model comes from a session that holds only that corner's libraries, because with both loaded the fast model
 gets the slow clock-to-output. The models carry no driving cell on the inputs, so the chip's own drivers are timed in

@@ -576,11 +576,12 @@ error response, with no effect. No access is performed twice or lost across a re
 TAP and test
 ------------
 
-``tck``, ``trst_n``, ``tms``, ``tdi`` in; ``tdo`` out. IEEE 1149.1 state machine with a 4-bit instruction register,
-Capture-IR value 0001 and no boundary register. Shift registers shift towards ``tdo``, least significant bit first.
+``tck``, ``trst_n``, ``tms``, ``tdi`` in; ``tdo`` out. The controller follows the IEEE 1149.1 state machine,
+with a 4-bit instruction register whose Capture-IR value is 0001, and has no boundary register.
+Every shift register takes ``tdi`` into its most significant bit and shifts towards ``tdo``, least significant bit first.
 ``tdo`` is driven from a register on the rising edge of ``tck``, not the falling edge the standard calls for,
-so that the output keeps half a ``tck`` period of budget; the outside samples it on the next rising edge.
-``tdo`` is not tri-stated.
+so that the output keeps half a ``tck`` period of budget. The outside samples each bit on the next rising edge,
+which is the same bit as under the standard. ``tdo`` is low outside Shift-IR and Shift-DR and is not tri-stated.
 
 .. list-table::
    :header-rows: 1
@@ -588,27 +589,130 @@ so that the output keeps half a ``tck`` period of budget; the outside samples it
    * - code
      - instruction
      - data register
-     - action
+     - length
+     - Capture-DR loads
+     - Update-DR
    * - 0001
-     - IDCODE (after reset)
-     - 32 bits, 0x10C3D001 (version 1, part 0x0C3D, manufacturer field 0x000 to be set at chip level, bit 0 = 1)
-     -
+     - IDCODE, current after ``trst_n`` and in Test-Logic-Reset
+     - IDCODE
+     - 32
+     - 0x10C3D001
+     - no effect
    * - 0010
      - SCAN
-     - 1-bit bypass
-     - test mode is on while this instruction is current
+     - bypass
+     - 1
+     - 0
+     - no effect
    * - 0011
      - BIST_CTRL
-     - 14 bits: bit 13 enable, bits 12:0 macro mask
-     - Update-DR writes enable and mask; Capture-DR reads them
+     - BIST_CTRL
+     - 14
+     - enable and mask
+     - writes enable and mask
    * - 0100
      - BIST_STATUS
-     - 27 bits, read only
-     - bit 26 running, 25 done, 24:12 per-macro fail, 11:8 first failing macro, 7:0 its first failing address
-   * - others
+     - BIST_STATUS, read only
+     - 27
+     - the status
+     - no effect
+   * - 0000, 0101 to 1111
      - BYPASS
-     - 1 bit
-     -
+     - bypass
+     - 1
+     - 0
+     - no effect
+
+Test mode is set by the Update-IR that loads SCAN and cleared by the next Update-IR of any other code,
+by Test-Logic-Reset and by ``trst_n``. It stays on while the TAP is parked in Run-Test/Idle with ``tck`` stopped.
+IDCODE 0x10C3D001 holds version 1 in bits 31:28, part number 0x0C3D in bits 27:12, manufacturer field 0x000 in bits 11:1
+and bit 0 = 1. The value is fixed in the netlist.
+
+BIST_CTRL, reset by ``trst_n`` and by Test-Logic-Reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+     - description
+   * - 13
+     - enable
+     - 0
+     - puts every SRAM under its BIST collar; a rise starts a run (see `Memory BIST`_)
+   * - 12:0
+     - mask
+     - 0
+     - bit *m* selects macro *m* for the run
+
+BIST_STATUS, reset by the core reset (``rst_n``) and not by ``trst_n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+     - description
+   * - 26
+     - running
+     - 0
+     - a run is in progress
+   * - 25
+     - done
+     - 0
+     - the last run finished; cleared by the next start
+   * - 24:12
+     - fail
+     - 0
+     - bit 12 + *m*: macro *m* miscompared in the last run; written when done is set, 0 during a run
+   * - 11:8
+     - first macro
+     - 0
+     - the lowest-numbered macro whose fail bit is set; 0 when none failed
+   * - 7:0
+     - first address
+     - 0
+     - that macro's first failing address in the run; 0 when none failed
+
+The status lives in the ``clk`` domain. Running and done reach ``tck`` through two-flop synchronizers, so a capture
+shows them up to two ``tck`` cycles late. The other fields are captured without a synchronizer. They are written
+in the same ``clk`` cycle that sets done and then hold, so they are stable in every capture that shows done.
+A failure is read from the fail field, because first macro and first address are 0 both for macro 0 at
+address 0 and for a run without a miscompare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state or register
+     - ``trst_n`` low, or Test-Logic-Reset
+     - ``rst_n`` low
+   * - TAP state
+     - Test-Logic-Reset
+     - kept
+   * - current instruction
+     - IDCODE
+     - kept
+   * - test mode
+     - off
+     - kept
+   * - BIST_CTRL enable and mask
+     - 0
+     - kept
+   * - ``tdo``
+     - low
+     - kept
+   * - instruction and data shift stages
+     - not reset, loaded at Capture-IR and Capture-DR
+     - kept
+   * - BIST_STATUS
+     - kept
+     - 0
+
+``trst_n`` acts at once, without a ``tck`` edge. Test-Logic-Reset, reached with ``tms`` high on five ``tck`` edges,
+sets the same values on each ``tck`` edge in that state. After either, a data register scan from Run-Test/Idle reads
+IDCODE without an instruction scan.
 
 Test mode bypasses the reset synchronizers, so that ``rst_n`` and ``presetn`` act directly, and is held by the tester
 through scan. Scan ports: ``scan_en`` in, ``scan_in[15:0]`` in, ``scan_out[15:0]`` out, 16 chains on ``clk`` and ``pclk``.
@@ -617,23 +721,119 @@ While ``scan_en`` is high the SRAM chip enables are off.
 Memory BIST
 ~~~~~~~~~~~
 
-BIST enable puts every SRAM under its collar. A rising edge of the enable starts March C- at full speed
-on the macros whose mask bit is set, all in parallel:
-⇕(w0) ⇑(r0, w1) ⇑(r1, w0) ⇓(r0, w1) ⇓(r1, w0) ⇕(r0), with all-zero and all-one words.
-Running is set until the last compare; then done is set. Results hold until the next start.
-A macro's fail bit is set by any miscompare, and its collar keeps the address of its first one.
-The first failing macro is the lowest-numbered one whose fail bit is set. Traffic must be idle while BIST is enabled.
+BIST enable puts every SRAM under its collar at once, whatever the mask, so traffic must be idle while it is set.
+A run applies March C- at the ``clk`` rate to the macros whose mask bit is set, all in parallel at the same address,
+one operation a cycle, with all-zero and all-one words:
+⇑(w0) ⇑(r0, w1) ⇑(r1, w0) ⇓(r0, w1) ⇓(r1, w0) ⇑(r0), where ⇑ runs from address 0 to 255 and ⇓ from 255 to 0.
+A run leaves every word of the tested macros at zero.
+
+A run starts when BIST enable rises, that is on the Update-DR of BIST_CTRL that changes enable from 0 to 1.
+The enable reaches the controller through a two-flop synchronizer and an edge detector, and running is set on the
+second ``clk`` edge after the first one that samples it. Running lasts 2,566 cycles, which are 10 operations on each of
+256 addresses and six cycles for the last compare to reach the fail flags. Done is therefore set 2,568 or 2,569 ``clk``
+cycles after the Update-DR (measured in the testbench's tap and bist_fault runs, equal for every mask).
+
+* An Update-DR that leaves enable at 1 starts nothing. Its mask acts at once, also during a run, and crosses to
+  ``clk`` without a synchronizer, so the mask is written with enable clear and then again with enable set.
+* Clearing enable, by BIST_CTRL, Test-Logic-Reset or ``trst_n``, stops a run at once. Running falls, done stays 0
+  and the fail fields read 0.
+* An enable that rises while the core is in reset starts no run, and none starts when the reset ends.
+  Enable is cleared and set again.
+* A core reset stops a run and clears the status.
+
+When the run ends, done is set and the fail field takes the flag of every masked macro. A collar sets its flag on
+its first miscompare and keeps that address. Results hold until the next start or core reset.
+
+The table places each macro on the die, so that a macro named by BIST_STATUS can be found. Positions are the
+lower-left corner of the placed macro, from the block's lower-left corner, in the final layout of commit 3bbac91
+(run record r10). The macro instance has the same name in the final netlist and in the DEF. MY is DEF orientation
+FN and R0 is N. Sizes are 33.25 x 84 um for ``fakeram7_256x256``, 16.72 x 84 um for ``fakeram_256x128`` and
+16.72 x 42 um for ``fakeram_256x64``.
 
 .. list-table::
    :header-rows: 1
 
    * - macro
      - memory
-   * - 0 to 3
-     - codeword buffers: channel 0 half 0, channel 0 half 1, channel 1 half 0, channel 1 half 1
-   * - 4 to 7
-     - channel 0 bit-loading tables, profiles 0 to 3
-   * - 8 to 11
-     - channel 1 bit-loading tables, profiles 0 to 3
+     - wrapper in the RTL
+     - macro instance
+     - x, y (um)
+     - orientation
+   * - 0
+     - codeword buffer, channel 0 half 0
+     - ``u_ldpc.u_buf0``
+     - ``u_ldpc.u_buf0.u_ram``
+     - 130.032, 123.360
+     - R0
+   * - 1
+     - codeword buffer, channel 0 half 1
+     - ``u_ldpc.u_buf1``
+     - ``u_ldpc.u_buf1.u_ram``
+     - 174.312, 123.360
+     - R0
+   * - 2
+     - codeword buffer, channel 1 half 0
+     - ``u_ldpc.u_buf2``
+     - ``u_ldpc.u_buf2.u_ram``
+     - 233.550, 123.360
+     - R0
+   * - 3
+     - codeword buffer, channel 1 half 1
+     - ``u_ldpc.u_buf3``
+     - ``u_ldpc.u_buf3.u_ram``
+     - 277.776, 123.360
+     - R0
+   * - 4
+     - bit-loading table, channel 0 profile 0
+     - ``u_ch0.u_lookup.u_table0``
+     - ``u_ch0.u_lookup.u_table0.u_ram``
+     - 11.610, 119.376
+     - MY
+   * - 5
+     - bit-loading table, channel 0 profile 1
+     - ``u_ch0.u_lookup.u_table1``
+     - ``u_ch0.u_lookup.u_table1.u_ram``
+     - 36.342, 119.376
+     - R0
+   * - 6
+     - bit-loading table, channel 0 profile 2
+     - ``u_ch0.u_lookup.u_table2``
+     - ``u_ch0.u_lookup.u_table2.u_ram``
+     - 57.078, 119.376
+     - MY
+   * - 7
+     - bit-loading table, channel 0 profile 3
+     - ``u_ch0.u_lookup.u_table3``
+     - ``u_ch0.u_lookup.u_table3.u_ram``
+     - 81.756, 119.376
+     - R0
+   * - 8
+     - bit-loading table, channel 1 profile 0
+     - ``u_ch1.u_lookup.u_table0``
+     - ``u_ch1.u_lookup.u_table0.u_ram``
+     - 11.610, 5.088
+     - MY
+   * - 9
+     - bit-loading table, channel 1 profile 1
+     - ``u_ch1.u_lookup.u_table1``
+     - ``u_ch1.u_lookup.u_table1.u_ram``
+     - 36.342, 5.088
+     - R0
+   * - 10
+     - bit-loading table, channel 1 profile 2
+     - ``u_ch1.u_lookup.u_table2``
+     - ``u_ch1.u_lookup.u_table2.u_ram``
+     - 57.078, 5.088
+     - MY
+   * - 11
+     - bit-loading table, channel 1 profile 3
+     - ``u_ch1.u_lookup.u_table3``
+     - ``u_ch1.u_lookup.u_table3.u_ram``
+     - 81.756, 5.088
+     - R0
    * - 12
      - reorder descriptor RAM
+     - ``u_reseq.u_ram``
+     - ``u_reseq.u_ram.u_ram``
+     - 294.300, 31.104
+     - R0

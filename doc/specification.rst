@@ -97,7 +97,7 @@ Each reset acts alone:
   APB accesses meanwhile complete with ``apb_pslverr`` and no effect. The pass-through has no reset.
 * ``presetn`` resets the APB front end. ``apb_pready`` stays low until the front end is out of reset.
   The core keeps its configuration.
-* ``trst_n`` clears the TAP state, instruction register, test mode, BIST enable and BIST mask asynchronously,
+* ``trst_n`` clears the TAP state, the current instruction, test mode, BIST enable and BIST mask asynchronously,
   without a ``tck`` edge. In the modem ``tck`` is stopped with ``trst_n`` low, so a synchronous reset could leave
   test mode or BIST enable set at power-up. Test mode would bypass the reset synchronizers and BIST enable
   would take the SRAMs away from traffic.
@@ -332,8 +332,8 @@ TAP
 ~~~
 
 IEEE 1149.1 controller with a 4-bit instruction register (IDCODE, SCAN, BIST_CTRL, BIST_STATUS, BYPASS) and no boundary register,
-since the chip's boundary scan lies elsewhere. The state, instruction register, ``test_mode_q``, ``bist_enable_q`` and the mask
-reset asynchronously on ``trst_n``. ``tdo`` comes from a rising-edge register, not the falling edge of the standard,
+since the chip's boundary scan lies elsewhere. The state, the current instruction, ``test_mode_q``, ``bist_enable_q`` and the mask
+reset asynchronously on ``trst_n``. The instruction shift stage is loaded in Capture-IR and needs no reset. ``tdo`` comes from a rising-edge register, not the falling edge of the standard,
 because a falling-edge launch leaves only half a period for the path, and against the 10 ns output delay it fails
 by about 0.15 ns (estimate).
 
@@ -345,7 +345,7 @@ Memory BIST
 ~~~~~~~~~~~
 
 The controller runs March C- at full speed on all unmasked macros in parallel, 10 operations per address, so a run takes
-about 2,600 cycles (2.6 us). It sends commands over a bus that is registered at every collar, so the distance to the tables
+2,566 cycles with running set (2,560 for the operations and 6 for the last compares), measured in the testbench. It sends commands over a bus that is registered at every collar, so the distance to the tables
 and the reorder RAM costs latency, not frequency. A collar compares ``rd_out`` in the cycle after the read (XOR and a
 256-input OR) into a sticky fail flag and keeps the address of its first miscompare.
 The first failing macro reported is the lowest-numbered macro whose fail flag is set, with its collar's first failing address.
@@ -553,16 +553,16 @@ DFT
 
 Every ``clk`` and ``pclk`` flop becomes a scan flop (SDFH, which has only QN, so chains invert). There are 16 chains on
 ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched in placement order after the first global placement.
-About 12,900 scan flops (estimate) give chains of about 810, and the 2% limit allows at most 16 flops between the longest
-and the shortest. A load then takes about 810 shift cycles, 3.2 us at 250 MHz.
+The final netlist has 16,321 scan flops, in one chain of 1,021 and fifteen of 1,020, and the 2% limit allows at most
+20 flops between the longest and the shortest. A load takes 1,021 shift cycles, 4.1 us at 250 MHz.
 
-* A DLLx1 lockup latch is placed wherever a chain passes from one clock tree to the other. The ``pclk`` flops are kept
-  on one chain segment to have only two such crossings.
+* A lockup latch (DLLx1, which timing repair sized up to DLLx2) is placed wherever a chain passes from one clock tree to the other. The ``pclk`` flops are kept
+  together at the end of chain 15, so the final netlist has one such crossing and one latch.
 * Clock gates are ICGx1 behind the ``clock_gate`` wrapper, with SE on ``scan_en``, so every gated clock runs in shift.
 * The SRAMs are black boxes for test. Their outputs are unknown in capture, and the collars hold the chip enables off in shift.
 
-Off the chains stay the TAP with all ``tck`` flops (they hold test mode through scan and reset on ``trst_n``), the four
-reset synchronizer flops (asynchronous reset, bypassed in test mode) and the clock-gate latches.
+Off the chains stay the TAP with all 64 ``tck`` flops (they hold test mode through scan and reset on ``trst_n``), the six
+flops of the three reset synchronizers (asynchronous reset, bypassed in test mode) and the clock-gate latches.
 
 Power and IR
 ------------
