@@ -108,3 +108,23 @@ area with taps and macros.
      - 0 (judged classes)
      - 35,350
      - 77,165
+   * - r11 whole sign-off under the release bars
+     - 99c3f47
+     - sign-off, SIGNOFF FAIL (a bench draft edited during the run)
+     - +38.1
+     - 0
+     - +5.3
+     - 0
+     - 0 (judged classes)
+     - 35,350
+     - 77,165
+   * - r12 bench and goals on the committed bench
+     - e5bd578
+     - bench (partial run)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
