@@ -315,28 +315,43 @@ The drop in the package and above the bumps adds to the block's share and must b
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into ``build/ocm/handoff/``. It then reads the abstract and
-both timing models back into an empty session and compares their pins with the ports of the netlist.
+``make handoff`` writes the hand-off set of the routed block into ``build/ocm/handoff/``, from the final database of
+the same build and from the outputs of the sign-off's whole run and the own shift IR check, which ``make signoff``
+runs first. It then reads the set back: the abstract and both timing models into an empty session against the ports
+of the netlist, each SDC file beside the netlist and one corner's libraries alone, and the chain report against the
+netlist's scan connections. Each check has a bad case that it must refuse.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - item
      - file
+   * - routed database
+     - ``ocm.odb`` and ``ocm.def``
    * - GDS
      - ``ocm.gds``, merged layout; the fakeram macros are empty cells, taken by their LEF
    * - abstract
      - ``ocm.lef``, 312.66 x 208.44 um, 1,354 signal pins at the die edge on M4 to M7, VDD and VSS on the M9 straps
-   * - timing model
+   * - timing models
      - ``ocm_ss.lib`` and ``ocm_ff.lib``, func mode at SS and FF, on the extracted parasitics
    * - netlist
      - ``ocm.v`` (and ``ocm_pg.v`` with supplies), the routed scan netlist
-   * - scan chains
-     - ``scan_chains.txt``, the chain order with the clock of each flop and the lockup latch
    * - SPEF
      - ``ocm.spef``, extracted parasitics, one set for both corners
+   * - timing reports
+     - ``timing/MODE_CORNER.rpt`` for func, shift, capture and bist at SS and FF: worst slack, total negative slack
+       and failing end points per path group for setup and hold, and the three worst paths of each group with their
+       clock paths; ``timing/summary.rpt`` with the worst slack of each
    * - SDC
-     - ``sdc/func.sdc``, ``shift.sdc``, ``capture.sdc``, ``bist.sdc`` and the files they source
+     - ``sdc/MODE_CORNER.sdc``, one file per mode and corner, written by the timing tool from the final database
+   * - IR reports
+     - ``ir/full_load.rpt`` (the sign-off's full-load run at 1.0 times) and ``ir/shift.rpt`` (the own scan shift
+       check at 1.25 times): worst drop per rail and where, the power and the activity behind it; a drop map of each
+       rail, ``ir/CASE_RAIL.png``
+   * - scan chains
+     - ``scan/chains.rpt`` and ``scan/chain_order.csv``: for each chain its ports, length, the clock of each segment,
+       the lockup latch, the inversions at each position, and the scan enable and test-mode settings that shifting
+       needs; ``scan_chains.txt``, the chain order written by the scan stitch
    * - TAP and BIST register map
      - "Interface of ocm", "TAP and test"
 
@@ -352,9 +367,15 @@ gets the slow clock-to-output. The models carry no driving cell on the inputs, s
 their place. They leave out the exceptions that name an end point, which here are the bounds on ``rst_n``, so its
 setup arcs can be tighter than in the block's own timing.
 
-The SDC files source their neighbours in ``sdc/``, so the folder reads from anywhere. The port budgets count from the
-mean clock arrival at the registers once the Tcl variable ``clock_tree_built`` is set to 1 ahead of the SDC. Without
-it they count from the clock edge.
+The SDC files need no file of ours. Each port delay is a plain number from the clock edge at the port: the budget plus
+that corner's clock arrival at the block's registers, which is why there is one file per corner. The timing tool
+writes the budgets against a reference register, so the hand-off step turns them into numbers, and it adds a copy of
+each bound that ignores clock latency (the resets and the ``pclk`` to ``scan_out[15]`` crossing) at each output port,
+shortened by that arrival, because a plain output delay would otherwise loosen it. The writer drops comments, so the
+reasons for the exceptions stand in the block's own constraints (``constraints/``). Output paths time up to 24 ps
+stricter than in the block's sign-off, because a plain output delay loses the pessimism credit of the reference
+register. The read-back check holds every port delay, exception, case value, clock, load and driving cell to those
+of the mode's own constraints, and a replay on the final layout finds no end point timed more leniently.
 
 Open
 ----
