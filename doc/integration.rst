@@ -151,8 +151,8 @@ lost. We reset the core after BIST and write the tables again before traffic.
 Test figures
 ------------
 
-Counted on the final netlist and chain file of the final layout (commit 3bbac91), except the BIST run time, which was
-measured in the testbench.
+Counted on the final netlist and chain file of the final layout (commit 3bbac91, the layout of r08 and r10), except the BIST run time, which was
+measured on the RTL in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -173,21 +173,22 @@ measured in the testbench.
    * - inversion from ``scan_in`` to ``scan_out``
      - chain 0 inverts, chains 1 to 15 do not
    * - clock gates
-     - 196 ICGx1, each driving 16 to 288 registers
+     - 196 ICGx1, each with its test enable on ``scan_en``
    * - registers behind a clock gate
      - 12,083 of 16,391 flip-flops (73.7%)
    * - BIST run
      - 2,566 ``clk`` cycles with running set, done 2,568 or 2,569 cycles after the Update-DR
 
-The counts come from a script that reads the netlist, counts the cells by type and follows the chain file link by link
-through the scan-in pins. A register is behind a clock gate when its clock pin, traced back through the clock-tree buffers,
-reaches an ICGx1 output rather than a clock port. Every register of the 16,391 has its clock pin traced, and every gate drives
-at least one register. The chain file lists chain, position, instance and clock for each flop and the lockup latch, but
-no inversions. Every scan flop shifts through its inverting QN output, and the inversions at each position follow from
-the netlist.
+The counts are those of the chain report that ``make handoff`` writes (``scan/chains.rpt``), which follows each chain
+link by link through the scan-in pins of the netlist and fails where an element is not driven by the one before it.
+A register is behind a clock gate when its clock pin, traced back through the clock-tree buffers, reaches an ICGx1
+output rather than a clock port. The chain file of the scan stitch lists chain, position, instance and clock for each
+flop and the lockup latch. Every scan flop shifts through its inverting QN output, and the report gives the inversions
+at each position.
 
-The BIST time was read in the testbench's tap and bist_fault runs on the RTL, from the enable reaching ``clk`` to done,
-in all 15 runs, over 14 masks including none, and was the same for every mask. It matches March C- on 256 words:
+The BIST time was read in the testbench's tap and bist_fault runs on the RTL, with a probe of the TAP's enable and the
+controller's running and done flags added to a scratch copy of the testbench (the committed testbench reads only the
+ports). It was the same in all 15 runs, over 14 masks including none. It matches March C- on 256 words:
 10 operations an address give 2,560 cycles, the controller waits six more for the last compare, and the
 synchronizer and edge detector take two cycles before running is set.
 

@@ -731,7 +731,7 @@ A run starts when BIST enable rises, that is on the Update-DR of BIST_CTRL that 
 The enable reaches the controller through a two-flop synchronizer and an edge detector, and running is set on the
 second ``clk`` edge after the first one that samples it. Running lasts 2,566 cycles, which are 10 operations on each of
 256 addresses and six cycles for the last compare to reach the fail flags. Done is therefore set 2,568 or 2,569 ``clk``
-cycles after the Update-DR (measured in the testbench's tap and bist_fault runs, equal for every mask).
+cycles after the Update-DR (measured on the RTL in the testbench's tap and bist_fault runs with a probe of the controller's flags, equal for every mask).
 
 * An Update-DR that leaves enable at 1 starts nothing. Its mask acts at once, also during a run, and crosses to
   ``clk`` without a synchronizer, so the mask is written with enable clear and then again with enable set.

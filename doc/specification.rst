@@ -345,7 +345,7 @@ Memory BIST
 ~~~~~~~~~~~
 
 The controller runs March C- at full speed on all unmasked macros in parallel, 10 operations per address, so a run takes
-2,566 cycles with running set (2,560 for the operations and 6 for the last compares), measured in the testbench. It sends commands over a bus that is registered at every collar, so the distance to the tables
+2,566 cycles with running set (2,560 for the operations and 6 for the last compares), measured on the RTL with a probe of the controller's flags. It sends commands over a bus that is registered at every collar, so the distance to the tables
 and the reorder RAM costs latency, not frequency. A collar compares ``rd_out`` in the cycle after the read (XOR and a
 256-input OR) into a sticky fail flag and keeps the address of its first miscompare.
 The first failing macro reported is the lowest-numbered macro whose fail flag is set, with its collar's first failing address.
