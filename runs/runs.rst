@@ -128,3 +128,13 @@ area with taps and macros.
      - 
      - 
      - 
+   * - r13 drc on four more draws of windows (seeds 11 to 14)
+     - 99c3f47
+     - drc (partial runs)
+     - 
+     - 
+     - 
+     - 
+     - 0 (judged classes), 317 of 672 windows over five draws
+     - 
+     - 
