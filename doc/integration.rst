@@ -381,8 +381,9 @@ of the mode's own constraints, and a replay on the final layout finds no end poi
 Open
 ----
 
-The RTL is frozen at commit 27673b8, and the whole sign-off run r08 (commit 3131029) ended in SIGNOFF PASS.
-Open are:
+Release 1.0 is commit 38d5654. The RTL is frozen at commit 27673b8, and the release run r14, from a clean clone,
+ended in SIGNOFF PASS under the release bars. Open are:
 
 * Power and IR rest on the typical-only fakeram views and stay estimates, as do the timing models' SRAM arcs.
+* The DRC check judges a draw of windows. Five draws judged 317 of the 672 windows of the die (run record r13).
 * A check of the odd-order label map against the constellation mapping of the DOCSIS 3.1 Physical Layer Specification.

@@ -138,3 +138,13 @@ area with taps and macros.
      - 0 (judged classes), 317 of 672 windows over five draws
      - 
      - 
+   * - r14 release 1.0, clean clone, make ci and make release
+     - 38d5654
+     - sign-off under the release bars and own checks, SIGNOFF PASS
+     - +38.1
+     - 0
+     - +5.3
+     - 0
+     - 0 (judged classes)
+     - 35,350
+     - 77,165
