@@ -374,7 +374,7 @@ writes the budgets against a reference register, so the hand-off step turns them
 each bound that ignores clock latency (the resets and the ``pclk`` to ``scan_out[15]`` crossing) at each output port,
 shortened by that arrival, because a plain output delay would otherwise loosen it. The writer drops comments, so the
 reasons for the exceptions stand in the block's own constraints (``constraints/``). Output paths time up to 24 ps
-stricter than in the block's sign-off, because a plain output delay loses the pessimism credit of the reference
+stricter than in the block's sign-off (hand-off replay in run r14), because a plain output delay loses the pessimism credit of the reference
 register. The read-back check holds every port delay, exception, case value, clock, load and driving cell to those
 of the mode's own constraints, and a replay on the final layout finds no end point timed more leniently.
 

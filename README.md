@@ -39,7 +39,7 @@ checks in the same run, unless a row names another run. Runs are listed in [runs
 | SLVT share | at most 32% of cells | 3.79% | r14 |
 | static IR, full load | under 3% per rail at 1.25 times (2.4% at 1.0 times) | 1.88% VDD, 1.50% VSS at 1.0 times (estimate: SRAM views typical only) | r14 |
 | static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | r14 |
-| clock trees | | clk 296 ps insertion, 31.1 ps register skew, SRAM pins 62 ps early; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check) | r14 |
+| clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | r14, r07 |
 | throughput | at least 1,980 subcarriers per 1,000 cycles, 990 per mille of the lanes | 2,000 and 1,000 (the bench counts the lanes from the design's peak rate) | r14 |
 | DRC | no class of error beyond a stock block's | none in the judged classes; 317 of the die's 672 windows judged over five draws (47.2%) | r14, r13 |
 | LVS, routing, antennas | clean | clean (the kit has no antenna rules) | r14 |
