@@ -318,7 +318,7 @@ Hand-off views
 
 ``make handoff`` writes the hand-off set of the routed block into ``build/ocm/handoff/``, from the final database of
 the same build and from the outputs of the sign-off's whole run and the own shift IR check, which ``make signoff``
-runs first. It then reads the set back: the abstract and both timing models into an empty session against the ports
+runs first. The set of release 1.0 was written by ``make release`` in run r14, at commit 38d5654. It then reads the set back: the abstract and both timing models into an empty session against the ports
 of the netlist, each SDC file beside the netlist and one corner's libraries alone, and the chain report against the
 netlist's scan connections. Each check has a bad case that it must refuse.
 

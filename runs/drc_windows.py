@@ -2,6 +2,7 @@
 """List the die windows that a drc run judged, from the window files in its drc folder."""
 
 import argparse
+import multiprocessing
 import re
 import sys
 from pathlib import Path
@@ -33,7 +34,7 @@ def window_tile(path):
             boxes.append((box.left, box.bottom, box.right, box.top))
             shapes.next()
     if not boxes:
-        sys.exit(f"{path}: no shapes")
+        raise ValueError(f"{path}: no shapes")
     boxes = numpy.array(boxes)
     counts = numpy.zeros((COLUMNS, ROWS), dtype=int)
     for column in range(COLUMNS):
@@ -49,13 +50,18 @@ def window_tile(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folders", nargs="+", type=Path, help="drc folders of sign-off runs")
+    parser.add_argument("--jobs", type=int, default=4, help="window files read side by side")
     args = parser.parse_args()
     union = set()
     for folder in args.folders:
         files = sorted(folder.glob("window*.gds"), key=lambda p: int(re.findall(r"\d+", p.stem)[0]))
         if not files:
             sys.exit(f"{folder}: no window files")
-        tiles = {window_tile(path) for path in files}
+        try:
+            with multiprocessing.Pool(args.jobs) as pool:
+                tiles = set(pool.map(window_tile, files))
+        except (ValueError, OSError, RuntimeError) as error:
+            sys.exit(str(error))
         new = tiles - union
         union |= tiles
         print(f"{folder}: {len(files)} windows, {len(tiles)} tiles, {len(new)} not judged before, "

@@ -30,6 +30,20 @@ committed bench (e5bd578) takes each channel's lanes from its peak rate over 64 
 passed the bench, 17 of 17 items, with ``bench_lane_occupancy_permille=1000``; its goals check could
 not judge the die area, which a partial run does not measure.
 
+The committed bench prints, from ``make bench`` on the RTL as it stands (one lane a channel) and from
+``make bench_lanes2`` on a copy with ``LANES`` = 2 (no layout):
+
+::
+
+    LANES = 1  workload: 49152 subcarriers in 24573 cycles, peak 33 and 33 beats in 64 cycles, 2 demapper lanes
+               FIGURE subcarriers_per_kcycle 2000
+               FIGURE lane_occupancy_permille 1000
+    LANES = 2  workload: 49152 subcarriers in 12296 cycles, peak 64 and 64 beats in 64 cycles, 4 demapper lanes
+               FIGURE subcarriers_per_kcycle 3997
+               FIGURE lane_occupancy_permille 999
+
+With the old ``+lanes=2`` the second build would have printed 1,998 per mille and passed the bar unnoticed.
+
 What the release bars add. In this configuration they judged the same 34 checks as the whole run: no
 pending row stands, no extra bench is listed and no fault is marked for release only, so a release
 passes exactly when a whole run does. We keep the sign-off's files unchanged while it runs; the passing
