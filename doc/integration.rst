@@ -385,5 +385,5 @@ Release 1.0 is commit 38d5654. The RTL is frozen at commit 27673b8, and the rele
 ended in SIGNOFF PASS under the release bars. Open are:
 
 * Power and IR rest on the typical-only fakeram views and stay estimates, as do the timing models' SRAM arcs.
-* The DRC check judges a draw of windows. Five draws judged 317 of the 672 windows of the die (run record r13).
+* The DRC check judges a draw of windows. Nine draws judged 369 of the 672 windows of the die (runs r13 and r15).
 * A check of the odd-order label map against the constellation mapping of the DOCSIS 3.1 Physical Layer Specification.

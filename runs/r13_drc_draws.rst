@@ -206,6 +206,89 @@ too. The counts per rule, largest first:
      - 675
      - 658
 
-What stays open: 355 windows (52.8% of the die) were judged by no draw. More draws add fewer new
-windows each. At this size the command judges a fifth of the windows a run, and its help names no
-option for all of them, so DRC on the whole die stays open.
+Four more draws (r15)
+---------------------
+
+Run r15 repeated the check with seeds 15 to 18 in the same way, on the same layout (commit 843cce0,
+no change to the flow). Each passed, again with every marker in the stock classes:
+
+::
+
+    seed 15  PASS  drc  3 of 3 items passed, 3595 s
+               note: 73823 markers lie in 16 rules that stock blocks break too, and are not judged
+    seed 16  PASS  drc  3 of 3 items passed, 3616 s
+               note: 74463 markers lie in 15 rules that stock blocks break too, and are not judged
+    seed 17  PASS  drc  3 of 3 items passed, 3549 s
+               note: 75736 markers lie in 16 rules that stock blocks break too, and are not judged
+    seed 18  PASS  drc  3 of 3 items passed, 3468 s
+               note: 74340 markers lie in 15 rules that stock blocks break too, and are not judged
+
+They added 16, 15, 10 and 11 windows, and the nine draws together judged 369 of the 672 windows, 54.9% of
+the die. In the draw of seed 17 the script named the same tile for two windows (134 tiles for 135
+windows), so the union may be one window short. The script's output for these draws, continuing the list
+above, and the map of the union of all nine:
+
+::
+
+    r15_drc_seed15: 135 windows, 135 tiles, 16 not judged before, union 333 of 672 (49.6%)
+      0,10 0,11 1,9 1,11 2,8 2,12 3,0 3,1 4,16 5,0 5,9 5,11 6,9 6,11 7,3 7,5 7,6 7,8 7,9 7,10 7,11 7,15
+      7,16 7,20 8,9 8,10 8,13 8,16 8,20 9,9 9,11 10,9 10,10 10,11 10,12 10,16 10,17 10,18 11,12 11,16
+      11,17 11,18 11,19 12,2 12,6 12,7 12,9 12,10 12,11 12,12 12,16 12,18 12,19 13,5 13,6 13,8 13,10 13,11
+      13,19 14,4 14,5 14,6 14,7 14,9 14,11 15,6 15,9 15,10 16,2 16,3 16,5 16,8 16,11 17,3 17,6 17,8 17,10
+      17,11 17,13 17,18 17,20 18,1 18,3 18,5 18,6 18,9 18,11 19,1 19,2 19,3 19,4 19,5 19,6 19,11 20,1 20,3
+      20,7 20,8 20,11 21,4 21,7 21,18 22,0 22,1 22,2 22,4 22,7 22,8 22,12 22,13 22,14 22,15 22,16 22,17
+      22,18 22,19 23,1 23,3 23,4 23,5 23,6 23,20 24,4 24,5 24,6 24,14 25,4 25,5 26,5 26,6 26,14 27,6 27,17
+      27,19 29,3
+    r15_drc_seed16: 135 windows, 135 tiles, 15 not judged before, union 348 of 672 (51.8%)
+      0,10 0,11 0,13 0,14 0,15 1,10 2,5 2,9 2,10 3,1 3,11 3,12 3,13 5,11 6,10 6,11 7,9 7,18 8,0 8,3 8,10
+      8,14 8,15 9,6 9,9 9,11 10,11 10,17 10,18 11,6 11,7 11,8 11,12 11,15 11,16 11,17 11,19 11,20 12,0
+      12,7 12,10 12,12 12,15 12,16 12,18 12,20 13,6 13,8 13,11 13,12 13,17 14,5 14,6 14,10 15,4 15,8 15,10
+      15,11 15,18 16,2 16,3 16,4 16,5 16,6 16,19 17,2 17,3 17,5 17,6 17,7 17,17 17,19 18,1 18,5 18,8 18,9
+      18,11 18,15 18,20 19,2 19,3 19,4 19,5 19,6 19,7 19,8 19,9 19,10 19,11 20,2 20,4 20,5 20,6 20,9 20,10
+      20,11 21,2 21,4 21,5 21,6 21,8 21,13 21,14 22,0 22,1 22,3 22,5 22,6 22,7 22,8 22,14 22,15 22,16
+      22,17 22,18 23,2 23,4 23,6 23,7 23,12 23,15 23,16 23,17 23,18 23,19 24,4 25,4 26,4 26,5 26,6 27,6
+      28,0 29,1 30,2 30,3
+    r15_drc_seed17: 135 windows, 134 tiles, 10 not judged before, union 358 of 672 (53.3%)
+      0,9 0,13 0,15 3,1 3,2 3,9 3,10 3,12 3,13 4,11 4,13 5,19 6,0 6,5 6,10 6,11 6,19 7,0 7,1 7,3 7,9 7,11
+      7,13 8,1 8,9 9,10 10,9 10,18 10,19 11,6 11,7 11,10 11,11 11,15 11,18 12,10 12,11 12,12 12,13 12,17
+      12,18 12,19 13,5 13,7 13,8 13,11 13,12 13,13 13,20 14,5 14,6 14,7 14,8 14,9 14,10 15,4 15,6 15,8
+      15,11 16,4 16,5 16,6 17,1 17,2 17,3 17,4 17,6 17,8 17,9 17,13 17,20 18,3 18,4 18,5 18,6 18,8 18,9
+      18,10 18,11 19,3 19,4 19,7 19,9 19,10 19,12 20,1 20,3 20,4 20,6 20,7 20,11 20,16 21,0 21,1 21,2 21,3
+      21,4 21,5 21,6 21,7 21,8 21,9 21,11 21,13 21,14 22,0 22,2 22,3 22,7 22,15 22,16 22,17 23,2 23,5 23,9
+      23,12 23,13 23,15 23,17 23,19 23,20 24,4 24,5 24,7 25,4 25,5 25,6 25,7 26,6 27,6 27,18 27,19 28,16
+      30,18
+    r15_drc_seed18: 135 windows, 135 tiles, 11 not judged before, union 369 of 672 (54.9%)
+      0,9 0,12 1,10 2,9 2,11 3,1 3,9 3,10 3,11 3,14 3,15 5,9 5,11 5,13 6,0 6,10 6,13 7,9 7,10 8,1 8,2 8,3
+      8,9 8,14 8,19 9,10 9,20 10,10 10,11 10,12 10,18 10,19 11,6 11,8 11,10 11,11 11,12 11,16 11,18 11,20
+      12,7 12,8 12,10 12,16 12,17 12,19 12,20 13,5 13,17 14,4 14,6 14,8 14,19 15,1 15,4 15,5 15,7 15,8
+      15,11 16,1 16,2 16,3 16,9 16,10 16,19 17,1 17,2 17,3 17,4 17,6 17,7 17,8 17,10 17,12 17,14 17,20
+      18,0 18,1 18,2 18,3 18,4 18,5 18,6 18,9 18,11 19,4 19,5 19,6 19,7 19,8 19,9 19,12 19,15 20,2 20,3
+      20,5 20,6 21,1 21,2 21,3 21,5 21,7 21,9 21,11 21,14 21,17 21,18 22,3 22,4 22,5 22,6 22,7 22,8 22,12
+      22,13 22,14 22,15 23,5 23,6 23,7 23,12 23,14 23,16 23,17 24,5 25,1 25,6 26,4 26,5 27,19 28,6 28,7
+      28,13 30,3 31,12
+    union, 369 tiles (column,row of 32 x 21, from the lower-left corner):
+      ...##..###.####.###..###...#....
+      #..#.####.#####.##...###..##....
+      #..#...##.####.#.#...###..##.##.
+      ..........####...#...###.####...
+      ....#..##.###....#..####....#...
+      #..##..##.####..####.####.#.#...
+      #..#....#...#...##...####.#.....
+      #..######..###...#.#.###...##...
+      #.##....#.#####..#.##.##.......#
+      ######################.........#
+      ####.################..#..#.....
+      ####.######.##########.#........
+      #.#...###.#############.#.......
+      ..#...#.#..##################.##
+      ..#...########################..
+      ..###.##....###############..#.#
+      ...#...##.....################..
+      ...#...##.......########.....##.
+      ...##..##...#...########......#.
+      ...#...##......#########.#...#..
+      ..########..#....#######....#...
+
+What stays open: 303 windows (45.1% of the die) were judged by no draw, most of them in the east third and
+the west table field. Each further draw adds about ten. At this size the command judges a fifth of the
+windows a run, and its help names no option for all of them, so DRC on the whole die stays open.

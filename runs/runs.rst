@@ -148,3 +148,13 @@ area with taps and macros.
      - 0 (judged classes)
      - 35,350
      - 77,165
+   * - r15 drc on four more draws of windows (seeds 15 to 18)
+     - 843cce0
+     - drc (partial runs)
+     - 
+     - 
+     - 
+     - 
+     - 0 (judged classes), 369 of 672 windows over nine draws
+     - 
+     - 

@@ -41,7 +41,7 @@ checks in the same run, unless a row names another run. Runs are listed in [runs
 | static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | r14 |
 | clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | r14, r07 |
 | throughput | at least 1,980 subcarriers per 1,000 cycles, 990 per mille of the lanes | 2,000 and 1,000 (the bench counts the lanes from the design's peak rate) | r14 |
-| DRC | no class of error beyond a stock block's | none in the judged classes; 317 of the die's 672 windows judged over five draws (47.2%) | r14, r13 |
+| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) | r14, r13, r15 |
 | LVS, routing, antennas | clean | clean (the kit has no antenna rules) | r14 |
 | cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | r14 |
 | power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | r14 |
@@ -60,7 +60,7 @@ Known limits, which stay open:
 
 * Power, IR and the timing models' SRAM arcs rest on the fakeram views, which are typical only, so they are
   estimates.
-* The DRC check judges a draw of windows: five draws covered 47.2% of the die (run record r13).
+* The DRC check judges a draw of windows: nine draws covered 54.9% of the die (runs r13 and r15).
 * The equivalence of 357 of 52,422 compare points rests on random simulation.
 * The odd-order label map is not checked against the constellation mapping of the DOCSIS 3.1 Physical Layer
   Specification.
