@@ -7,8 +7,9 @@ Each row keeps a fault that a case showed, with its fix and the test or run that
 R13 to R17 were found after the plan was fixed and changed the architecture.
 The specification describes the design as fixed.
 
-R18 to R21 came from our own runs and reasoning during the trial netlist. The testbench runs named below all pass on the
-RTL (sign-off bench check, commit 27673b8 and later). Sign-off figures that close a finding are in the runs table.
+R18 to R21 came from our own runs and reasoning during the trial netlist. R22 came from a review of release 1.0's
+register map after the release. The testbench runs named for R1 to R21 all pass on the RTL (sign-off bench check,
+commit 27673b8 and later). Sign-off figures that close a finding are in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +164,15 @@ RTL (sign-off bench check, commit 27673b8 and later). Sign-off figures that clos
      - low
      - The front end takes the core reset from its pin through its own reset synchronizer on ``pclk``, which asserts at once.
      - reset_core run: access in the core reset with no wait state and ``apb_pslverr``.
+   * - R22
+     - Software read a counter and then wrote it to clear it. The two APB accesses lie tens of ``clk`` cycles apart,
+       and the events between them were lost, as was an event in the cycle of the clearing write. ``LOST`` was read
+       and written with 0 after 40 cycles, and a skip of 3 counted in between was lost.
+     - medium
+     - A read clears the counter. It returns the count of its ``clk`` cycle, and the counter restarts from that cycle's
+       increment. A write to a counter is ignored without ``apb_pslverr``. ``ID`` reads 0x4F434D02.
+       Made as an ECO on release 1.0's routed database, release 1.1.
+     - Counter checks of release 1.1's testbench: counters read while their events occur at full load, the values read
+       adding up to the stimulus's events for ``LOST``, ``LATE_DROP``, ``FIFO_DROP`` and ``HEADER_ERROR``, a read in
+       the cycle of an event, a write that changes nothing. The same bench fails on release 1.0's RTL.
+       The release 1.1 run (runs table).

@@ -81,6 +81,10 @@ At power-up:
    and no effect. A bring-up writes the tables of disabled profiles, enables the profiles (``PROFILE_ENABLE``),
    writes the flow table (``FLOW``) and enables the channels (``CTRL``).
 
+Software should read ``ID`` at bring-up. From release 1.1 (``ID`` 0x4F434D02) the event counters are cleared by a read,
+and a write to them is ignored. Release 1.0 (0x4F434D01) clears them on a write and loses the events between the read
+and the clearing write ("Interface of ocm", "Release 1.0").
+
 After power-up each reset can be used alone:
 
 .. list-table::

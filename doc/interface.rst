@@ -452,7 +452,7 @@ An access to an unmapped address completes with ``apb_pslverr``.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4F434D01
+     - 0x4F434D02
      - block identity and version
    * - 0x0004
      - ``CTRL``
@@ -550,8 +550,12 @@ An access to an unmapped address completes with ``apb_pslverr``.
      - unknown
      - see below
 
-RC counters are 16 bits, saturate at 65,535, read as bits 15:0 and are cleared by a write of any value.
-An event in the same cycle as the clearing write is lost.
+RC counters are 16 bits, read as bits 15:0 and saturate at 65,535. A read clears the counter. It returns the count as it
+stands in the ``clk`` cycle in which the read is taken, and in that cycle the counter restarts from the cycle's increment
+rather than from 0. An event is therefore never lost between two reads, and the values read add up to the events counted
+as long as the counter does not saturate between reads. Note that an increment can be larger than one, because ``LOST``
+adds the sequence numbers skipped in the cycle and ``LOADING_ERROR`` can count two subcarriers in a cycle.
+A write to a counter completes without ``apb_pslverr`` and has no effect.
 A write to ``FLOW`` F while F holds entries completes with ``apb_pslverr`` and no effect.
 Reserved bits read 0 and are ignored on writes.
 
@@ -572,6 +576,14 @@ The front end follows the core's reset through a synchronizer. An access started
 enters reset, completes with ``apb_pslverr``; it has either taken full effect or none.
 An access started four or more ``pclk`` cycles after ``rst_n`` rises is performed normally; one started earlier may still get the
 error response, with no effect. No access is performed twice or lost across a reset of either side.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 reads 0x4F434D01 in ``ID`` and differs from this note only in the RC counters. There a read leaves the
+counter as it is, a write of any value clears it, and an event in the cycle of the clearing write is lost.
+A driver that reads a counter and then, only when ``ID`` reads 0x4F434D01, writes it works with both releases.
+On release 1.0 it still loses the events that occur between the read and the write, which are tens of ``clk`` cycles apart.
 
 TAP and test
 ------------

@@ -14,6 +14,12 @@ Ports and registers are specified in "Interface of ocm", which this note does no
 The RTL is frozen at commit 27673b8. A later change needs a reason from a report, a review or a failing test,
 written in its commit.
 
+Release 1.1 makes one functional change, in the event counters of the register file (see "APB and registers").
+It is made as an all-layer ECO on release 1.0's routed database, where the new cells are placed with every other cell
+held and the routing is incremental. The ECO has its own sign-off configuration, level ``ocm_eco1`` in
+``signoff/ocm_eco1.toml``, and builds in ``build/ocm_eco1/``. Release 1.0's RTL, testbench and scripts stay as they are,
+and the change lives in patches under ``eco/`` that make applies to a copy.
+
 Data flow
 ---------
 
@@ -327,6 +333,10 @@ APB and registers
 The front end on ``pclk`` holds the access and toggles a request to the register file on ``clk``, which answers with a toggle.
 Both cross through two-flop synchronizers. A table row is written from a 96-bit staging register when its fourth word arrives.
 The register file refuses table accesses to a profile that is enabled or in use, and FLOW writes to a flow that holds entries.
+The 17 event counters take their increments from registered event flags. A counter read returns the count of the cycle
+in which the register file takes it and, on the same edge, loads the counter with that cycle's increment in place of 0,
+so no event falls between two reads. A write to a counter is ignored without an error. In release 1.0 a write of any
+value cleared the counter and dropped the event of its cycle.
 
 TAP
 ~~~
