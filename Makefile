@@ -27,9 +27,28 @@ stamp_force:
 
 include tools/synth.mk
 include tools/layout.mk
-include flow/layout.mk
--include flow/handoff.mk
 include tools/equivalence.mk
+
+# LEVELS
+# ocm is release 1.0's layout. ocm_eco1 is the functional ECO of release 1.1 on its routed database,
+# with its own build folder, checks and hand-off set.
+LEVEL ?= ocm
+ifeq ($(LEVEL),ocm_eco1)
+LAYOUT_DIR := build/ocm_eco1
+CHECK_DIR := $(LAYOUT_DIR)/checks
+CHECK_NETLIST := $(LAYOUT_DIR)/final.v
+CHECK_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
+CHECK_START := build/ocm/scan_insert.def
+IR_SOURCES := build/ocm/power_sources.toml
+SIGNOFF_DIR := build/signoff/ocm_eco1
+FULL_LOAD_POWER := $(SIGNOFF_DIR)/power/instances.tsv
+SIGNOFF_INPUTS := signoff/ocm_eco1_removed.toml
+include flow/eco.mk
+include tools/eco.mk
+else
+include flow/layout.mk
+endif
+-include flow/handoff.mk
 include tb/bench.mk
 -include tests/checks.mk
 -include tests/layout_checks.mk
@@ -44,36 +63,59 @@ synth: $(SYNTH_NETLIST)
 early: $(LAYOUT_DIR)/detail_place.def
 	signoff run signoff/ocm.toml --early $(LAYOUT_DIR)/detail_place.def
 
-# The whole sign-off on the routed design, then the project's own checks on the final netlist.
-# The own checks run whatever the verdict, and make fails if either part does.
+# The whole sign-off of the level on its routed design, then the project's own checks on the final
+# netlist. The own checks run whatever the verdict, and make fails if either part does.
 OWN_CHECKS := scan_shift scan_shift_bad bist_netlist bist_netlist_bad reset_xcheck reset_xcheck_bad \
 	slvt_share slvt_share_bad final_utilization final_utilization_bad clock_skew clock_skew_bad \
 	shift_ir shift_ir_bad handoff
+ifeq ($(LEVEL),ocm_eco1)
+OWN_CHECKS += eco_verify eco_verify_bad eco_bench_on_base handoff_lef_base handoff_lef_base_bad
+endif
 SIGNOFF_OPTIONS ?=
-signoff: layout signoff/power_sources.toml
-	status=0; signoff run signoff/ocm.toml $(SIGNOFF_OPTIONS) || status=1; \
+signoff: layout signoff/power_sources.toml $(SIGNOFF_INPUTS)
+	status=0; signoff run signoff/$(LEVEL).toml $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
 # A release is the same run under the release bars, where nothing may stand open.
 release:
 	$(MAKE) signoff SIGNOFF_OPTIONS=--release
 
+ifeq ($(LEVEL),ocm)
+# RELEASE 1.1
+# The ECO starts from release 1.0's routed database, which the level ocm rebuilds first.
+.PHONY: eco eco_signoff eco_release
+eco: layout
+	$(MAKE) LEVEL=ocm_eco1 layout eco_verify eco_verify_bad
+
+eco_signoff: layout
+	$(MAKE) LEVEL=ocm_eco1 signoff
+
+eco_release: layout
+	$(MAKE) LEVEL=ocm_eco1 signoff SIGNOFF_OPTIONS=--release
+endif
+
 # CONTINUOUS INTEGRATION
-# Bench and lock first, then the flow through placement with its own checks.
-# Make stops at the first step that fails, so the last line counts the steps when all passed.
-CI_STEPS := model-test sign-off-function place check_targets check_targets_bad equivalence early
+# Bench and lock first, then the flow through placement with its own checks, then the lock, design
+# and bench of release 1.1's patched copy. Make stops at the first step that fails, so the last line
+# counts the steps when all passed.
+CI_STEPS := model-test sign-off-function place check_targets check_targets_bad equivalence early eco-function
 ci: model-test
 	signoff run signoff/ocm.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) check_targets check_targets_bad
 	$(MAKE) equivalence
 	$(MAKE) early
+	$(MAKE) LEVEL=ocm_eco1 eco_source
+	signoff run signoff/ocm_eco1.toml --only lock,design,bench
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
 	rm -rf build/*
 
-# The sign-off configuration takes the bump feed points that the power grid stage writes.
+# The sign-off configuration takes the bump feed points that the power grid stage writes. The ECO
+# keeps the base's grid and this file.
+ifeq ($(LEVEL),ocm)
 signoff/power_sources.toml: $(LAYOUT_DIR)/power_grid.odb
 	{ echo "# Bump feed points of the power grid stage, copied from $(LAYOUT_DIR)/power_sources.toml by make."; \
 	  cat $(LAYOUT_DIR)/power_sources.toml; } > $@
+endif
