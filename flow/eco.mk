@@ -51,9 +51,13 @@ $(ECO_SOURCE_DIR)/design.json $(ECO_RTL_FILES) &: $(STAMP_DIR)/source.sum
 # The sinks of the changed modules' registers and every output port are compared in both netlists,
 # as combinational views with registers, macros and ports as leaves. The proof in tools/eco.mk
 # lists the sinks that differ, and only their cones are patched.
-$(eval $(call content_stamp,$(STAMP_DIR)/cones.sum,flow/eco_cones.py $(ECO_RTL_PATCHES)))
+# The patched copy is written anew when the bench patch changes, so the comparison goes by the
+# content of its RTL, not by its dates.
+$(eval $(call content_stamp,$(STAMP_DIR)/cones.sum,flow/eco_cones.py $(ECO_RTL_PATCHES) \
+	$(ECO_SOURCE_DIR)/design.json $(ECO_RTL_FILES)))
+$(STAMP_DIR)/cones.sum: $(ECO_SOURCE_DIR)/design.json
 $(ECO_CONE_DIR)/sinks.tsv $(ECO_CONE_DIR)/in/base.v $(ECO_CONE_DIR)/in/change.v &: $(STAMP_DIR)/cones.sum \
-		$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_SOURCE_DIR)/design.json
+		$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
 	@mkdir -p $(ECO_CONE_DIR)/in
 	$(PYTHON) flow/eco_cones.py compare --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
 		$(ECO_LIBS:%=--lib %) --sinks $(ECO_CONE_DIR)/sinks.tsv --design $(ECO_SOURCE_DIR)/design.json \
