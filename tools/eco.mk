@@ -4,6 +4,7 @@ ECO_SYNTH_DIR := $(LAYOUT_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/ocm.v
 
 $(eval $(call content_stamp,$(ECO_SYNTH_DIR)/stamps/synth.sum,tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FILES)))
+$(ECO_SYNTH_DIR)/stamps/synth.sum: $(ECO_SOURCE_DIR)/design.json
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/stamps/synth.sum
 	@mkdir -p $(ECO_SYNTH_DIR)
 	gatesyn --run-record $(ECO_SYNTH_DIR)/record.txt tools/synth.tcl $(ECO_SYNTH_DIR) $(LANES) $(ECO_RTL_FILES) \
