@@ -186,9 +186,11 @@ def check_pins(report, layout, settings):
     vertical = set(tcl_list(settings["ver_pin_layers"]))
     low_x, low_y, high_x, high_y = [round(value * layout.dbu) for value in layout.die]
     wrong = []
+    signal = 0
     for name, pin in layout.pins.items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
+        signal += 1
         wanted = [side for side, patterns in sides.items()
                   if any(fnmatch.fnmatchcase(name, pattern) for pattern in tcl_list(patterns))]
         if not pin["location"]:
@@ -205,7 +207,8 @@ def check_pins(report, layout, settings):
         elif pin["layer"] not in layers:
             wrong.append(f"{name} on {pin['layer']}")
     report.check("pin sides", not wrong, f"{len(wrong)} misplaced, such as {wrong[:3]}" if wrong
-                 else f"{len(layout.pins)} pins on their edges and layers")
+                 else f"{signal} signal pins on their edges and layers, "
+                 f"{len(layout.pins) - signal} supply pins not judged here")
 
 
 def check_chains(report, layout, settings, chain_file):
