@@ -84,8 +84,9 @@ def main():
     if faults:
         sys.exit(1)
     shapes = sum(len(value) for value in reference[2].values())
-    print(f"lef PASS: size {reference[0][0]} x {reference[0][1]} um, {len(reference[1])} pins and "
-          f"{shapes} blockage shapes on {len(reference[2])} layers as in the reference")
+    supply = sum(1 for pin in reference[1].values() if pin["use"] in ("POWER", "GROUND"))
+    print(f"lef PASS: size {reference[0][0]} x {reference[0][1]} um, {len(reference[1]) - supply} signal and "
+          f"{supply} supply pins and {shapes} blockage shapes on {len(reference[2])} layers as in the reference")
 
 
 if __name__ == "__main__":

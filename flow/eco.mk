@@ -124,10 +124,10 @@ $(ECO_BASE_LEF): $(ECO_BASE_DIR)/final.odb
 	$(MAKE) LEVEL=ocm $@
 
 .PHONY: handoff_lef_base handoff_lef_base_bad
-handoff_lef_base: $(HANDOFF_DIR)/ocm.lef $(ECO_BASE_LEF)
+handoff_lef_base: $(LAYOUT_DIR)/handoff/ocm.lef $(ECO_BASE_LEF)
 	$(PYTHON) flow/compare_lef.py $(ECO_BASE_LEF) $(HANDOFF_DIR)/ocm.lef
 
-handoff_lef_base_bad: $(HANDOFF_DIR)/ocm.lef $(ECO_BASE_LEF)
+handoff_lef_base_bad: $(LAYOUT_DIR)/handoff/ocm.lef $(ECO_BASE_LEF)
 	@mkdir -p $(HANDOFF_BAD_DIR)
 	$(PYTHON) flow/compare_lef.py --move-pin tdi --output $(HANDOFF_BAD_DIR)/moved_pin.lef $(HANDOFF_DIR)/ocm.lef
 	! $(PYTHON) flow/compare_lef.py $(ECO_BASE_LEF) $(HANDOFF_BAD_DIR)/moved_pin.lef > $(HANDOFF_BAD_DIR)/lef.log 2>&1

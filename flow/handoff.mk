@@ -73,13 +73,13 @@ $(SIGNOFF_DIR)/%:
 $(SHIFT_IR_DIR)/%:
 	@echo "handoff: $@ is missing; make shift_ir writes it"; exit 1
 
-$(eval $(call content_stamp,$(STAMP_DIR)/handoff_ir.sum,flow/ir_report.py signoff/ocm.toml signoff/ocm.limits.toml))
+$(eval $(call content_stamp,$(STAMP_DIR)/handoff_ir.sum,flow/ir_report.py signoff/$(LEVEL).toml signoff/ocm.limits.toml))
 $(HANDOFF_DIR)/ir/full_load.rpt: $(STAMP_DIR)/handoff_ir.sum $(HANDOFF_DIR)/ocm_pg.v $(HANDOFF_DIR)/ocm.def \
 		$(addprefix $(SIGNOFF_DIR)/,report.json ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.voltage.csv)
 	$(PYTHON) flow/ir_report.py --case full_load --netlist $(HANDOFF_DIR)/ocm_pg.v --def $(HANDOFF_DIR)/ocm.def \
 		--rail VDD $(SIGNOFF_DIR)/ir/VDD.log $(SIGNOFF_DIR)/ir/VDD.voltage.csv \
 		--rail VSS $(SIGNOFF_DIR)/ir/VSS.log $(SIGNOFF_DIR)/ir/VSS.voltage.csv \
-		--signoff-report $(SIGNOFF_DIR)/report.json --signoff-config signoff/ocm.toml \
+		--signoff-report $(SIGNOFF_DIR)/report.json --signoff-config signoff/$(LEVEL).toml \
 		--supply $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) --limit-scale $(IR_SCALE) --output $(HANDOFF_DIR)/ir
 
 $(HANDOFF_DIR)/ir/shift.rpt: $(STAMP_DIR)/handoff_ir.sum $(HANDOFF_DIR)/ocm_pg.v $(HANDOFF_DIR)/ocm.def \
