@@ -69,7 +69,7 @@ OWN_CHECKS := scan_shift scan_shift_bad bist_netlist bist_netlist_bad reset_xche
 	slvt_share slvt_share_bad final_utilization final_utilization_bad clock_skew clock_skew_bad \
 	shift_ir shift_ir_bad handoff
 ifeq ($(LEVEL),ocm_eco1)
-OWN_CHECKS += eco_verify eco_verify_bad eco_bench_on_base handoff_lef_base handoff_lef_base_bad
+OWN_CHECKS += base_def base_def_bad eco_verify eco_verify_bad eco_bench_on_base handoff_lef_base handoff_lef_base_bad
 endif
 SIGNOFF_OPTIONS ?=
 signoff: layout signoff/power_sources.toml $(SIGNOFF_INPUTS)

@@ -115,6 +115,18 @@ layout: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 final_report: $(LAYOUT_DIR)/reports/final.rpt
 layout_picture: runs/ocm_eco1_cells.png
 
+# RELEASE 1.0 UNCHANGED
+# The base must be the routed database of release 1.0 as its release run r14 wrote it. The bad case
+# is the ECO's own DEF, which must differ.
+RELEASE_1_0_DEF_SHA256 := 6fb15f69f87f9889fe28c1fd76c9c096aeb39b10d49382f809f6697dc58bcee2
+
+.PHONY: base_def base_def_bad
+base_def: $(ECO_BASE_DIR)/final.def
+	echo "$(RELEASE_1_0_DEF_SHA256)  $(ECO_BASE_DIR)/final.def" | sha256sum --check
+
+base_def_bad: $(LAYOUT_DIR)/final.def
+	! echo "$(RELEASE_1_0_DEF_SHA256)  $(LAYOUT_DIR)/final.def" | sha256sum --check --quiet 2> /dev/null
+
 # HAND-OFF LEF
 # The ECO keeps ports, pins and outline, so its abstract must be release 1.0's, line for line. The
 # bad case moves the first pin shape of tdi by one grid step and must be refused.
