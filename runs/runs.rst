@@ -158,3 +158,13 @@ area with taps and macros.
      - 0 (judged classes), 369 of 672 windows over nine draws
      - 
      - 
+   * - r16 release 1.1 ECO on the working build, whole sign-off
+     - 7552cd6
+     - sign-off and own checks, SIGNOFF FAIL (no recorded figures for the level yet)
+     - +38.3
+     - 0
+     - +4.4
+     - 0
+     - 0 (judged classes)
+     - 35,373
+     - 77,410

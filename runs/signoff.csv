@@ -14,3 +14,18 @@ ocm,setup_slack_ns,0.03812
 ocm,synth_cells,63502
 ocm,timed_endpoints,142848
 ocm,wire_length_um,729251
+ocm_eco1,bench_lane_occupancy_permille,1000
+ocm_eco1,bench_subcarriers_per_kcycle,2000
+ocm_eco1,cell_area_um2,11986.2
+ocm_eco1,core_area_um2,63827.2
+ocm_eco1,die_area_um2,65170.9
+ocm_eco1,excepted_endpoints,1350
+ocm_eco1,exceptions,38
+ocm_eco1,hold_slack_ns,0.004387
+ocm_eco1,max_delays_ns,25
+ocm_eco1,period_ns,1
+ocm_eco1,power_mw,96.7119
+ocm_eco1,setup_slack_ns,0.038267
+ocm_eco1,synth_cells,63372
+ocm_eco1,timed_endpoints,142848
+ocm_eco1,wire_length_um,736599
