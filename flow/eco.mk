@@ -11,6 +11,8 @@ ECO_PREFIX := eco1
 ECO_RTL_PATCHES := eco/read_clear_rtl.patch
 ECO_BENCH_PATCHES := eco/read_clear_bench.patch
 ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_SOURCE_DIR)/%)
+ECO_SYNTH_DIR := $(LAYOUT_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/ocm.v
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(LAYOUT_TOOL_FILES)
 LAYOUT_SDC := $(wildcard constraints/*.sdc constraints/*.tcl)
 LAYOUT_MODES := func capture bist shift
