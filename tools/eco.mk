@@ -1,7 +1,5 @@
 # ECO: SYNTHESIS OF THE PATCHED COPY AND CONE PROOFS
 # Included by flow/eco.mk's level. The copy is synthesized by the base's own script and settings.
-ECO_SYNTH_DIR := $(LAYOUT_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/ocm.v
 
 $(eval $(call content_stamp,$(ECO_SYNTH_DIR)/stamps/synth.sum,tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FILES)))
 $(ECO_SYNTH_DIR)/stamps/synth.sum: $(ECO_SOURCE_DIR)/design.json
