@@ -135,7 +135,19 @@ scenario's register writes, which are made while the payload is held, by 12 to 3
 run's timed events on flow 3 no longer met the resequencer's 256-cycle gap-timer tick. The poller now
 pauses while the payload is held, and the reseq run fails on that mutant again with release 1.0's message
 (``flow 3 seq_number 359 released 145 cycles after payload word 778, window 256 to 608``). The kill still
-rests on that cycle alignment, and the same fault on another flow survives both benches.
+rests on that cycle alignment, and the same fault on flow 5, which the mutation draw does not hold, survives
+the patched bench (not tried on release 1.0's bench).
+
+Limits of the patched testbench, found while writing and running it:
+
+* A read in the same cycle as an event is checked only on ``RD_UNOWNED`` in the ldpc run, where every
+  increment is one.
+* ``FIFO_DROP`` is checked only as a sum, in the reseq_drops run's accounting.
+* The check that a busy counter was read at least twice while it counted depends on the poller's timing.
+* Saturation is checked once, after a stream of 65,540 events with no read between.
+* A write that changes nothing is checked on ``RD_UNOWNED`` and ``RELEASE_UNOWNED`` only.
+* The poller reads nothing while the payload is held, so events in those pauses are counted only by a
+  later read (their sums are still checked).
 
 Two own checks failed for make reasons and were fixed: the full-load IR report of the hand-off read the
 base's configuration and refused the ECO's DEF, and the hand-off LEF comparison named its input before the

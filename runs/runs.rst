@@ -168,3 +168,23 @@ area with taps and macros.
      - 0 (judged classes)
      - 35,373
      - 77,410
+   * - r17 release 1.1, clean clone, make ci and make eco_release
+     - 9064423
+     - ECO sign-off under the release bars and own checks, SIGNOFF PASS
+     - +38.3
+     - 0
+     - +4.4
+     - 0
+     - 0 (judged classes)
+     - 35,373
+     - 77,410
+   * - r18 drc of release 1.1 on nine more draws of windows (seeds 11 to 16, 18 to 20)
+     - 7552cd6 to 9064423
+     - drc (partial runs)
+     - 
+     - 
+     - 
+     - 
+     - 0 (judged classes), 33 of the 35 windows with new cells judged over ten draws
+     - 
+     - 
