@@ -174,5 +174,5 @@ commit 27673b8 and later). Sign-off figures that close a finding are in the runs
        Made as an ECO on release 1.0's routed database, release 1.1.
      - Counter checks of release 1.1's testbench: counters read while their events occur at full load, the values read
        adding up to the stimulus's events for ``LOST``, ``LATE_DROP``, ``FIFO_DROP`` and ``HEADER_ERROR``, a read in
-       the cycle of an event, a write that changes nothing. The same bench fails on release 1.0's RTL.
-       The release 1.1 run (runs table).
+       the cycle of an event, a write that changes nothing. The same bench fails on release 1.0's RTL in nine of its
+       twelve runs. Release run r17 (bench check and own check ``eco_bench_on_base``).

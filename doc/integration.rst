@@ -322,7 +322,10 @@ Hand-off views
 
 ``make handoff`` writes the hand-off set of the routed block into ``build/ocm/handoff/``, from the final database of
 the same build and from the outputs of the sign-off's whole run and the own shift IR check, which ``make signoff``
-runs first. The set of release 1.0 was written by ``make release`` in run r14, at commit 38d5654. It then reads the set back: the abstract and both timing models into an empty session against the ports
+runs first. The set of release 1.0 was written by ``make release`` in run r14, at commit 38d5654. The set of
+release 1.1 is written into ``build/ocm_eco1/handoff/`` by ``make eco_release``, from the ECO's database, and was
+written in run r17 at commit 9064423. Its abstract is release 1.0's in size, pins and blockages, which the ECO's own
+check ``handoff_lef_base`` compares. The hand-off step then reads the set back: the abstract and both timing models into an empty session against the ports
 of the netlist, each SDC file beside the netlist and one corner's libraries alone, and the chain report against the
 netlist's scan connections. Each check has a bad case that it must refuse.
 
@@ -386,8 +389,12 @@ Open
 ----
 
 Release 1.0 is commit 38d5654. The RTL is frozen at commit 27673b8, and the release run r14, from a clean clone,
-ended in SIGNOFF PASS under the release bars. Open are:
+ended in SIGNOFF PASS under the release bars. Release 1.1 is commit 9064423, an ECO on release 1.0's routed
+database that makes the event counters clear on a read. Its release run r17, from a clean clone, ended in SIGNOFF
+PASS under the release bars with its ``frozen`` check passing. Open in both releases are:
 
 * Power and IR rest on the typical-only fakeram views and stay estimates, as do the timing models' SRAM arcs.
-* The DRC check judges a draw of windows. Nine draws judged 369 of the 672 windows of the die (runs r13 and r15).
+* The DRC check judges a draw of windows. Nine draws judged 369 of the 672 windows of release 1.0's die (runs r13
+  and r15). On release 1.1 ten draws judged 33 of the 35 windows that hold the ECO's cells, and two stay unjudged
+  (run r18).
 * A check of the odd-order label map against the constellation mapping of the DOCSIS 3.1 Physical Layer Specification.

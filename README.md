@@ -14,61 +14,115 @@ are in [doc/interface.rst](doc/interface.rst).
 The routed design of release 1.0 (the same layout since run r07), supply grid and fill hidden: tables west,
 codeword buffers along the north edge, reorder RAM east.
 
-## Release 1.0
+## Releases
+
+| release | commit | contents | release run | verdict |
+|---|---|---|---|---|
+| 1.0 | 38d5654 | the block, level `ocm` | r14 | SIGNOFF PASS |
+| 1.1 | 9064423 | event counters clear on a read, as an ECO on release 1.0's routed database, level `ocm_eco1` | r17 | SIGNOFF PASS, `frozen` passing |
 
 Release 1.0 is commit 38d5654. From a clean clone of it, with an empty HOME and an empty build folder,
 `make ci` passed and `make release` rebuilt synthesis and layout (the final DEF byte for byte that of
 r08 and r10), ran the whole sign-off under the release bars, which ended in SIGNOFF PASS, and passed every
 own check with its bad case and the hand-off set (run record r14).
 
+Release 1.1 is commit 9064423. Its one change is design review item R22: the 17 event counters clear on a
+read, a write to them is ignored, and `ID` reads 0x4F434D02 (interface, "APB"). The RTL and testbench of
+release 1.0 stay as they are, and the change is kept as two patches in `eco/`, which make applies to a copy
+in `build/ocm_eco1/src/`. From a clean clone with an empty HOME and an empty build folder, `make ci` passed
+and `make eco_release` rebuilt release 1.0's routed database (final DEF sha256 6fb15f69f87f..., as in r14),
+ran the ECO on it and the whole sign-off of `signoff/ocm_eco1.toml` under the release bars, which ended in
+SIGNOFF PASS with `frozen` judged and passing, and then every own check with its bad case and the hand-off
+set (run record r17). The ECO's development is run record r16.
+
+The ECO copies the new fan-in cones of the 274 changed register inputs into the routed database, removes the
+gates left without a load, places the new cells with every other cell locked, repairs and routes only the
+changed nets. The base has no spare cells, so it is an all-layer ECO, and no placed cell of release 1.0
+moves or changes its master.
+
+| ECO figure | goal | release 1.1 |
+|---|---|---|
+| cells added | at most 1,650 | 1,280 (1,222 cone cells and 85 repair cells, less 27 cone cells that repair removed) |
+| cells removed | at most 1,035 | 1,035 |
+| cells resized | 0 | 0 |
+| cells moved | 0 | 0 |
+| nets rerouted | at most 4,500 | 2,969 (1,833 with changed pins, the rest rewired by the router around them) |
+
+![ECO cells](runs/ocm_eco1_cells.png)
+
+The ECO's 1,280 cells on the die of release 1.1, every other standard cell and all wires hidden. Most lie
+in one cluster just east of the table field, near the counters that they drive.
+
 ## Targets and results
 
-Figures come from the release run r14 on commit 38d5654 (RTL frozen at 27673b8) and from the project's own
-checks in the same run, unless a row names another run. Runs are listed in [runs/runs.rst](runs/runs.rst).
+Figures of release 1.0 come from its release run r14 on commit 38d5654 (RTL frozen at 27673b8), those of
+release 1.1 from its release run r17 on commit 9064423, each with the project's own checks in the same run,
+unless a row names another run. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | result | run |
+| target | specification | release 1.0 | release 1.1 |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met in func, capture, bist; 250 MHz in shift | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +38.1 ps, worst hold +5.3 ps, no failing end point; by mode and corner in run record r11 | r14, r11 |
-| APB and TAP clocks | 250 MHz and 50 MHz, asynchronous | met; crossings bounded and listed by scheme | r14 |
-| uncertainty | 30 ps setup, 10 ps hold | in the constraints of all four modes | r14 |
-| port budgets | 400 / 450 / 500 / 550 ps, APB and TAP half their period | at the mean clock arrival; port registers within 18.1 ps of the mean | r14 |
-| scan chains | 16, lengths within 2% | 16 chains of 1,020 or 1,021 (0.10%), every chain shifts on the final netlist | r14 |
-| outline | 3:2, long edges north and south, 53% starting utilization; die at most 65,200 um2 | core 309.4 x 206.3 um, die 312.7 x 208.4 um (65,171 um2), 52.95%; 55.38% final | r14 |
-| pin sides | equalizer west, LDPC and pass-through out north, pass-through in south, rest east | all 1,356 pins on their edges | r14 (CI target check) |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 (cell pins on M1); mesh on M8 and M9, fed from the M1/M2 rails through M7 straps | r14 |
-| SLVT share | at most 32% of cells | 3.79% | r14 |
-| static IR, full load | under 3% per rail at 1.25 times (2.4% at 1.0 times) | 1.88% VDD, 1.50% VSS at 1.0 times (estimate: SRAM views typical only) | r14 |
-| static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | r14 |
-| clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | r14, r07 |
-| throughput | at least 1,980 subcarriers per 1,000 cycles, 990 per mille of the lanes | 2,000 and 1,000 (the bench counts the lanes from the design's peak rate) | r14 |
-| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) | r14, r13, r15 |
-| LVS, routing, antennas | clean | clean (the kit has no antenna rules) | r14 |
-| cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | r14 |
-| power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | r14 |
+| core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met in func, capture, bist; 250 MHz in shift | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +38.1 ps, worst hold +5.3 ps, no failing end point; by mode and corner in run record r11 | met in every mode and corner; worst setup +38.3 ps, worst hold +4.4 ps, no failing end point; by mode in run record r17 |
+| APB and TAP clocks | 250 MHz and 50 MHz, asynchronous | met; crossings bounded and listed by scheme | met; crossings as in 1.0 |
+| uncertainty | 30 ps setup, 10 ps hold | in the constraints of all four modes | the same constraints |
+| port budgets | 400 / 450 / 500 / 550 ps, APB and TAP half their period | at the mean clock arrival; port registers within 18.1 ps of the mean | the same constraints, met |
+| scan chains | 16, lengths within 2% | 16 chains of 1,020 or 1,021 (0.10%), every chain shifts on the final netlist | the same chains, every chain shifts on the ECO's final netlist |
+| outline | 3:2, long edges north and south, 53% starting utilization; die at most 65,200 um2 | core 309.4 x 206.3 um, die 312.7 x 208.4 um (65,171 um2), 52.95%; 55.38% final | the same outline (frozen); 55.42% final |
+| pin sides | equalizer west, LDPC and pass-through out north, pass-through in south, rest east | all 1,354 signal pins on their edges (CI target check) | the same pins (frozen); hand-off LEF identical to 1.0's in size, pins and blockages |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 (cell pins on M1); mesh on M8 and M9, fed from the M1/M2 rails through M7 straps | the same |
+| SLVT share | at most 32% of cells | 3.79% | 4.01% |
+| static IR, full load | under 3% per rail at 1.25 times (2.4% at 1.0 times) | 1.88% VDD, 1.50% VSS at 1.0 times (estimate: SRAM views typical only) | 1.88% VDD, 1.50% VSS (estimate) |
+| static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | 0.81% VDD, 0.96% VSS (75.4 mW) |
+| clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | the same trees (frozen); clk 296 ps, 31.1 ps; pclk 196 ps, 4.1 ps; tck 129 ps, 0.9 ps |
+| throughput | at least 1,980 subcarriers per 1,000 cycles, 990 per mille of the lanes | 2,000 and 1,000 (the bench counts the lanes from the design's peak rate) | 2,000 and 1,000 |
+| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) |
+| LVS, routing, antennas | clean | clean (the kit has no antenna rules) | clean |
+| cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | 63,372 at synthesis of the patched copy, 77,410 routed |
+| power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | 96.7 mW (estimate) |
+
+The DEF has 1,356 pins: the 1,354 signal pins of the specification and the abstract, and the two supply
+pins VDD and VSS, whose shapes are the M9 straps. The target check holds only the signal pins to their edges.
 
 ## Status
 
-Closed: the block is **signed off** at the level `ocm` and released as 1.0. The release run r14 ended in
-SIGNOFF PASS under the release bars, the locked limits with the outline goal included, and the project's own
-checks passed on the same build, each also seen to fail on its bad input: scan shift through all 16 chains,
-BIST naming a seeded fault, the four-state reset check, SLVT share, start and final utilization, clock
-insertion and skew per clock, static IR in scan shift at 1.25 times, and the hand-off set read back (views
-against the netlist's ports, each mode's SDC against its own constraints, the chain report against the
-netlist). There is no pending item.
+Release 1.0, closed: the block is **signed off** at the level `ocm`. The release run r14 ended in SIGNOFF
+PASS under the release bars, the locked limits with the outline goal included, and the project's own checks
+passed on the same build, each also seen to fail on its bad input: scan shift through all 16 chains, BIST
+naming a seeded fault, the four-state reset check, SLVT share, start and final utilization, clock insertion
+and skew per clock, static IR in scan shift at 1.25 times, and the hand-off set read back (views against the
+netlist's ports, each mode's SDC against its own constraints, the chain report against the netlist). Open
+in release 1.0 is design review item R22, the counters that lose events between a read and the clearing
+write, which release 1.1 fixes.
 
-Known limits, which stay open:
+Release 1.1, closed: the ECO is **signed off** at the level `ocm_eco1`. The release run r17 ended in SIGNOFF
+PASS under the release bars with the same locked limits, `frozen` passing against release 1.0's routed
+database and the ECO goals met. The own checks passed on the ECO's final netlist and layout, each with its
+bad case, as for 1.0, and so did the ECO's own: the base is release 1.0's DEF, the final netlist's cones of
+the changed inputs are proved equal to those of the patched RTL's netlist (and the base's are not), the
+patched testbench fails on release 1.0's RTL as listed, and the hand-off LEF is release 1.0's. The patched
+testbench shows the defect on release 1.0 (nine of the twelve runs fail on the counter sums, the FIFO drops
+or `ID`) and passes on 1.1. There is no pending item in either release.
+
+Known limits, which stay open in both releases unless noted:
 
 * Power, IR and the timing models' SRAM arcs rest on the fakeram views, which are typical only, so they are
   estimates.
-* The DRC check judges a draw of windows: nine draws covered 54.9% of the die (runs r13 and r15).
-* The equivalence of 357 of 52,422 compare points rests on random simulation.
+* The DRC check judges a draw of windows: nine draws covered 54.9% of release 1.0's die (runs r13 and r15).
+  For release 1.1 ten draws judged 33 of the 35 windows that hold new cells (run r18). Two windows with three
+  new cells each stay unjudged: x 97.7 to 107.5 um, y 69.5 to 79.4 um, and x 107.5 to 117.2 um, y 89.3 to
+  99.3 um (tiles 10,7 and 11,9 of the 32 x 21 grid, from the lower-left corner).
+* The equivalence of 357 of 52,422 compare points (360 in release 1.1) rests on random simulation.
 * The odd-order label map is not checked against the constellation mapping of the DOCSIS 3.1 Physical Layer
   Specification.
-* Two mutants (16 and 22) survive and are argued equivalent in zero-delay simulation (run record r09).
+* Two mutants (16 and 22) survive and are argued equivalent in zero-delay simulation (run record r09). In
+  release 1.1 the kill of mutant 21 (flow 3's timer restart) rests on the cycle alignment of the reseq run's
+  timed events with the gap-timer tick, and the same fault on flow 5 survives the patched testbench. The
+  patched testbench checks a read in the cycle of an event on one counter only, and writes on two (run
+  record r16, with its other limits).
 * The BIST run time (2,566 cycles) was measured on the RTL with a probe outside the committed testbench.
+* Release 1.0 has no spare cells, so any later functional change is an all-layer ECO (run record r16).
 
-RTL freeze: the RTL is frozen at commit 27673b8. Later RTL changes need a reason from a report, a review or a
-failing test, written in their commit. There has been none.
+RTL freeze: release 1.0's RTL is frozen at commit 27673b8 and stays so. Release 1.1's one RTL change is the
+patch `eco/read_clear_rtl.patch`, for design review item R22.
 
 ## Building and testing
 
@@ -78,9 +132,10 @@ The test command, which CI runs, is
 
 It runs the reference model's self-test, the sign-off command's lock, design, testbench, coverage and
 mutation checks, the flow through detail placement, the floorplan and scan target check (and its failure
-on a turned macro), the equivalence proof of the placed netlist against the RTL, and the early sign-off of
-the placed design's constraints and taps. From a clean clone of release 1.0 with an empty HOME it took 16 minutes on
-the 15 cores of the build machine, which other runs shared (run record r14).
+on a turned macro), the equivalence proof of the placed netlist against the RTL, the early sign-off of
+the placed design's constraints and taps, and the lock, design and testbench checks of release 1.1's
+patched copy. From a clean clone of release 1.1 with an empty HOME it took 14 minutes on the 15 cores
+of the build machine, which other runs shared (run record r17).
 
 | target | what it does |
 |---|---|
@@ -97,8 +152,13 @@ the 15 cores of the build machine, which other runs shared (run record r14).
 | `make layout_picture` | the pictures in `runs/` of the placed and the routed design |
 | `make handoff` | the hand-off set in `build/ocm/handoff/`: database and DEF, GDS, LEF, Liberty at SS and FF, SPEF, netlists, SDC and timing reports per mode and corner, IR reports with drop maps, chain report |
 | `make model` | the Murphi models of the resequencer (Debian package rumur; not run in CI) |
+| `make eco` | release 1.0's layout, then release 1.1's ECO on it in `build/ocm_eco1/`, and the cone proofs |
+| `make eco_signoff` | the same, then the whole sign-off of `signoff/ocm_eco1.toml`, every own check and the hand-off set of the ECO |
+| `make eco_release` | the same under the release bars |
+| `make LEVEL=ocm_eco1 TARGET` | any own check, `handoff` or `layout_picture` on the ECO's build |
 
-Every result rebuilds from the committed files with `make signoff`. `build/` may be a link to a
+Every result rebuilds from the committed files with `make signoff` (release 1.0) or `make eco_signoff`
+(release 1.1). `build/` may be a link to a
 scratch folder that outlives the checkout. Synthesis and each layout stage are redone when the content of
 their sources changes, not their dates (a stamp of checksums per stage), so a new checkout over a kept build
 folder starts nothing. `make -n` cannot show this and lists every stage.
@@ -111,13 +171,14 @@ step, with versions, is in [tools/README.rst](tools/README.rst).
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; top `ocm` |
-| `tb/` | testbench, run list, SRAM and clock-gate simulation models |
+| `rtl/` | SystemVerilog of release 1.0, one module per file; top `ocm` |
+| `tb/` | testbench of release 1.0, run list, SRAM and clock-gate simulation models |
+| `eco/` | release 1.1's changes to the RTL and the testbench, as patches for `patch -p1` |
 | `model/` | Python reference model, vector generator, Murphi models |
 | `tests/` | own checks on the final netlist and layout (scan shift, BIST, four-state reset, SLVT, utilization, clocks, shift IR), bad cases in `tests/cases/` |
 | `constraints/` | SDC by mode: `func`, `shift`, `capture`, `bist` |
-| `flow/` | layout scripts on OpenROAD commands, one per stage |
+| `flow/` | layout scripts on OpenROAD commands, one per stage, and the ECO stages of release 1.1 (`eco_*`) |
 | `tools/` | everything that names a specific synthesis, layout, simulation or equivalence tool |
-| `signoff/` | sign-off configuration, locked limits and the bump feed points |
+| `signoff/` | sign-off configurations (`ocm`, `ocm_eco1`), locked limits, the bump feed points and the ECO's removed gates |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | table of runs, a record of each run that decided something, and the script that counts the DRC windows judged |
+| `runs/` | table of runs, a record of each run that decided something, the layout pictures, and the script that counts the DRC windows judged |
