@@ -4,10 +4,7 @@
 $(eval $(call content_stamp,$(ECO_SYNTH_DIR)/stamps/synth.sum,tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FILES)))
 $(ECO_SYNTH_DIR)/stamps/synth.sum: $(ECO_SOURCE_DIR)/design.json
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/stamps/synth.sum
-	@mkdir -p $(ECO_SYNTH_DIR)
-	gatesyn --run-record $(ECO_SYNTH_DIR)/record.txt tools/synth.tcl $(ECO_SYNTH_DIR) $(LANES) $(ECO_RTL_FILES) \
-		> $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
-	grep -E "FLOW-04[0-2]|PROOF-001" $(ECO_SYNTH_DIR)/synth.log
+	$(call synthesize,$(ECO_SYNTH_DIR),$(LANES),$(ECO_RTL_FILES))
 
 # $(1) folder with in/base.v and in/change.v. Writes the job file; the checker refuses inputs in its
 # working folder and paths through links, so it runs in the real folder with its inputs one below.
