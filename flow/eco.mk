@@ -170,9 +170,7 @@ ECO_BASE_BENCH_FAILS := workload:reads.add.up codewords:reads.add.up frames:read
 eco_bench_on_base: $(ECO_SOURCE_DIR)/design.json
 	rm -rf $(ECO_BASE_BENCH_DIR) && mkdir -p $(ECO_BASE_BENCH_DIR)
 	sed 's|^tb/ocm_tb.sv$$|$(ECO_SOURCE_DIR)/tb/ocm_tb.sv|' tb/ocm_tb.f > $(ECO_BASE_BENCH_DIR)/ocm_tb.f
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module ocm_tb \
-		-Mdir $(ECO_BASE_BENCH_DIR)/obj -o ocm_tb -f $(ECO_BASE_BENCH_DIR)/ocm_tb.f > $(ECO_BASE_BENCH_DIR)/build.log 2>&1 \
-		|| (tail -20 $(ECO_BASE_BENCH_DIR)/build.log; exit 1)
+	$(call bench_build,$(ECO_BASE_BENCH_DIR),$(ECO_BASE_BENCH_DIR)/ocm_tb.f)
 	@status=0; while read -r line; do \
 		name=$${line#+test=}; name=$${name%% *}; \
 		$(ECO_BASE_BENCH_DIR)/obj/ocm_tb $$line +period_ns=1 > $(ECO_BASE_BENCH_DIR)/$$name.log 2>&1; \
