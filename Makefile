@@ -28,11 +28,15 @@ stamp_force:
 include tools/synth.mk
 include tools/layout.mk
 include tools/equivalence.mk
+include tools/bench.mk
+-include tests/lanes2_bench.mk
 
 # LEVELS
 # ocm is release 1.0's layout. ocm_eco1 is the functional ECO of release 1.1 on its routed database,
-# with its own build folder, checks and hand-off set.
+# with its own build folder, checks and hand-off set. ocm_lanes2 is the two-lane derivative, laid out
+# by the same stage scripts from its own synthesis.
 LEVEL ?= ocm
+POWER_SOURCES := signoff/power_sources.toml
 ifeq ($(LEVEL),ocm_eco1)
 LAYOUT_DIR := build/ocm_eco1
 CHECK_DIR := $(LAYOUT_DIR)/checks
@@ -45,6 +49,9 @@ FULL_LOAD_POWER := $(SIGNOFF_DIR)/power/instances.tsv
 SIGNOFF_INPUTS := signoff/ocm_eco1_removed.toml
 include flow/eco.mk
 include tools/eco.mk
+else ifeq ($(LEVEL),ocm_lanes2)
+include flow/lanes2.mk
+include flow/layout.mk
 else
 include flow/layout.mk
 endif
@@ -59,9 +66,15 @@ include tb/bench.mk
 synth: $(SYNTH_NETLIST)
 
 # SIGN-OFF
-# The first run of early needs no routed layout: constraints and taps on the placed design.
-early: $(LAYOUT_DIR)/detail_place.def
-	signoff run signoff/ocm.toml --early $(LAYOUT_DIR)/detail_place.def
+# The first run of early needs no routed layout: constraints and taps on the placed design. CI does not
+# lay out the ECO, so its early run takes the patched copy's synthesized netlist, and judges no taps.
+ifeq ($(LEVEL),ocm_eco1)
+EARLY_INPUT := $(ECO_SYNTH_NETLIST)
+else
+EARLY_INPUT := $(LAYOUT_DIR)/detail_place.def
+endif
+early: $(EARLY_INPUT)
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
 
 # The whole sign-off of the level on its routed design, then the project's own checks on the final
 # netlist. The own checks run whatever the verdict, and make fails if either part does.
@@ -72,7 +85,7 @@ ifeq ($(LEVEL),ocm_eco1)
 OWN_CHECKS += base_def base_def_bad eco_verify eco_verify_bad eco_bench_on_base handoff_lef_base handoff_lef_base_bad
 endif
 SIGNOFF_OPTIONS ?=
-signoff: layout signoff/power_sources.toml $(SIGNOFF_INPUTS)
+signoff: layout $(POWER_SOURCES) $(SIGNOFF_INPUTS)
 	status=0; signoff run signoff/$(LEVEL).toml $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
@@ -95,19 +108,35 @@ eco_release: layout
 endif
 
 # CONTINUOUS INTEGRATION
-# Bench and lock first, then the flow through placement with its own checks, then the lock, design
-# and bench of release 1.1's patched copy. Make stops at the first step that fails, so the last line
-# counts the steps when all passed.
-CI_STEPS := model-test sign-off-function place check_targets check_targets_bad equivalence early eco-function
+# Release 1.0's placement first, since the derivative takes its pin order from that floorplan. Then
+# three branches side by side, one a level: release 1.0's bench, target check, equivalence proof and
+# early sign-off run; the early run of release 1.1's ECO on its patched copy's netlist, with that copy's
+# lock, design and bench; and the two-lane derivative's placement, target check, early run, lock, design
+# and bench. A failing step stops its branch and fails the run, and the last line counts the steps when
+# all passed.
+CI_STEPS := model-test place sign-off-function check_targets check_targets_bad equivalence early \
+	eco-early eco-function lanes2-place lanes2-check_targets lanes2-check_targets_bad lanes2-early lanes2-function
+.PHONY: ci-ocm ci-eco1 ci-lanes2
 ci: model-test
-	signoff run signoff/ocm.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
+	$(MAKE) -j3 --output-sync=target ci-ocm ci-eco1 ci-lanes2
+	@echo "$(words $(CI_STEPS)) passed, 0 failed"
+
+ci-ocm:
+	signoff run signoff/ocm.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) check_targets check_targets_bad
 	$(MAKE) equivalence
 	$(MAKE) early
-	$(MAKE) LEVEL=ocm_eco1 eco_source
+
+ci-eco1:
+	$(MAKE) LEVEL=ocm_eco1 early
 	signoff run signoff/ocm_eco1.toml --only lock,design,bench
-	@echo "$(words $(CI_STEPS)) passed, 0 failed"
+
+ci-lanes2:
+	$(MAKE) LEVEL=ocm_lanes2 place
+	$(MAKE) LEVEL=ocm_lanes2 check_targets check_targets_bad
+	$(MAKE) LEVEL=ocm_lanes2 early
+	signoff run signoff/ocm_lanes2.toml --only lock,design,bench
 
 clean:
 	rm -rf build/*

@@ -211,6 +211,38 @@ def check_pins(report, layout, settings):
                  f"{len(layout.pins) - signal} supply pins not judged here")
 
 
+def pin_edges(layout):
+    """Signal pins by nearest die edge, each with its place along that edge."""
+    low_x, low_y, high_x, high_y = [round(value * layout.dbu) for value in layout.die]
+    edges = {}
+    for name, pin in layout.pins.items():
+        if pin["use"] in ("POWER", "GROUND") or not pin["location"]:
+            continue
+        x, y = pin["location"]
+        distances = {"left": x - low_x, "right": high_x - x, "bottom": y - low_y, "top": high_y - y}
+        side = min(distances, key=distances.get)
+        edges.setdefault(side, {})[name] = x if side in ("bottom", "top") else y
+    return edges
+
+
+def check_pin_order(report, layout, reference):
+    """Same pins on each edge as the reference, in the same order (pins level on two layers may tie)."""
+    wrong = []
+    placed = pin_edges(layout)
+    for side, pins in pin_edges(reference).items():
+        here = placed.get(side, {})
+        if set(here) != set(pins):
+            wrong.append(f"{side}: {len(set(pins) ^ set(here))} pins differ")
+            continue
+        order = sorted(pins, key=lambda name: (pins[name], name))
+        for first, second in zip(order, order[1:]):
+            if pins[first] < pins[second] and here[first] >= here[second]:
+                wrong.append(f"{side}: {first} and {second} swapped")
+                break
+    report.check("pin order", not wrong, "; ".join(wrong) or
+                 f"every edge holds the reference's pins in its order ({', '.join(f'{side} {len(pins)}' for side, pins in sorted(placed.items()))})")
+
+
 def check_chains(report, layout, settings, chain_file):
     count = int(settings["scan_chain_count"])
     chains = {}
@@ -273,6 +305,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF right after scan replacement")
     parser.add_argument("--chains", required=True, help="scan chain order")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--pin-reference", help="floorplan DEF whose pin sides and order must be kept")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -288,6 +321,8 @@ def main():
     check_outline(report, placed, settings)
     check_macros(report, placed, settings, sizes)
     check_pins(report, placed, settings)
+    if args.pin_reference:
+        check_pin_order(report, placed, Layout(args.pin_reference))
     check_chains(report, placed, settings, args.chains)
     check_layers(report, placed, settings)
     print(f"{report.failures} failed")

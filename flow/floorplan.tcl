@@ -236,7 +236,47 @@ foreach inst $macros {
         lappend exclusions -exclude right:$low-$high
     }
 }
-place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers \
-    -corner_avoidance $pin_corner_avoidance {*}$exclusions
+if {![info exists pin_reference_def]} {
+    place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers \
+        -corner_avoidance $pin_corner_avoidance {*}$exclusions
+} else {
+    # A derivative takes its pins from a reference floorplan: same edge, layer, depth and order, each at
+    # the same fraction of its edge, on the nearest track.
+    set file [open $pin_reference_def]
+    set text [read $file]
+    close $file
+    regexp {UNITS DISTANCE MICRONS ([0-9]+)} $text -> reference_units
+    regexp {DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \)} $text -> reference_width reference_height
+    set reference_width [expr {double($reference_width) / $reference_units}]
+    set reference_height [expr {double($reference_height) / $reference_units}]
+    set pins [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+    set placed 0
+    foreach entry [lrange [split [string map [list "\n    - " "\x01"] $pins] "\x01"] 1 end] {
+        if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \).*\+ PLACED \( ([0-9]+) ([0-9]+) \)} \
+                $entry -> name layer x1 y1 x2 y2 x y]} {
+            continue
+        }
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "floorplan: reference pin $name is not a port"
+        }
+        set x [expr {double($x) / $reference_units}]
+        set y [expr {double($y) / $reference_units}]
+        set size [list [expr {double($x2 - $x1) / $reference_units}] [expr {double($y2 - $y1) / $reference_units}]]
+        set edges [list [list $x left] [list [expr {$reference_width - $x}] right] [list $y bottom] \
+            [list [expr {$reference_height - $y}] top]]
+        switch [lindex [lsort -real -index 0 $edges] 0 1] {
+            left {set location [list $x [expr {$y * $die_height / $reference_height}]]}
+            right {set location [list [expr {$die_width - ($reference_width - $x)}] [expr {$y * $die_height / $reference_height}]]}
+            bottom {set location [list [expr {$x * $die_width / $reference_width}] $y]}
+            top {set location [list [expr {$x * $die_width / $reference_width}] [expr {$die_height - ($reference_height - $y)}]]}
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
+        incr placed
+    }
+    if {$placed != [llength [$block getBTerms]]} {
+        error "floorplan: $placed pins in $pin_reference_def for [llength [$block getBTerms]] ports"
+    }
+    puts "floorplan: $placed pins placed from $pin_reference_def"
+}
 
 save_stage floorplan

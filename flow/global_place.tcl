@@ -4,6 +4,10 @@ load_stage scan_insert
 load_timing func
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 
-global_placement -timing_driven -density $place_density
+set options {}
+if {$place_routability_driven} {
+    lappend options -routability_driven
+}
+global_placement -timing_driven {*}$options -density $place_density
 
 save_stage global_place

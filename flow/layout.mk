@@ -4,7 +4,7 @@
 # script, comes from tools/layout.mk.
 LAYOUT_DIR ?= build/ocm
 LAYOUT_NETLIST ?= build/ocm/synth/ocm.v
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(LAYOUT_TOOL_FILES)
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(LAYOUT_TOOL_FILES) $(LEVEL_SETTINGS)
 LAYOUT_SDC := $(wildcard constraints/*.sdc constraints/*.tcl)
 LAYOUT_MODES := func capture bist shift
 IMAGE_VIEWER ?= openroad -no_splash
@@ -14,11 +14,11 @@ STAMP_DIR := $(LAYOUT_DIR)/stamps
 
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)
-	NETLIST=$(LAYOUT_NETLIST) BUILD_DIR=$(LAYOUT_DIR) $(LAYOUT) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
+	NETLIST=$(LAYOUT_NETLIST) BUILD_DIR=$(LAYOUT_DIR) LEVEL_SETTINGS=$(LEVEL_SETTINGS) $(LAYOUT) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
 		|| (tail -30 $(LAYOUT_DIR)/$(2).log; exit 1)
 endef
 
-$(eval $(call content_stamp,$(STAMP_DIR)/floorplan.sum,flow/floorplan.tcl $(LAYOUT_COMMON)))
+$(eval $(call content_stamp,$(STAMP_DIR)/floorplan.sum,flow/floorplan.tcl $(LAYOUT_COMMON) $(FLOORPLAN_INPUTS)))
 $(LAYOUT_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sum $(LAYOUT_NETLIST)
 	$(call layout_stage,flow/floorplan.tcl,floorplan)
 
@@ -77,17 +77,17 @@ $(LAYOUT_DIR)/reports/final.rpt: $(STAMP_DIR)/final_report.sum $(LAYOUT_DIR)/fin
 
 $(LAYOUT_DIR)/reports/summary_%.rpt: flow/report_timing.tcl $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_SDC)
 	@mkdir -p $(LAYOUT_DIR)/reports
-	MODE=$* NETLIST=$(LAYOUT_NETLIST) BUILD_DIR=$(LAYOUT_DIR) $(LAYOUT) flow/report_timing.tcl \
+	MODE=$* NETLIST=$(LAYOUT_NETLIST) BUILD_DIR=$(LAYOUT_DIR) LEVEL_SETTINGS=$(LEVEL_SETTINGS) $(LAYOUT) flow/report_timing.tcl \
 		> $(LAYOUT_DIR)/reports/timing_$*.log 2>&1 || (tail -30 $(LAYOUT_DIR)/reports/timing_$*.log; exit 1)
 	cat $@
 
 # The viewer writes the picture without a window.
-runs/ocm_detail_place.png: flow/picture.tcl $(LAYOUT_DIR)/detail_place.odb
+runs/$(LEVEL)_detail_place.png: flow/picture.tcl $(LAYOUT_DIR)/detail_place.odb
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(LAYOUT_DIR) PICTURE_STAGE=detail_place PICTURE=$@ \
 		$(IMAGE_VIEWER) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -30 $(LAYOUT_DIR)/picture.log; exit 1)
 
 # The README's picture: the routed design at 0.6 um a pixel.
-runs/ocm_layout.png: flow/picture.tcl $(LAYOUT_DIR)/final.def
+runs/$(LEVEL)_layout.png: flow/picture.tcl $(LAYOUT_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(LAYOUT_DIR) PICTURE_STAGE=final PICTURE_RESOLUTION=0.6 PICTURE=$@ \
 		$(IMAGE_VIEWER) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -30 $(LAYOUT_DIR)/picture.log; exit 1)
 
@@ -103,14 +103,24 @@ route: $(LAYOUT_DIR)/route.odb
 layout: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 final_report: $(LAYOUT_DIR)/reports/final.rpt
 layout_timing: $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_DIR)/reports/summary_$(mode).rpt)
-layout_picture: runs/ocm_detail_place.png runs/ocm_layout.png
+layout_picture: runs/$(LEVEL)_detail_place.png runs/$(LEVEL)_layout.png
+
+# A derivative is also held to the pin order of its reference floorplan.
+CHECK_TARGETS := LEVEL_SETTINGS=$(LEVEL_SETTINGS) $(PYTHON) flow/check_targets.py \
+	--start $(LAYOUT_DIR)/scan_insert.def --chains $(LAYOUT_DIR)/scan_chains.txt \
+	$(if $(PIN_REFERENCE_DEF),--pin-reference $(PIN_REFERENCE_DEF))
 
 check_targets: $(LAYOUT_DIR)/detail_place.odb
-	$(PYTHON) flow/check_targets.py --def $(LAYOUT_DIR)/detail_place.def \
-		--start $(LAYOUT_DIR)/scan_insert.def --chains $(LAYOUT_DIR)/scan_chains.txt
+	$(CHECK_TARGETS) --def $(LAYOUT_DIR)/detail_place.def
 
-# The check must refuse a layout with a turned macro.
+# The check must refuse a layout with a turned macro, and a derivative one with two pins exchanged.
 check_targets_bad: $(LAYOUT_DIR)/detail_place.odb
 	$(PYTHON) tests/cases/rotated_macro.py $(LAYOUT_DIR)/detail_place.def $(LAYOUT_DIR)/rotated_macro.def
-	! $(PYTHON) flow/check_targets.py --def $(LAYOUT_DIR)/rotated_macro.def \
-		--start $(LAYOUT_DIR)/scan_insert.def --chains $(LAYOUT_DIR)/scan_chains.txt
+	! $(CHECK_TARGETS) --def $(LAYOUT_DIR)/rotated_macro.def
+ifneq ($(PIN_REFERENCE_DEF),)
+	$(PYTHON) tests/cases/swapped_pins.py $(LAYOUT_DIR)/detail_place.def $(LAYOUT_DIR)/swapped_pins.def \
+		"ldpc_rd_data[0]" "ldpc_rd_data[200]"
+	! $(CHECK_TARGETS) --def $(LAYOUT_DIR)/swapped_pins.def > $(LAYOUT_DIR)/swapped_pins.log
+	grep '^FAIL pin order' $(LAYOUT_DIR)/swapped_pins.log
+	! grep -v '^FAIL pin order\|^PASS\|^1 failed' $(LAYOUT_DIR)/swapped_pins.log
+endif

@@ -116,6 +116,7 @@ set scan_row_band 10.0                ;# snake band height when ordering a chain
 
 # PLACEMENT
 set place_density 0.62
+set place_routability_driven 0       ;# cells are spread where the router's estimate overflows
 set wire_layer_signal M3
 set wire_layer_clock M5
 
@@ -169,3 +170,9 @@ set cell_gds [list \
     $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
     $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
     $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+
+# LEVEL
+# A derivative's own settings are read last and replace the ones above.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}

@@ -1,0 +1,11 @@
+# PINS
+# Sides and order are release 1.0's. Each pin keeps its place along its edge in proportion to the edge's
+# length, on the same layer and at the same depth.
+set pin_reference_def build/ocm/floorplan.def
+
+# PLACEMENT
+# The second lane's lookup reads both profiles' tables every cycle, so each channel's select logic
+# doubles. It gathers in a strip under the upper tier of tables, where the first global route of the
+# first placement ran one track short (run record "Two-lane derivative: first placement"). The placer
+# spreads cells wherever its routing estimate overflows.
+set place_routability_driven 1
