@@ -8,7 +8,8 @@ R13 to R17 were found after the plan was fixed and changed the architecture.
 The specification describes the design as fixed.
 
 R18 to R21 came from our own runs and reasoning during the trial netlist. R22 came from a review of release 1.0's
-register map after the release. The testbench runs named for R1 to R21 all pass on the RTL (sign-off bench check,
+register map after the release. D1 to D3 came from a review of the plan for the two-lane derivative, with its limits
+and release 1.0's specification and run records, and D4 from the derivative's first workload run. The testbench runs named for R1 to R21 all pass on the RTL (sign-off bench check,
 commit 27673b8 and later). Sign-off figures that close a finding are in the runs table.
 
 .. list-table::
@@ -176,3 +177,37 @@ commit 27673b8 and later). Sign-off figures that close a finding are in the runs
        adding up to the stimulus's events for ``LOST``, ``LATE_DROP``, ``FIFO_DROP`` and ``HEADER_ERROR``, a read in
        the cycle of an event, a write that changes nothing. The same bench fails on release 1.0's RTL in nine of its
        twelve runs. Release run r17 (bench check and own check ``eco_bench_on_base``).
+   * - D1
+     - The derivative's cell setting had been raised to 140,000. The size check passes a synthesized netlist up to 1.5
+       times the setting, so 210,000 cells would pass, three times the two-lane synthesis, and release 1.0's 104,000 was
+       loosened.
+     - high
+     - The derivative keeps ``cells = 104000``, twice the requirements' estimate for the planned two-lane block, as
+       release 1.0 does.
+     - The sign-off's size check on the derivative's synthesis (69,919 cells, run r20).
+   * - D2
+     - The derivative's outline was not in its locked limits. A floorplan at 50% (core 69,568 um2) or one from a stale
+       one-lane netlist passed every locked limit, and the project's own check allows 52% to 54%.
+     - high
+     - The derivative is built in two steps. Its outline is derived from its own synthesis in a run record, and the die
+       area joins the locked limits as a goal at its RTL freeze.
+     - Run record r19 (die 316.71 x 211.14 um, 66,870 um2, 52.95% from the frozen RTL's synthesis). The goal itself is
+       judged under the release bars of the derivative's sign-off, which has not run yet.
+   * - D3
+     - A design that stalls six cycles at each of its at most 18 profile switches a channel printed 3,962 subcarriers per
+       1,000 cycles and 990 per mille, and passed both throughput goals.
+     - medium
+     - The derivative's bench prints ``FIGURE ingress_stall_cycles``: workload cycles in which a channel holds a valid
+       beat and has a free or filling buffer half for it, but is not ready. The locked limits hold it at 0.
+     - Workload run on the derivative (0, run r20). A copy with one cycle held at each codeword start prints 30 and still
+       passes both throughput goals (3,995 and 998): ``make LEVEL=ocm_lanes2 lanes2_stall_case``.
+   * - D4
+     - The stall figure was 16 on the first two-lane copy, 8 a channel, none at a profile switch. A symbol without a
+       start leaves a single ``none`` descriptor at the head of the FIFO, which went stale when the next symbol's first
+       beat met it and held that beat for a cycle.
+     - medium
+     - In the derivative a symbol's ``none`` entry leaves with the symbol's first beat, so the next symbol's first beat
+       finds its own list at the head (``eco/lanes2_rtl.patch``). Releases 1.0 and 1.1 keep the old rule. Their
+       workload runs give 2,000 and 1,000, and their bench has no stall figure.
+     - Workload run on the derivative: 4,000 subcarriers per 1,000 cycles, 1,000 per mille, 0 stall cycles; codewords
+       run with symbols without a start (run r20).

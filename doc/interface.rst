@@ -150,6 +150,8 @@ A *head* entry whose symbol is 1 to 8 behind the beat's symbol (modulo 16) is st
 while the beat waits. Such a discard counts in ``NCP_UNMATCHED`` unless the entry is ``none``.
 An entry of the beat's own symbol whose start was passed unmatched becomes stale with the next symbol's first beat.
 A symbol whose list never came continues the open codeword.
+In the two-lane derivative a ``none`` entry leaves the FIFO with the first beat of its own symbol, so it never goes stale
+and never holds a beat.
 
 Codewords
 ~~~~~~~~~
@@ -576,6 +578,14 @@ The front end follows the core's reset through a synchronizer. An access started
 enters reset, completes with ``apb_pslverr``; it has either taken full effect or none.
 An access started four or more ``pclk`` cycles after ``rst_n`` rises is performed normally; one started earlier may still get the
 error response, with no effect. No access is performed twice or lost across a reset of either side.
+
+Two-lane derivative
+~~~~~~~~~~~~~~~~~~~
+
+The two-lane derivative (release 2.0, in progress) has this register map and reads 0x4F434D12 in ``ID``. Bits 7:4 of
+``ID`` give the demapper lanes per channel less one, and bits 3:0 the register map's version, which is release 1.1's.
+Its equalizer ports accept a beat every cycle, where releases 1.0 and 1.1 accept one every two cycles at most. Ports,
+pins and timing budgets are the same.
 
 Release 1.0
 ~~~~~~~~~~~

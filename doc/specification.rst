@@ -20,6 +20,52 @@ held and the routing is incremental. The ECO has its own sign-off configuration,
 ``signoff/ocm_eco1.toml``, and builds in ``build/ocm_eco1/``. Release 1.0's RTL, testbench and scripts stay as they are,
 and the change lives in patches under ``eco/`` that make applies to a copy.
 
+The two-lane derivative, to become release 2.0, is release 1.1 with two demapper lanes per channel, the planned
+configuration. It is laid out from its own synthesis on its own outline, as level ``ocm_lanes2`` in
+``signoff/ocm_lanes2.toml``, and builds in ``build/ocm_lanes2/``. Its RTL is release 1.1's with one more patch
+(``eco/lanes2_rtl.patch``), frozen at the commit given in the README. Everything else is release 1.1's: ports, clocks,
+modes, memories, test structures and targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+     - derivative
+   * - ``LANES``
+     - 1
+     - 1
+     - 2
+   * - burst rate a channel
+     - one subcarrier a cycle
+     - one subcarrier a cycle
+     - one beat (two subcarriers) a cycle
+   * - throughput, both channels
+     - 2,000 subcarriers per 1,000 cycles
+     - 2,000
+     - 4,000
+   * - ``ID``
+     - 0x4F434D01
+     - 0x4F434D02
+     - 0x4F434D12
+   * - event counters
+     - cleared by a write
+     - cleared by a read
+     - cleared by a read
+   * - a symbol's ``none`` descriptor
+     - leaves when the next symbol's first beat meets it
+     - as 1.0
+     - leaves with its own symbol's first beat
+   * - core (um)
+     - 309.42 x 206.28
+     - as 1.0
+     - 313.47 x 208.98
+   * - die (um)
+     - 312.66 x 208.44 (65,171 um2)
+     - as 1.0
+     - 316.71 x 211.14 (66,870 um2)
+
 Data flow
 ---------
 
@@ -176,7 +222,10 @@ so its beats pass at once. At 16-QAM on 1,900 data subcarriers some symbols have
 their first beat would wait for a later symbol's list.
 
 There are no first and last beat flags on the equalizer port. An entry whose symbol is 1 to 8 behind the beat's is stale
-and is discarded when a beat meets it, one a cycle, while that beat waits. Descriptors are matched within their own symbol only.
+and is discarded when a beat meets it, one a cycle, while that beat waits. In releases 1.0 and 1.1 a symbol's ``none``
+entry stays at the head until the next symbol's first beat finds it stale. With two lanes that cost the first beat
+after every symbol without a start a cycle (16 stall cycles in the workload), so in the derivative the ``none`` entry
+leaves with the first beat of its own symbol, whose rest then passes on the ``last`` rule. Descriptors are matched within their own symbol only.
 Without the symbol count, a start at index 1,250 of the next symbol was matched inside a codeword longer than a symbol
 (16-QAM on about 3,800 subcarriers). The counting rules are in "Interface of ocm", "Descriptor matching".
 
@@ -191,7 +240,7 @@ while its profile is disabled and not in use. A codeword that names a disabled p
 Demapper lanes
 ~~~~~~~~~~~~~~
 
-``LANES`` sets the lanes per channel, 1 or 2, and is 1 in this design (see "Size"). A lane takes one subcarrier a cycle and makes up to 12 LLRs with the
+``LANES`` sets the lanes per channel, 1 or 2. It is 1 in releases 1.0 and 1.1 (see "Size") and 2 in the derivative. A lane takes one subcarrier a cycle and makes up to 12 LLRs with the
 arithmetic of "Interface of ocm", "LLRs". It has six stages: cross fold, gain product (one product per axis, since gain times T minus
 the magnitude of gain times f equals gain times the fold), two stages of two folds, one of the last fold, and the final scale and
 saturate, with each fold's scale and saturate in the stage after it. The latency is fixed and exported as ``LATENCY`` in ``ocm_pkg``. With ``LANES`` = 1 the block also builds,
@@ -438,6 +487,13 @@ The floorplan script computes the core from the netlist: 16,321 scan flops and t
 and with 23,110 um2 of macros 53% gives a core of 309.4 x 206.3 um (63,827 um2) at 3:2, long edges north and south,
 and a die of 312.7 x 208.4 um. The placed design starts at 52.95%.
 
+The derivative is sized by the same rule from its own synthesis (run record "Two-lane derivative: first synthesis and
+outline"): 69,919 cells and 17,271 registers, of which 17,201 become scan flops, and 11,575.5 um2 of cells after scan
+replacement. With the same macros that gives a core of 313.47 x 208.98 um and a die of 316.71 x 211.14 um (66,870 um2),
+52.95% at the start. The macros keep their places relative to the core's edges, so the gain goes to the logic area and
+to the channel between the two tiers of tables. Pins keep release 1.0's edges, layers and order, each at the same
+fraction of its edge.
+
 Floorplan
 ~~~~~~~~~
 
@@ -625,6 +681,11 @@ The testbench's workload run drives both channels at full burst rate with mid-be
 ``FIGURE subcarriers_per_kcycle`` (both channels) and ``FIGURE lane_occupancy_permille`` (subcarriers accepted per lane-cycle),
 over the window from the first to the last accepted beat. The specification asks at least 1,980 and 990.
 A design without bubbles gives 4,000 and 1,000 with two lanes, and 2,000 and 1,000 with one.
+The derivative's testbench also prints ``FIGURE ingress_stall_cycles``: the pairs of channel and cycle in the same window
+in which the channel holds a valid beat and has a free or filling buffer half for it (the half of the open codeword for
+a beat that continues it, the next half for a beat that opens one), but ``eqC_ready`` is low. A half is the decoder's
+from its offer to its release, as seen at the ports. The derivative's limits hold the figure at 0, since a stall at
+every profile switch can still pass both throughput goals. Releases 1.0 and 1.1 have no stall figure.
 The testbench takes the lane count from the design and not from a plusarg, because it may not read the
 parameter (the same bench runs on flat netlists). A channel's peak rate over any 64 cycles, rounded, is its
 number of lanes, since a lane takes one subcarrier a cycle. A single gap between beats is not used, because

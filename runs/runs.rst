@@ -188,3 +188,43 @@ area with taps and macros.
      - 0 (judged classes), 33 of the 35 windows with new cells judged over ten draws
      - 
      - 
+   * - r19 derivative ocm_lanes2, first synthesis and outline
+     - 68b1adf
+     - synthesis, floorplan
+     - -53 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 33,025
+     - 69,919
+   * - r20 A derivative, first placement
+     - working tree before 68b1adf
+     - global route, stopped on 1 gcell
+     - +32.2 (after repair, flow)
+     - 0
+     - +12.0 (flow)
+     - 1
+     - not routed
+     - 36,283
+     - 83,971
+   * - r20 B derivative, routability-driven placement
+     - working tree before 68b1adf
+     - global route with repair
+     - +26.3 (flow)
+     - 0
+     - +12.0 (flow)
+     - 0
+     - not routed
+     - 36,225
+     - 83,273
+   * - r20 C derivative at its RTL freeze
+     - 68b1adf
+     - global route with repair
+     - +24.3 (flow)
+     - 0
+     - +12.0 (flow)
+     - 0
+     - not routed
+     - 36,557
+     - 86,969

@@ -20,6 +20,7 @@ codeword buffers along the north edge, reorder RAM east.
 |---|---|---|---|---|
 | 1.0 | 38d5654 | the block, level `ocm` | r14 | SIGNOFF PASS |
 | 1.1 | 9064423 | event counters clear on a read, as an ECO on release 1.0's routed database, level `ocm_eco1` | r17 | SIGNOFF PASS, `frozen` passing |
+| 2.0, in progress | RTL frozen at d5f3994 | two demapper lanes per channel on its own outline, level `ocm_lanes2` | placed in r20 | not signed off, not routed |
 
 Release 1.0 is commit 38d5654. From a clean clone of it, with an empty HOME and an empty build folder,
 `make ci` passed and `make release` rebuilt synthesis and layout (the final DEF byte for byte that of
@@ -53,31 +54,53 @@ moves or changes its master.
 The ECO's 1,280 cells on the die of release 1.1, every other standard cell and all wires hidden. Most lie
 in one cluster just east of the table field, near the counters that they drive.
 
+The two-lane derivative, to become release 2.0, is release 1.1 with two demapper lanes per channel, the planned
+configuration: each channel takes a beat of two subcarriers every cycle, 4,000 subcarriers per 1,000 cycles for both.
+Its RTL is release 1.1's with one more patch, `eco/lanes2_rtl.patch` (`LANES` = 2, `ID` = 0x4F434D12, and a symbol's
+`none` descriptor leaves with the symbol's first beat, which removed 16 ingress stall cycles from the workload). It is
+synthesized by the same script and laid out by release 1.0's stage scripts, with its own settings in
+`flow/ocm_lanes2.tcl`, on its own outline: core 313.47 x 208.98 um, die 316.71 x 211.14 um (66,870 um2) at 52.95%
+starting utilization (run record r19). Pins keep release 1.0's edges, layers and order. **The derivative's RTL is
+frozen at commit d5f3994**, with that die area; later changes to its RTL need a reason from a report, a review or a
+failing test. Its figures below come from run r20 C on commit 68b1adf: placed and globally routed, not yet routed in
+detail, extracted or signed off. The shared scripts leave release 1.0's and 1.1's final DEFs as they were: rebuilt
+after the last change to them, they gave
+
+    6fb15f69f87f9889fe28c1fd76c9c096aeb39b10d49382f809f6697dc58bcee2  build/ocm/final.def
+    a7c30ce054fe3dc56f49b850020e22093380fdedf844f91588c0e87113db45f7  build/ocm_eco1/final.def
+
+![derivative placed](runs/ocm_lanes2_detail_place.png)
+
+The derivative after detail placement (r20 C): the macros as in release 1.0, on the wider outline.
+
 ## Targets and results
 
 Figures of release 1.0 come from its release run r14 on commit 38d5654 (RTL frozen at 27673b8), those of
 release 1.1 from its release run r17 on commit 9064423, each with the project's own checks in the same run,
 unless a row names another run. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | release 1.0 | release 1.1 |
-|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met in func, capture, bist; 250 MHz in shift | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +38.1 ps, worst hold +5.3 ps, no failing end point; by mode and corner in run record r11 | met in every mode and corner; worst setup +38.3 ps, worst hold +4.4 ps, no failing end point; by mode in run record r17 |
-| APB and TAP clocks | 250 MHz and 50 MHz, asynchronous | met; crossings bounded and listed by scheme | met; crossings as in 1.0 |
-| uncertainty | 30 ps setup, 10 ps hold | in the constraints of all four modes | the same constraints |
-| port budgets | 400 / 450 / 500 / 550 ps, APB and TAP half their period | at the mean clock arrival; port registers within 18.1 ps of the mean | the same constraints, met |
-| scan chains | 16, lengths within 2% | 16 chains of 1,020 or 1,021 (0.10%), every chain shifts on the final netlist | the same chains, every chain shifts on the ECO's final netlist |
-| outline | 3:2, long edges north and south, 53% starting utilization; die at most 65,200 um2 | core 309.4 x 206.3 um, die 312.7 x 208.4 um (65,171 um2), 52.95%; 55.38% final | the same outline (frozen); 55.42% final |
-| pin sides | equalizer west, LDPC and pass-through out north, pass-through in south, rest east | all 1,354 signal pins on their edges (CI target check) | the same pins (frozen); hand-off LEF identical to 1.0's in size, pins and blockages |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 (cell pins on M1); mesh on M8 and M9, fed from the M1/M2 rails through M7 straps | the same |
-| SLVT share | at most 32% of cells | 3.79% | 4.01% |
-| static IR, full load | under 3% per rail at 1.25 times (2.4% at 1.0 times) | 1.88% VDD, 1.50% VSS at 1.0 times (estimate: SRAM views typical only) | 1.88% VDD, 1.50% VSS (estimate) |
-| static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | 0.81% VDD, 0.96% VSS (75.4 mW) |
-| clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | the same trees (frozen); clk 296 ps, 31.1 ps; pclk 196 ps, 4.1 ps; tck 129 ps, 0.9 ps |
-| throughput | at least 1,980 subcarriers per 1,000 cycles, 990 per mille of the lanes | 2,000 and 1,000 (the bench counts the lanes from the design's peak rate) | 2,000 and 1,000 |
-| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) |
-| LVS, routing, antennas | clean | clean (the kit has no antenna rules) | clean |
-| cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | 63,372 at synthesis of the patched copy, 77,410 routed |
-| power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | 96.7 mW (estimate) |
+The last column is the two-lane derivative at its RTL freeze, from run r20 C (flow reports at global route, no
+extraction) and the sign-off's lock, design, bench, coverage, mutation and goal checks on its copy.
+
+| target | specification | release 1.0 | release 1.1 | derivative, in progress |
+|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met in func, capture, bist; 250 MHz in shift | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +38.1 ps, worst hold +5.3 ps, no failing end point; by mode and corner in run record r11 | met in every mode and corner; worst setup +38.3 ps, worst hold +4.4 ps, no failing end point; by mode in run record r17 | placed and globally routed: setup +24.3 ps at SS in func, capture and bist, +283.1 ps in shift; hold +38.0 ps at SS, +12.0 ps at FF (flow); not extracted |
+| APB and TAP clocks | 250 MHz and 50 MHz, asynchronous | met; crossings bounded and listed by scheme | met; crossings as in 1.0 | the same constraints; early sign-off passes |
+| uncertainty | 30 ps setup, 10 ps hold | in the constraints of all four modes | the same constraints | the same constraints |
+| port budgets | 400 / 450 / 500 / 550 ps, APB and TAP half their period | at the mean clock arrival; port registers within 18.1 ps of the mean | the same constraints, met | the same constraints; early sign-off passes |
+| scan chains | 16, lengths within 2% | 16 chains of 1,020 or 1,021 (0.10%), every chain shifts on the final netlist | the same chains, every chain shifts on the ECO's final netlist | 16 chains of 1,075 or 1,076 (0.09%), stitched in placement order; not simulated yet |
+| outline | 3:2, long edges north and south, 53% starting utilization; die at most 65,200 um2 | core 309.4 x 206.3 um, die 312.7 x 208.4 um (65,171 um2), 52.95%; 55.38% final | the same outline (frozen); 55.42% final | core 313.47 x 208.98 um, die 316.71 x 211.14 um (66,870 um2), 52.95% |
+| pin sides | equalizer west, LDPC and pass-through out north, pass-through in south, rest east | all 1,354 signal pins on their edges (CI target check) | the same pins (frozen); hand-off LEF identical to 1.0's in size, pins and blockages | release 1.0's sides, layers and order (CI target check) |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 (cell pins on M1); mesh on M8 and M9, fed from the M1/M2 rails through M7 straps | the same | the same settings |
+| SLVT share | at most 32% of cells | 3.79% | 4.01% | 3.3% at global route |
+| static IR, full load | under 3% per rail at 1.25 times (2.4% at 1.0 times) | 1.88% VDD, 1.50% VSS at 1.0 times (estimate: SRAM views typical only) | 1.88% VDD, 1.50% VSS (estimate) | not run yet |
+| static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | 0.81% VDD, 0.96% VSS (75.4 mW) | not run yet |
+| clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | the same trees (frozen); clk 296 ps, 31.1 ps; pclk 196 ps, 4.1 ps; tck 129 ps, 0.9 ps | not measured yet |
+| throughput | at least 1,980 subcarriers per 1,000 cycles, 990 per mille of the lanes | 2,000 and 1,000 (the bench counts the lanes from the design's peak rate) | 2,000 and 1,000 | 4,000 and 1,000 against 3,960 and 990; 0 ingress stall cycles against 0 |
+| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) | not routed yet |
+| LVS, routing, antennas | clean | clean (the kit has no antenna rules) | clean | not routed yet; 0 antenna violations at global route |
+| cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | 63,372 at synthesis of the patched copy, 77,410 routed | 69,919 at synthesis, 86,969 at global route |
+| power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | 96.7 mW (estimate) | not run yet |
 
 The DEF has 1,356 pins: the 1,354 signal pins of the specification and the abstract, and the two supply
 pins VDD and VSS, whose shapes are the M9 straps. The target check holds only the signal pins to their edges.
@@ -102,7 +125,18 @@ patched testbench fails on release 1.0's RTL as listed, and the hand-off LEF is 
 testbench shows the defect on release 1.0 (nine of the twelve runs fail on the counter sums, the FIFO drops
 or `ID`) and passes on 1.1. There is no pending item in either release.
 
-Known limits, which stay open in both releases unless noted:
+The two-lane derivative, in progress: its RTL is frozen at d5f3994 and its outline derived (66,870 um2, run r19).
+On its patched copy the sign-off's lock, design, bench, coverage, mutation and goal checks pass, with 4,000
+subcarriers per 1,000 cycles, 1,000 per mille of the lanes and 0 ingress stall cycles (run r20). Its placed timing
+meets the clock in every mode at SS and FF on the global routes with no overflow, the early sign-off passes on its
+placed DEF and the target check on its placement. Open for the derivative: detailed routing, extraction, the whole
+sign-off with the outline goal locked, the own checks on its final netlist (scan shift, BIST, four-state reset, shift
+IR, clock skew), the equivalence proof of its netlist, power and IR, DRC and LVS, the hand-off set and release 2.0.
+Mutants 15 and 22 survive on it (run record r20): 22 as in release 1.0, and 15, an early clock on resequencer list
+10's head word, which the workload at the two-lane rate never reads in the cycle it loads; no test for it has been
+written.
+
+Known limits, which stay open in releases 1.0 and 1.1 unless noted:
 
 * Power, IR and the timing models' SRAM arcs rest on the fakeram views, which are typical only, so they are
   estimates.
@@ -120,6 +154,10 @@ Known limits, which stay open in both releases unless noted:
   record r16, with its other limits).
 * The BIST run time (2,566 cycles) was measured on the RTL with a probe outside the committed testbench.
 * Release 1.0 has no spare cells, so any later functional change is an all-layer ECO (run record r16).
+* Releases 1.0 and 1.1 have no ingress stall figure: their bench prints only the throughput figures, which a stall at
+  every profile switch can pass (design review item D3). Their ingress also keeps a symbol's `none` descriptor at the
+  head of the FIFO until the next symbol's first beat discards it, which cost the two-lane copy a cycle at each such
+  symbol (item D4). Their workload runs give 2,000 and 1,000 all the same.
 
 RTL freeze: release 1.0's RTL is frozen at commit 27673b8 and stays so. Release 1.1's one RTL change is the
 patch `eco/read_clear_rtl.patch`, for design review item R22.
@@ -130,12 +168,16 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test, the sign-off command's lock, design, testbench, coverage and
-mutation checks, the flow through detail placement, the floorplan and scan target check (and its failure
-on a turned macro), the equivalence proof of the placed netlist against the RTL, the early sign-off of
-the placed design's constraints and taps, and the lock, design and testbench checks of release 1.1's
-patched copy. From a clean clone of release 1.1 with an empty HOME it took 14 minutes on the 15 cores
-of the build machine, which other runs shared (run record r17).
+It runs the reference model's self-test and release 1.0's placement, then three branches side by side. For release
+1.0: the sign-off command's lock, design, testbench, coverage and mutation checks, the floorplan and scan target check
+(and its failure on a turned macro), the equivalence proof of the placed netlist against the RTL, and the early
+sign-off of the placed design's constraints and taps. For release 1.1: the early sign-off on the patched copy's
+synthesized netlist, which judges no taps, and the copy's lock, design and testbench checks. For the derivative: its
+synthesis and placement, the target check with pin order (and its failures on a turned macro and on two exchanged
+pins), the early sign-off on its placed DEF, and its lock, design and testbench checks. CI leaves out everything after
+placement: clock trees, routing, the whole sign-off runs, the own checks on final netlists, the ECO's layout, the
+derivative's mutation and coverage checks, and the project's own bench runs in the team's simulator (`make bench-sim`,
+`make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`).
 
 | target | what it does |
 |---|---|
@@ -144,8 +186,9 @@ of the build machine, which other runs shared (run record r17).
 | `make layout` | clock trees, timing repair, global and detailed routing, fill, final netlist and parasitics, merged GDS |
 | `make signoff` | the whole sign-off run, then every own check and its bad case, and the hand-off set |
 | `make release` | the same under the release bars, where nothing may stand open |
-| `make bench` | the twelve testbench runs in Verilator |
-| `make bench_lanes2` | the workload run on a copy of the RTL with two demapper lanes per channel |
+| `make bench` | the twelve testbench runs in Verilator (release 1.0's locked runner) |
+| `make bench-sim` | the same runs built by the team's simulator (tools/) |
+| `make bench_lanes2` | the workload run on a copy of release 1.0's RTL with two demapper lanes per channel |
 | `make scan_shift bist_netlist reset_xcheck` | own netlist checks: every chain shifts, BIST on the netlist, four-state reset |
 | `make slvt_share final_utilization clock_skew` | own layout checks: SLVT share, start and final utilization, clock insertion and skew |
 | `make shift_ir` | own static IR check in scan shift at 1.25 times, on the shift simulation's activity |
@@ -156,9 +199,12 @@ of the build machine, which other runs shared (run record r17).
 | `make eco_signoff` | the same, then the whole sign-off of `signoff/ocm_eco1.toml`, every own check and the hand-off set of the ECO |
 | `make eco_release` | the same under the release bars |
 | `make LEVEL=ocm_eco1 TARGET` | any own check, `handoff` or `layout_picture` on the ECO's build |
+| `make LEVEL=ocm_lanes2 lanes2_synth` | the derivative's patched copy in `build/ocm_lanes2/src/` and its synthesis |
+| `make LEVEL=ocm_lanes2 place`, `global_route`, `layout_timing`, `check_targets`, `early` | the derivative's layout stages and checks, as for release 1.0 |
+| `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case` | every testbench run on the derivative, and the stall case that its stall figure must catch |
 
 Every result rebuilds from the committed files with `make signoff` (release 1.0) or `make eco_signoff`
-(release 1.1). `build/` may be a link to a
+(release 1.1), and the derivative's placed figures with `make LEVEL=ocm_lanes2 global_route layout_timing`. `build/` may be a link to a
 scratch folder that outlives the checkout. Synthesis and each layout stage are redone when the content of
 their sources changes, not their dates (a stamp of checksums per stage), so a new checkout over a kept build
 folder starts nothing. `make -n` cannot show this and lists every stage.
@@ -173,12 +219,12 @@ step, with versions, is in [tools/README.rst](tools/README.rst).
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module per file; top `ocm` |
 | `tb/` | testbench of release 1.0, run list, SRAM and clock-gate simulation models |
-| `eco/` | release 1.1's changes to the RTL and the testbench, as patches for `patch -p1` |
+| `eco/` | the changes of release 1.1 and of the two-lane derivative to the RTL and the testbench, as patches for `patch -p1` |
 | `model/` | Python reference model, vector generator, Murphi models |
 | `tests/` | own checks on the final netlist and layout (scan shift, BIST, four-state reset, SLVT, utilization, clocks, shift IR), bad cases in `tests/cases/` |
 | `constraints/` | SDC by mode: `func`, `shift`, `capture`, `bist` |
-| `flow/` | layout scripts on OpenROAD commands, one per stage, and the ECO stages of release 1.1 (`eco_*`) |
+| `flow/` | layout scripts on OpenROAD commands, one per stage, the ECO stages of release 1.1 (`eco_*`), and the derivative's make include and settings (`lanes2.mk`, `ocm_lanes2.tcl`) |
 | `tools/` | everything that names a specific synthesis, layout, simulation or equivalence tool |
-| `signoff/` | sign-off configurations (`ocm`, `ocm_eco1`), locked limits, the bump feed points and the ECO's removed gates |
+| `signoff/` | sign-off configurations (`ocm`, `ocm_eco1`, `ocm_lanes2`), locked limits, the bump feed points of each outline and the ECO's removed gates |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs, a record of each run that decided something, the layout pictures, and the script that counts the DRC windows judged |
