@@ -111,8 +111,8 @@ endif
 # Release 1.0's placement first, since the derivative takes its pin order from that floorplan. Then
 # three branches side by side, one a level: release 1.0's bench, target check, equivalence proof and
 # early sign-off run; the early run of release 1.1's ECO on its patched copy's netlist, with that copy's
-# lock, design and bench; and the two-lane derivative's placement, target check, early run, lock, design
-# and bench. A failing step stops its branch and fails the run, and the last line counts the steps when
+# lock, design and bench; and the two-lane derivative's placement, target check, early run, and the lock,
+# design, bench, coverage, mutation and goal checks of its frozen RTL. A failing step stops its branch and fails the run, and the last line counts the steps when
 # all passed.
 CI_STEPS := model-test place sign-off-function check_targets check_targets_bad equivalence early \
 	eco-early eco-function lanes2-place lanes2-check_targets lanes2-check_targets_bad lanes2-early lanes2-function
@@ -136,7 +136,7 @@ ci-lanes2:
 	$(MAKE) LEVEL=ocm_lanes2 place
 	$(MAKE) LEVEL=ocm_lanes2 check_targets check_targets_bad
 	$(MAKE) LEVEL=ocm_lanes2 early
-	signoff run signoff/ocm_lanes2.toml --only lock,design,bench
+	signoff run signoff/ocm_lanes2.toml --only lock,design,bench,coverage,mutants,goals
 
 clean:
 	rm -rf build/*

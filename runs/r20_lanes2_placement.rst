@@ -204,15 +204,17 @@ sign-off's simulator and in ours (``make LEVEL=ocm_lanes2 lanes2_bench``). A cop
 codeword for one cycle (``make LEVEL=ocm_lanes2 lanes2_stall_case``) prints 30 stall cycles and still 3,995 and 998,
 above both throughput goals.
 
-Two mutants survive, both argued and not killed:
+Two mutants survive. They are release 1.0's two survivors, which run record r09 argues equivalent in zero-delay
+simulation and ran in lockstep with the true RTL; the draw numbers them 15 and 22 here and 16 and 22 there:
 
-* 22 loads the core's copy of the APB request every idle cycle instead of once per request. The front end changes the
-  request only when it starts an access, and the core reads its copy only during that access, so a zero-delay bench
-  sees the same values. It survives in release 1.0 too (run record r09).
-* 15 inverts the clock at the gate of resequencer list 10's head word (flow 5, channel 0), so that word loads half a
-  cycle early. Its readers wait for the list's flags, which change on the normal edge, so the early value is seen only
-  by a flow-5 arrival judged in the very cycle in which a new head word loads from the reorder RAM. The workload's
-  vectors hold no such arrival at the two-lane rate. A test for it needs a new case of vectors, which we have not
-  written.
+* 22 loads the core's copy of the APB request every idle cycle instead of once per request. The front end holds the
+  request from its toggle until the acknowledge, and the core reads its copy only during that access, so every load
+  before use takes the same value.
+* 15 inverts the clock at the word gate of resequencer list 10 (flow 5, channel 0), so that list's head word loads at
+  the falling edge, half a cycle early, with the same data. Its readers at the next rising edge are masked in that
+  cycle, since the list's ``nonempty`` or ``known`` flag is still 0. In silicon it would be a timing fault, which
+  timing analysis covers.
+
+We did not repeat r09's lockstep run on the two-lane copy.
 
 Not run here: detailed routing, extraction and the rest of the sign-off, which follow after the RTL freeze.

@@ -132,9 +132,8 @@ meets the clock in every mode at SS and FF on the global routes with no overflow
 placed DEF and the target check on its placement. Open for the derivative: detailed routing, extraction, the whole
 sign-off with the outline goal locked, the own checks on its final netlist (scan shift, BIST, four-state reset, shift
 IR, clock skew), the equivalence proof of its netlist, power and IR, DRC and LVS, the hand-off set and release 2.0.
-Mutants 15 and 22 survive on it (run record r20): 22 as in release 1.0, and 15, an early clock on resequencer list
-10's head word, which the workload at the two-lane rate never reads in the cycle it loads; no test for it has been
-written.
+Two mutants survive on it (run record r20), release 1.0's two equivalent ones (r09's 16 and 22, numbered 15 and 22
+in this draw); r09's lockstep run was not repeated on the derivative.
 
 Known limits, which stay open in releases 1.0 and 1.1 unless noted:
 
@@ -174,10 +173,10 @@ It runs the reference model's self-test and release 1.0's placement, then three 
 sign-off of the placed design's constraints and taps. For release 1.1: the early sign-off on the patched copy's
 synthesized netlist, which judges no taps, and the copy's lock, design and testbench checks. For the derivative: its
 synthesis and placement, the target check with pin order (and its failures on a turned macro and on two exchanged
-pins), the early sign-off on its placed DEF, and its lock, design and testbench checks. CI leaves out everything after
-placement: clock trees, routing, the whole sign-off runs, the own checks on final netlists, the ECO's layout, the
-derivative's mutation and coverage checks, and the project's own bench runs in the team's simulator (`make bench-sim`,
-`make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`).
+pins), the early sign-off on its placed DEF, and its lock, design, testbench, coverage, mutation and goal checks
+(throughput and stall figures). CI leaves out everything after placement: clock trees, routing, the whole sign-off
+runs, the own checks on final netlists, the ECO's layout and mutation check, and the project's own bench runs in the
+team's simulator (`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`).
 
 | target | what it does |
 |---|---|
