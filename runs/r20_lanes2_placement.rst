@@ -153,6 +153,11 @@ The ingress's ``none`` fix (see below) is in the match logic, whose worst endpoi
 Placement of the lanes
 ----------------------
 
+``runs/ocm_lanes2_detail_place.png`` is run C after detail placement, written by ``make LEVEL=ocm_lanes2
+runs/ocm_lanes2_detail_place.png``. The macros stand as in release 1.0, and the logic fills the channel between
+the tiers of tables and the area south of the codeword buffers, leaving the south-east quarter sparse, as in
+release 1.0's placement.
+
 Register centres of each channel's units in C's detail placement (um, from the die's lower-left corner):
 
 .. list-table::

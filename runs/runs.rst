@@ -228,3 +228,13 @@ area with taps and macros.
      - not routed
      - 36,557
      - 86,969
+   * - r21 CI on every level, clean clone
+     - 956836b
+     - placement of ocm and ocm_lanes2, early sign-off of all three levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

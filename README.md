@@ -176,7 +176,8 @@ synthesis and placement, the target check with pin order (and its failures on a 
 pins), the early sign-off on its placed DEF, and its lock, design, testbench, coverage, mutation and goal checks
 (throughput and stall figures). CI leaves out everything after placement: clock trees, routing, the whole sign-off
 runs, the own checks on final netlists, the ECO's layout and mutation check, and the project's own bench runs in the
-team's simulator (`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`).
+team's simulator (`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`). From a clean clone of
+commit 956836b with an empty HOME it took 13.5 minutes on the 15 cores of the build machine (run record r21).
 
 | target | what it does |
 |---|---|
