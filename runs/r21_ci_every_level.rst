@@ -22,16 +22,16 @@ nothing else running.
      - 13.5 min
 
 The three branches (release 1.0, release 1.1's ECO, the derivative) run side by side after release 1.0's placement,
-whose floorplan gives the derivative its pin order. The longest branch is release 1.0's, whose mutation check alone
-takes over five minutes. Lines from the second run:
+whose floorplan gives the derivative its pin order. The derivative's branch ends last: its early run takes six and a
+half minutes and its mutation check four more. Lines from the second run, the derivative's early run first:
 
 ::
 
     SIGNOFF PARTIAL ocm_eco1 (not signed off): 4 passed; not applicable: placement; ...
-    PASS  placement    2 of 2 items passed, 25 s
-    PASS  exceptions   3 of 3 items passed, 344 s
-    PASS  constrained  33 of 33 items passed, 345 s
-    PASS  sdc          40 of 40 items passed, 347 s
+    PASS  placement    2 of 2 items passed, 20 s
+    PASS  exceptions   3 of 3 items passed, 394 s
+    PASS  constrained  33 of 33 items passed, 395 s
+    PASS  sdc          40 of 40 items passed, 397 s
     SIGNOFF PARTIAL ocm_lanes2 (not signed off): 5 passed; ...
     PASS  mutants      2 of 2 items passed, 255 s
     PASS  goals        3 of 3 items passed, 0 s
