@@ -64,14 +64,13 @@ starting utilization (run record r19). Pins keep release 1.0's edges, layers and
 frozen at commit d5f3994**, with that die area; later changes to its RTL need a reason from a report, a review or a
 failing test. Its figures below come from run r20 C on commit 68b1adf: placed and globally routed, not yet routed in
 detail, extracted or signed off. The shared scripts leave release 1.0's and 1.1's final DEFs as they were: rebuilt
-after the last change to them, they gave
+after the last change to them, they gave (run record r21)
 
     6fb15f69f87f9889fe28c1fd76c9c096aeb39b10d49382f809f6697dc58bcee2  build/ocm/final.def
     a7c30ce054fe3dc56f49b850020e22093380fdedf844f91588c0e87113db45f7  build/ocm_eco1/final.def
 
-![derivative placed](runs/ocm_lanes2_detail_place.png)
-
-The derivative after detail placement (r20 C): the macros as in release 1.0, on the wider outline.
+The derivative after detail placement is pictured in
+[runs/ocm_lanes2_detail_place.png](runs/ocm_lanes2_detail_place.png) (r20 C).
 
 ## Targets and results
 
