@@ -222,4 +222,12 @@ simulation and ran in lockstep with the true RTL; the draw numbers them 15 and 2
 
 We did not repeat r09's lockstep run on the two-lane copy.
 
+RTL freeze
+----------
+
+With the bench passing at the two-lane rate with no stall cycle, mutants and coverage passing and placed timing met
+in every mode, the derivative's RTL is frozen at commit d5f3994, the commit of ``eco/lanes2_rtl.patch``. Its die is
+316.71 x 211.14 um, 66,870 um2 (run record "Two-lane derivative: first synthesis and outline"). A later change to the
+derivative's RTL needs a reason from a report, a review or a failing test.
+
 Not run here: detailed routing, extraction and the rest of the sign-off, which follow after the RTL freeze.
