@@ -47,3 +47,6 @@ released ones:
 
     6fb15f69f87f9889fe28c1fd76c9c096aeb39b10d49382f809f6697dc58bcee2  build/ocm/final.def
     a7c30ce054fe3dc56f49b850020e22093380fdedf844f91588c0e87113db45f7  build/ocm_eco1/final.def
+
+The derivative's floorplan and detail placement DEFs of the second CI run are byte for byte those of run r20 C in the
+working build (sha256 ffee0c20dbbf... and 0a775bd3c528...), so the placement repeats at eight threads.
