@@ -251,6 +251,7 @@ if {![info exists pin_reference_def]} {
     set reference_height [expr {double($reference_height) / $reference_units}]
     set pins [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
     set placed 0
+    set taken {}
     foreach entry [lrange [split [string map [list "\n    - " "\x01"] $pins] "\x01"] 1 end] {
         if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \).*\+ PLACED \( ([0-9]+) ([0-9]+) \)} \
                 $entry -> name layer x1 y1 x2 y2 x y]} {
@@ -264,12 +265,35 @@ if {![info exists pin_reference_def]} {
         set size [list [expr {double($x2 - $x1) / $reference_units}] [expr {double($y2 - $y1) / $reference_units}]]
         set edges [list [list $x left] [list [expr {$reference_width - $x}] right] [list $y bottom] \
             [list [expr {$reference_height - $y}] top]]
-        switch [lindex [lsort -real -index 0 $edges] 0 1] {
+        set edge [lindex [lsort -real -index 0 $edges] 0 1]
+        switch $edge {
             left {set location [list $x [expr {$y * $die_height / $reference_height}]]}
             right {set location [list [expr {$die_width - ($reference_width - $x)}] [expr {$y * $die_height / $reference_height}]]}
             bottom {set location [list [expr {$x * $die_width / $reference_width}] $y]}
             top {set location [list [expr {$x * $die_width / $reference_width}] [expr {$die_height - ($reference_height - $y)}]]}
         }
+
+        # place_pin keeps the location as given, and the router cannot reach a pin off its layer's tracks
+        set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+        if {$edge in {left right}} {
+            set axis 1
+            set tracks [$grid getGridY]
+        } else {
+            set axis 0
+            set tracks [$grid getGridX]
+        }
+        set wanted [dbu [lindex $location $axis]]
+        set nearest [lindex $tracks 0]
+        foreach track $tracks {
+            if {abs($track - $wanted) < abs($nearest - $wanted)} {
+                set nearest $track
+            }
+        }
+        lset location $axis [microns $nearest]
+        if {[dict exists $taken $layer $edge $nearest]} {
+            error "floorplan: pins $name and [dict get $taken $layer $edge $nearest] on one $layer track"
+        }
+        dict set taken $layer $edge $nearest $name
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
         incr placed
     }

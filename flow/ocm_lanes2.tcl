@@ -6,6 +6,6 @@ set pin_reference_def build/ocm/floorplan.def
 # PLACEMENT
 # The second lane's lookup reads both profiles' tables every cycle, so each channel's select logic
 # doubles. It gathers in a strip under the upper tier of tables, where the first global route of the
-# first placement ran one track short (run record "Two-lane derivative: first placement"). The placer
+# first placement ran one track short (run record "Two-lane derivative: placement to global route"). The placer
 # spreads cells wherever its routing estimate overflows.
 set place_routability_driven 1
