@@ -1,6 +1,7 @@
 # EQUIVALENCE
 # Proves the last netlist of the placement flow equal to the RTL in functional mode: scan enable
-# held low, the scan outputs taken off both designs, macros compared at their pins.
+# held low, the scan outputs taken off both designs, macros compared at their pins. The derivative
+# calls the same proof on its own netlist and patched copy.
 EQ_NETLIST ?= build/ocm/detail_place.v
 EQ_DIR := build/ocm/equivalence
 EQ_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -16,16 +17,16 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: equivalence
+# $(1) folder, $(2) netlist, $(3) synthesis folder with its stages, $(4) RTL files in order.
 # The checker refuses inputs in its working folder and paths through links, so it runs in the real
 # folder with its inputs one level below.
-equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top ocm -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt \
+define prove_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top ocm -o $(1)/in/ref.v --findings $(1)/in/findings.txt \
 		$(foreach lib,$(EQ_REF_LIBS),--lib $(lib)) --remove-port scan_out \
-		$(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref.log; exit 1)
-	$(PYTHON) tests/strip_scan_outputs.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+		$(4) > $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; exit 1)
+	$(PYTHON) tests/strip_scan_outputs.py $(2) $(1)/in/net.v
+	cp -r $(3)/stages $(1)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -40,6 +41,11 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "budget_wall_s: 2400"; \
-	  echo "threads: 8"; } > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  echo "threads: 8"; } > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 		status=$$?; grep -E "Verdict" eqcheck.log | cut -c1-400; exit $$status
+endef
+
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	$(call prove_equivalence,$(EQ_DIR),$(EQ_NETLIST),$(SYNTH_DIR),$(RTL_FILES))
