@@ -30,11 +30,16 @@ include tools/layout.mk
 include tools/equivalence.mk
 include tools/bench.mk
 -include tests/lanes2_bench.mk
+-include tests/lockstep.mk
 
 # LEVELS
 # ocm is release 1.0's layout. ocm_eco1 is the functional ECO of release 1.1 on its routed database,
 # with its own build folder, checks and hand-off set. ocm_lanes2 is the two-lane derivative, laid out
 # by the same stage scripts from its own synthesis.
+# Without LEVEL on the command line, signoff and release run every level.
+ifeq ($(origin LEVEL),undefined)
+EVERY_LEVEL := 1
+endif
 LEVEL ?= ocm
 POWER_SOURCES := signoff/power_sources.toml
 ifeq ($(LEVEL),ocm_eco1)
@@ -52,6 +57,11 @@ include tools/eco.mk
 else ifeq ($(LEVEL),ocm_lanes2)
 include flow/lanes2.mk
 include flow/layout.mk
+CHECK_DIR := $(LAYOUT_DIR)/checks
+CHECK_NETLIST := $(LAYOUT_DIR)/final.v
+CHECK_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
+SIGNOFF_DIR := build/signoff/ocm_lanes2
+FULL_LOAD_POWER := $(SIGNOFF_DIR)/power/instances.tsv
 else
 include flow/layout.mk
 endif
@@ -84,10 +94,31 @@ OWN_CHECKS := scan_shift scan_shift_bad bist_netlist bist_netlist_bad reset_xche
 ifeq ($(LEVEL),ocm_eco1)
 OWN_CHECKS += base_def base_def_bad eco_verify eco_verify_bad eco_bench_on_base handoff_lef_base handoff_lef_base_bad
 endif
+ifeq ($(LEVEL),ocm_lanes2)
+OWN_CHECKS += lanes2_lockstep lanes2_lockstep_bad
+endif
+# A whole sign-off takes most of the machine's memory, so the levels' runs wait for each other on a lock.
 SIGNOFF_OPTIONS ?=
+SIGNOFF_LOCK := build/signoff.lock
+ifdef EVERY_LEVEL
+# EVERY LEVEL
+# Release 1.0's layout first, since the ECO starts from its routed database and the derivative takes its
+# pin order from its floorplan. Then the three levels side by side, each to its own verdict and checks;
+# make fails if any level fails.
+LEVELS := ocm ocm_eco1 ocm_lanes2
+.PHONY: $(LEVELS:%=signoff-%)
+signoff:
+	$(MAKE) LEVEL=ocm layout
+	$(MAKE) -k -j3 --output-sync=recurse $(LEVELS:%=signoff-%)
+
+$(LEVELS:%=signoff-%): signoff-%:
+	$(MAKE) LEVEL=$* signoff
+else
 signoff: layout $(POWER_SOURCES) $(SIGNOFF_INPUTS)
-	status=0; signoff run signoff/$(LEVEL).toml $(SIGNOFF_OPTIONS) || status=1; \
+	@mkdir -p $(dir $(SIGNOFF_LOCK))
+	status=0; flock $(SIGNOFF_LOCK) signoff run signoff/$(LEVEL).toml $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
+endif
 
 # A release is the same run under the release bars, where nothing may stand open.
 release:
@@ -111,11 +142,13 @@ endif
 # Release 1.0's placement first, since the derivative takes its pin order from that floorplan. Then
 # three branches side by side, one a level: release 1.0's bench, target check, equivalence proof and
 # early sign-off run; the early run of release 1.1's ECO on its patched copy's netlist, with that copy's
-# lock, design and bench; and the two-lane derivative's placement, target check, early run, and the lock,
-# design, bench, coverage, mutation and goal checks of its frozen RTL. A failing step stops its branch and fails the run, and the last line counts the steps when
-# all passed.
+# lock, design and bench; and the two-lane derivative's placement, target check, equivalence proof of its
+# placed netlist against its patched copy, early run, and the lock, design, bench, coverage, mutation and
+# goal checks of its frozen RTL, with the die measured on the placed DEF. A failing step stops its branch and fails the run, and the last line counts the steps
+# when all passed.
 CI_STEPS := model-test place sign-off-function check_targets check_targets_bad equivalence early \
-	eco-early eco-function lanes2-place lanes2-check_targets lanes2-check_targets_bad lanes2-early lanes2-function
+	eco-early eco-function lanes2-place lanes2-check_targets lanes2-check_targets_bad lanes2-equivalence \
+	lanes2-early lanes2-function
 .PHONY: ci-ocm ci-eco1 ci-lanes2
 ci: model-test
 	$(MAKE) place
@@ -135,8 +168,10 @@ ci-eco1:
 ci-lanes2:
 	$(MAKE) LEVEL=ocm_lanes2 place
 	$(MAKE) LEVEL=ocm_lanes2 check_targets check_targets_bad
+	$(MAKE) LEVEL=ocm_lanes2 lanes2_equivalence
 	$(MAKE) LEVEL=ocm_lanes2 early
-	signoff run signoff/ocm_lanes2.toml --only lock,design,bench,coverage,mutants,goals
+	signoff run signoff/ocm_lanes2.toml --only lock,design,bench,coverage,mutants,placement,goals \
+		-D layout=build/ocm_lanes2/detail_place.def
 
 clean:
 	rm -rf build/*

@@ -48,3 +48,10 @@ POWER_SOURCES := signoff/ocm_lanes2_power_sources.toml
 $(POWER_SOURCES): $(LAYOUT_DIR)/power_grid.odb
 	{ echo "# Bump feed points of the power grid stage, copied from $(LAYOUT_DIR)/power_sources.toml by make."; \
 	  cat $(LAYOUT_DIR)/power_sources.toml; } > $@
+
+# EQUIVALENCE
+# The placed netlist against the patched copy, by the same proof as release 1.0's.
+LANES2_EQ_DIR := $(LANES2_DIR)/equivalence
+.PHONY: lanes2_equivalence
+lanes2_equivalence: $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_NETLIST)
+	$(call prove_equivalence,$(LANES2_EQ_DIR),$(LAYOUT_DIR)/detail_place.v,$(LANES2_SYNTH_DIR),$(LANES2_RTL_FILES))

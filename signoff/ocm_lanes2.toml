@@ -2,9 +2,13 @@ include = ["signoff/ocm_lanes2.limits.toml", "signoff/ocm_lanes2_power_sources.t
 name = "ocm_lanes2"
 design = "build/ocm_lanes2/src/design.json"
 
+# CI measures the die on the placed DEF: -D layout=build/ocm_lanes2/detail_place.def
+[vars]
+layout = "build/ocm_lanes2/final.def"
+
 [files]
 synth = "build/ocm_lanes2/synth/ocm.v"
-def = "build/ocm_lanes2/final.def"
+def = "$layout"
 gds = "build/ocm_lanes2/final.gds"
 
 # MODES
