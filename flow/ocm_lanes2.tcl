@@ -9,3 +9,9 @@ set pin_reference_def build/ocm/floorplan.def
 # first placement ran one track short (run record "Two-lane derivative: placement to global route"). The placer
 # spreads cells wherever its routing estimate overflows.
 set place_routability_driven 1
+
+# TIMING REPAIR
+# Setup repair took out the port buffers of apb_penable and ldpc_cw_ready with 487 others, and left
+# both ports wired to logic (run record "Two-lane derivative: routing and closure"). The level holds
+# its port buffers, which setup repair may then only work around.
+set keep_port_buffers 1

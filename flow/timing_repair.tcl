@@ -49,6 +49,9 @@ foreach bterm [$block getBTerms] {
     incr buffered
 }
 puts "port buffers: $buffered added"
+if {$keep_port_buffers} {
+    set_dont_touch [get_cells port_buffer_*]
+}
 global_connect
 detailed_placement
 
