@@ -98,7 +98,9 @@ ifeq ($(LEVEL),ocm_lanes2)
 OWN_CHECKS += lanes2_lockstep lanes2_lockstep_bad
 endif
 # A whole sign-off takes most of the machine's memory, so the levels' runs wait for each other on a lock.
+# SIGNOFF_JOBS bounds its parallel tools: at the derivative's size each timing session takes 2.3 GB.
 SIGNOFF_OPTIONS ?=
+SIGNOFF_JOBS ?=
 SIGNOFF_LOCK := build/signoff.lock
 ifdef EVERY_LEVEL
 # EVERY LEVEL
@@ -116,7 +118,8 @@ $(LEVELS:%=signoff-%): signoff-%:
 else
 signoff: layout $(POWER_SOURCES) $(SIGNOFF_INPUTS)
 	@mkdir -p $(dir $(SIGNOFF_LOCK))
-	status=0; flock $(SIGNOFF_LOCK) signoff run signoff/$(LEVEL).toml $(SIGNOFF_OPTIONS) || status=1; \
+	status=0; flock $(SIGNOFF_LOCK) signoff run signoff/$(LEVEL).toml $(SIGNOFF_OPTIONS) \
+		$(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 endif
 
