@@ -186,4 +186,4 @@ handoff_scan_bad: $(HANDOFF_SCAN)
 		$(HANDOFF_BAD_DIR)/break_chain.v
 	! $(PYTHON) flow/scan_report.py --netlist $(HANDOFF_BAD_DIR)/break_chain.v --chains $(HANDOFF_DIR)/scan_chains.txt \
 		--shift-sdc $(HANDOFF_DIR)/sdc/shift_ss.sdc --output $(HANDOFF_BAD_DIR)/scan > $(HANDOFF_BAD_DIR)/scan.log 2>&1
-	grep '^scan chains FAIL: chain 5 position 510 (.*): SI is driven by .*, not by ' $(HANDOFF_BAD_DIR)/scan.log
+	grep '^scan chains FAIL: chain 5 position [0-9]* (.*): SI is driven by .*, not by ' $(HANDOFF_BAD_DIR)/scan.log

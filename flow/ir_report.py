@@ -221,7 +221,9 @@ def full_load_activity(args):
                 digest.update(block)
         return digest.hexdigest()
 
-    layout = config.get("files", {}).get("def")
+    layout = config.get("files", {}).get("def", "")
+    for name, value in config.get("vars", {}).items():
+        layout = layout.replace(f"${name}", value)
     if layout not in report.get("inputs", {}):
         fail(f"{args.signoff_report}: no hash of the layout {layout}")
     if report["inputs"][layout] != hash_of(args.def_file):

@@ -30,14 +30,14 @@ for line in pathlib.Path(args.chains).read_text().splitlines():
         flops[int(chain)].append(gate_run.verilog_name(instance))
 
 # INVERTERS ON THE SCAN PATHS
-# Every SDFH inverts and a lockup latch does not. Repair may also leave inverters on a path,
-# so each SI and scan output is followed back through buffers and inverters.
+# Every SDFH inverts and a lockup latch does not. Repair may also leave inverters on a path, clock
+# inverters among them, so each SI and scan output is followed back through buffers and inverters.
 instances = gate_run.read_instances(args.netlist)
 netlist_text = pathlib.Path(args.netlist).read_text()
 aliases = dict(re.findall(r"^ assign (\S+) = (\S+);", netlist_text, re.MULTILINE))
 buffers = {}
 for cell, pins in instances.values():
-    if re.match(r"(INV|BUF|HB)", cell) and "Y" in pins:
+    if re.match(r"(INV|BUF|HB|CKINV)", cell) and "Y" in pins:
         buffers[pins["Y"]] = (cell, pins["A"])
 
 
@@ -48,7 +48,7 @@ def path_inversions(net):
         if net not in buffers:
             return count
         cell, net = buffers[net]
-        count += cell.startswith("INV")
+        count += bool(re.match(r"(INV|CKINV)", cell))
     raise RuntimeError(f"buffer loop at {net}")
 
 
