@@ -9,8 +9,9 @@ The specification describes the design as fixed.
 
 R18 to R21 came from our own runs and reasoning during the trial netlist. R22 came from a review of release 1.0's
 register map after the release. D1 to D3 came from a review of the plan for the two-lane derivative, with its limits
-and release 1.0's specification and run records, and D4 from the derivative's first workload run. The testbench runs named for R1 to R21 all pass on the RTL (sign-off bench check,
-commit 27673b8 and later). Sign-off figures that close a finding are in the runs table.
+and release 1.0's specification and run records, D4 from the derivative's first workload run, and D5 to D8 from
+its routing, closure and own checks (run record "Two-lane derivative: routing and closure"). The testbench runs
+named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 and later). Sign-off figures that close a finding are in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +192,8 @@ commit 27673b8 and later). Sign-off figures that close a finding are in the runs
      - high
      - The derivative is built in two steps. Its outline is derived from its own synthesis in a run record, and the die
        area joins the locked limits as a goal at its RTL freeze.
-     - Run record r19 (die 316.71 x 211.14 um, 66,870 um2, 52.95% from the frozen RTL's synthesis). The goal itself is
-       judged under the release bars of the derivative's sign-off, which has not run yet.
+     - Run record r19 (die 316.71 x 211.14 um, 66,870 um2, 52.95% from the frozen RTL's synthesis). The goal, locked at
+       66,900 um2, passes in the derivative's whole sign-off (run r24) and in CI on the placed DEF.
    * - D3
      - A design that stalls six cycles at each of its at most 18 profile switches a channel printed 3,962 subcarriers per
        1,000 cycles and 990 per mille, and passed both throughput goals.
@@ -211,3 +212,32 @@ commit 27673b8 and later). Sign-off figures that close a finding are in the runs
        workload runs give 2,000 and 1,000, and their bench has no stall figure.
      - Workload run on the derivative: 4,000 subcarriers per 1,000 cycles, 1,000 per mille, 0 stall cycles; codewords
        run with symbols without a start (run r20).
+   * - D5
+     - The derivative's pins, scaled from release 1.0's positions to the larger die, fell between their layer's
+       tracks, and the first detailed route stopped with 121 ports that it could not reach (DRT-0073).
+     - high
+     - The floorplan moves each pin to the nearest track of its layer along its edge and stops if two pins share a
+       track. Order, edge and layer are kept.
+     - Routed layout of run r22 with 0 router violations; the CI target check on pin order.
+   * - D6
+     - Setup repair at the timing repair stage removed the port buffers of ``apb_penable`` and ``ldpc_cw_ready``
+       with 487 other buffers, and both ports met logic directly.
+     - medium
+     - The derivative holds its port buffers through repair (``keep_port_buffers``). Release 1.0, whose repair kept
+       every port buffer, runs unchanged.
+     - Sign-off port buffer check (electrical) on run r24, 25 of 25 items.
+   * - D7
+     - The derivative's outline goal could not be judged in CI, since no CI run measured a die area, and the
+       derivative's goal check would have errored there.
+     - medium
+     - CI runs the placement check on the placed DEF (``-D layout=...``) beside the bench, so the die area, the
+       throughput and the stall goal are all judged on every landing.
+     - CI: 7 checks pass with the die at 66,870 um2.
+   * - D8
+     - The two surviving mutants were argued equivalent by a lockstep run on release 1.0's RTL only, and the scan
+       shift check missed a clock inverter on a chain, predicting the wrong output polarity.
+     - low
+     - The lockstep is a make target on the derivative's copy, with a killed mutant as its bad case. The scan shift
+       check counts clock inverters, as the chain report does.
+     - ``make lanes2_lockstep`` and ``lanes2_lockstep_bad``; ``scan_shift`` on the derivative's final netlist, all
+       16 chains (run r24).

@@ -385,6 +385,58 @@ stricter than in the block's sign-off (hand-off replay in run r14), because a pl
 register. The read-back check holds every port delay, exception, case value, clock, load and driving cell to those
 of the mode's own constraints, and a replay on the final layout finds no end point timed more leniently.
 
+Release 2.0, the two-lane derivative
+------------------------------------
+
+Release 2.0 is release 1.1 with two demapper lanes per channel, laid out anew at level ``ocm_lanes2`` on its own
+outline. Ports, register map, constraints and the bump pitch are release 1.1's. What the chip sees change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - ``ID``
+     - 0x4F434D02
+     - 0x4F434D12 (bits 7:4 give the lanes per channel less one)
+   * - equalizer burst rate
+     - a beat of two subcarriers every two cycles at most
+     - a beat every cycle; 4,000 subcarriers per 1,000 cycles for both channels in the workload
+   * - ``eqC_ready`` at a symbol without a codeword start
+     - the next symbol's first beat can wait a cycle while the stale ``none`` entry is discarded
+     - no wait: the ``none`` entry leaves with its own symbol's first beat (0 ingress stall cycles in the workload)
+   * - die
+     - 312.66 x 208.44 um, 65,171 um2
+     - 316.71 x 211.14 um, 66,870 um2
+   * - pins
+     - edges, layers and order of the abstract
+     - the same edges, layers, order and depth; each pin at the same fraction of its edge's length, on the nearest
+       track of its layer. Read the positions from the new abstract
+   * - bump sites (7 x 5 at 50 um, from the lower-left corner)
+     - x = 6.33 + 50\ *i*, y = 4.22 + 50\ *j* um
+     - x = 8.36 + 50\ *i*, y = 5.57 + 50\ *j* um; 105 VDD and 110 VSS feed points
+   * - power at full load, typical corner (estimate)
+     - 96.7 mW, at the one-lane rate
+     - 97.9 mW, at the two-lane rate (run r24)
+   * - static IR, full load at 1.0 times (limit 2.4%)
+     - VDD 1.88%, VSS 1.50%
+     - VDD 1.76%, VSS 1.66%
+   * - static IR, scan shift at 1.25 times (limit 3%)
+     - VDD 0.81%, VSS 0.96% at 75.4 mW
+     - VDD 0.83%, VSS 0.87% at 78.0 mW
+   * - scan chains
+     - 16 of 1,020 or 1,021 flops
+     - 16 of 1,075 or 1,076 flops; the tester's pattern length grows by 55 shifts
+   * - ``clk`` tree, own check
+     - 296 ps insertion, 31.1 ps register skew
+     - 321 ps insertion, 31.9 ps register skew
+
+The block's drop stays within its share with the same bump array, so the mesh is release 1.0's. Its full-load
+power is close to release 1.0's because the SRAMs' fixed 42 mW and their views' clock power make up most of it
+(macros 78.8 mW of 97.9). The hand-off set is written by ``make LEVEL=ocm_lanes2 handoff`` into
+``build/ocm_lanes2/handoff/`` with the same file names as release 1.0's.
+
 Open
 ----
 

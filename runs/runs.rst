@@ -238,3 +238,33 @@ area with taps and macros.
      - 
      - 
      - 
+   * - r22 derivative, first detailed route
+     - 5f2c022
+     - routed, GDS; sign-off timing, electrical and layout checks
+     - +40.6
+     - 0
+     - +6.2
+     - 0
+     - 0 (router); 2 ports without a buffer
+     - 36,515 (global route)
+     - 86,059 (global route)
+   * - r23 derivative, port buffers held
+     - bda1806
+     - routed, GDS
+     - +52.0 (flow, global route)
+     - 0
+     - +12.0 (flow)
+     - 0
+     - 0 (router)
+     - 36,523 (global route)
+     - 86,062
+   * - r24 derivative, whole sign-off and own checks
+     - bda1806 to 5799c19
+     - sign-off, own checks, hand-off set
+     - +64.5
+     - 0
+     - +9.1
+     - 0
+     - 0 (default draw, 141 of 704 windows)
+     - 36,245 (cells 13,135 and macros 23,110)
+     - 86,062
