@@ -582,7 +582,7 @@ error response, with no effect. No access is performed twice or lost across a re
 Two-lane derivative
 ~~~~~~~~~~~~~~~~~~~
 
-The two-lane derivative (release 2.0, in progress) has this register map and reads 0x4F434D12 in ``ID``. Bits 7:4 of
+The two-lane derivative (release 2.0) has this register map and reads 0x4F434D12 in ``ID``. Bits 7:4 of
 ``ID`` give the demapper lanes per channel less one, and bits 3:0 the register map's version, which is release 1.1's.
 Its equalizer ports accept a beat every cycle, where releases 1.0 and 1.1 accept one every two cycles at most. Ports,
 pins and timing budgets are the same.

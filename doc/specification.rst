@@ -20,7 +20,7 @@ held and the routing is incremental. The ECO has its own sign-off configuration,
 ``signoff/ocm_eco1.toml``, and builds in ``build/ocm_eco1/``. Release 1.0's RTL, testbench and scripts stay as they are,
 and the change lives in patches under ``eco/`` that make applies to a copy.
 
-The two-lane derivative, to become release 2.0, is release 1.1 with two demapper lanes per channel, the planned
+The two-lane derivative, release 2.0, is release 1.1 with two demapper lanes per channel, the planned
 configuration. It is laid out from its own synthesis on its own outline, as level ``ocm_lanes2`` in
 ``signoff/ocm_lanes2.toml``, and builds in ``build/ocm_lanes2/``. Its RTL is release 1.1's with one more patch
 (``eco/lanes2_rtl.patch``), frozen at the commit given in the README. Everything else is release 1.1's: ports, clocks,

@@ -332,12 +332,15 @@ def report_layout(layout, judged, labels):
 
 
 def main():
+    global COLUMNS, ROWS
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folders", nargs="+", type=Path, help="drc folders of sign-off runs")
     parser.add_argument("--jobs", type=int, default=4, help="window files read side by side")
     parser.add_argument("--def", dest="def_file", type=Path, help="routed DEF of the die")
     parser.add_argument("--cells", nargs="+", type=Path, default=[], help="lists of new cells, NAME MASTER a line")
     parser.add_argument("--nets", type=Path, help="list of nets routed again, one a line")
+    parser.add_argument("--grid", nargs=2, type=int, default=[COLUMNS, ROWS], metavar=("COLUMNS", "ROWS"),
+                        help="windows across and up the die, as the sign-off counts them (32 x 22 on the derivative)")
     args = parser.parse_args()
     if (args.cells or args.nets) and not args.def_file:
         parser.error("--cells and --nets need --def")
@@ -345,6 +348,11 @@ def main():
         parser.error("--def needs --cells or --nets")
     if args.jobs < 1:
         parser.error("--jobs must be at least 1")
+    if min(args.grid) < 1:
+        parser.error("--grid needs at least one column and row")
+
+    # The workers are forked after this, so they see the grid too.
+    COLUMNS, ROWS = args.grid
 
     # window files of every draw
     draws = []
