@@ -250,8 +250,7 @@ if {![info exists pin_reference_def]} {
     set reference_width [expr {double($reference_width) / $reference_units}]
     set reference_height [expr {double($reference_height) / $reference_units}]
     set pins [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
-    set placed 0
-    set taken {}
+    set edge_pins {}
     foreach entry [lrange [split [string map [list "\n    - " "\x01"] $pins] "\x01"] 1 end] {
         if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \).*\+ PLACED \( ([0-9]+) ([0-9]+) \)} \
                 $entry -> name layer x1 y1 x2 y2 x y]} {
@@ -272,30 +271,47 @@ if {![info exists pin_reference_def]} {
             bottom {set location [list [expr {$x * $die_width / $reference_width}] $y]}
             top {set location [list [expr {$x * $die_width / $reference_width}] [expr {$die_height - ($reference_height - $y)}]]}
         }
+        set along [expr {$edge in {left right} ? $y : $x}]
+        dict lappend edge_pins $edge [list $along $name $layer $location $size]
+    }
 
-        # place_pin keeps the location as given, and the router cannot reach a pin off its layer's tracks
-        set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-        if {$edge in {left right}} {
-            set axis 1
-            set tracks [$grid getGridY]
-        } else {
-            set axis 0
-            set tracks [$grid getGridX]
-        }
-        set wanted [dbu [lindex $location $axis]]
-        set nearest [lindex $tracks 0]
-        foreach track $tracks {
-            if {abs($track - $wanted) < abs($nearest - $wanted)} {
-                set nearest $track
+    # place_pin keeps the location as given, and the router cannot reach a pin off its layer's tracks.
+    # Each pin takes the nearest track of its layer that keeps it after every pin that lies before it
+    # in the reference, since pins of two layers a few nanometres apart could otherwise swap.
+    set placed 0
+    set taken {}
+    dict for {edge entries} $edge_pins {
+        set axis [expr {$edge in {left right} ? 1 : 0}]
+        set bound -1
+        set group_along ""
+        set group_bound -1
+        foreach entry [lsort -real -index 0 $entries] {
+            lassign $entry along name layer location size
+            if {$along ne $group_along} {
+                set group_bound $bound
+                set group_along $along
             }
+            set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+            set tracks [expr {$axis ? [$grid getGridY] : [$grid getGridX]}]
+            set wanted [dbu [lindex $location $axis]]
+            set nearest ""
+            foreach track $tracks {
+                if {$track > $group_bound && ($nearest eq "" || abs($track - $wanted) < abs($nearest - $wanted))} {
+                    set nearest $track
+                }
+            }
+            if {$nearest eq ""} {
+                error "floorplan: no $layer track left on the $edge edge for $name"
+            }
+            if {[dict exists $taken $layer $edge $nearest]} {
+                error "floorplan: pins $name and [dict get $taken $layer $edge $nearest] on one $layer track"
+            }
+            dict set taken $layer $edge $nearest $name
+            set bound [expr {max($bound, $nearest)}]
+            lset location $axis [microns $nearest]
+            place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
+            incr placed
         }
-        lset location $axis [microns $nearest]
-        if {[dict exists $taken $layer $edge $nearest]} {
-            error "floorplan: pins $name and [dict get $taken $layer $edge $nearest] on one $layer track"
-        }
-        dict set taken $layer $edge $nearest $name
-        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
-        incr placed
     }
     if {$placed != [llength [$block getBTerms]]} {
         error "floorplan: $placed pins in $pin_reference_def for [llength [$block getBTerms]] ports"
