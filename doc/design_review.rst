@@ -216,9 +216,10 @@ named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 an
      - The derivative's pins, scaled from release 1.0's positions to the larger die, fell between their layer's
        tracks, and the first detailed route stopped with 121 ports that it could not reach (DRT-0073).
      - high
-     - The floorplan moves each pin to the nearest track of its layer along its edge and stops if two pins share a
-       track. Order, edge and layer are kept.
-     - Routed layout of run r22 with 0 router violations; the CI target check on pin order.
+     - The floorplan moves each pin to the nearest track of its layer along its edge that keeps the reference's
+       order, and stops if two pins share a track. Snapping each pin alone first swapped pins of two layers a few
+       nanometres apart (``apb_paddr[0]`` on M4 and ``apb_paddr[1]`` on M6), which the CI target check caught.
+     - Routed layouts of runs r22 and r25 with 0 router violations; the CI target check on pin order (run r25).
    * - D6
      - Setup repair at the timing repair stage removed the port buffers of ``apb_penable`` and ``ldpc_cw_ready``
        with 487 other buffers, and both ports met logic directly.

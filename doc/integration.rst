@@ -411,8 +411,8 @@ outline. Ports, register map, constraints and the bump pitch are release 1.1's. 
      - 316.71 x 211.14 um, 66,870 um2
    * - pins
      - edges, layers and order of the abstract
-     - the same edges, layers, order and depth; each pin at the same fraction of its edge's length, on the nearest
-       track of its layer. Read the positions from the new abstract
+     - the same edges, layers, order and depth; each pin at the same fraction of its edge's length, moved to the
+       nearest track of its layer that keeps the order. Read the positions from the new abstract
    * - bump sites (7 x 5 at 50 um, from the lower-left corner)
      - x = 6.33 + 50\ *i*, y = 4.22 + 50\ *j* um
      - x = 8.36 + 50\ *i*, y = 5.57 + 50\ *j* um; 105 VDD and 110 VSS feed points

@@ -116,9 +116,9 @@ reason = "BIST results hold from done until the next start, and the TAP reads th
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb.req_wdata"]
+from = ["u_apb.*"]
 to = ["scan_out"]
-reason = "the last flop of the pclk chain (u_apb.req_wdata[28] in this level's stitch order) drives scan_out, which the tester reads in shift only, where clk and pclk are one clock"
+reason = "the last flop of the pclk chain, a register of the APB front end that the stitch order picks, drives scan_out, which the tester reads in shift only, where clk and pclk are one clock"
 
 # STRUCTURE
 [[allow]]

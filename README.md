@@ -172,19 +172,22 @@ It runs the reference model's self-test and release 1.0's placement, then three 
 sign-off of the placed design's constraints and taps. For release 1.1: the early sign-off on the patched copy's
 synthesized netlist, which judges no taps, and the copy's lock, design and testbench checks. For the derivative: its
 synthesis and placement, the target check with pin order (and its failures on a turned macro and on two exchanged
-pins), the early sign-off on its placed DEF, and its lock, design, testbench, coverage, mutation and goal checks
-(throughput and stall figures). CI leaves out everything after placement: clock trees, routing, the whole sign-off
-runs, the own checks on final netlists, the ECO's layout and mutation check, and the project's own bench runs in the
-team's simulator (`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`). From a clean clone of
-commit 956836b with an empty HOME it took 13.5 minutes on the 15 cores of the build machine (run record r21).
+pins), the equivalence proof of its placed netlist against its patched copy, the early sign-off on its placed DEF, and
+its lock, design, testbench, coverage, mutation, placement and goal checks, the placement check measuring the die on
+the placed DEF so that the outline goal is judged with the throughput and stall goals. CI leaves out everything after
+placement: clock trees, routing, the whole sign-off runs, the own checks on final netlists, the ECO's layout and
+mutation check, the lockstep of the surviving mutants, and the project's own bench runs in the team's simulator
+(`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`). CI_TIME_PLACEHOLDER
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis to `build/ocm/synth/ocm.v` |
 | `make place` | floorplan, power grid, scan replacement, global placement, chain stitching, detail placement |
 | `make layout` | clock trees, timing repair, global and detailed routing, fill, final netlist and parasitics, merged GDS |
-| `make signoff` | the whole sign-off run, then every own check and its bad case, and the hand-off set |
+| `make signoff` | every level: release 1.0's layout first, then the three levels side by side, each to its whole sign-off, every own check with its bad case and its hand-off set; fails when any level fails. The whole sign-off runs wait for each other (they take most of the memory) |
 | `make release` | the same under the release bars, where nothing may stand open |
+| `make LEVEL=NAME signoff`, `release` | one level: `ocm`, `ocm_eco1` or `ocm_lanes2` |
+| `SIGNOFF_JOBS=N` | bounds the parallel tools of a whole sign-off run (8 used in the release runs beside other work) |
 | `make bench` | the twelve testbench runs in Verilator (release 1.0's locked runner) |
 | `make bench-sim` | the same runs built by the team's simulator (tools/) |
 | `make bench_lanes2` | the workload run on a copy of release 1.0's RTL with two demapper lanes per channel |
@@ -199,11 +202,13 @@ commit 956836b with an empty HOME it took 13.5 minutes on the 15 cores of the bu
 | `make eco_release` | the same under the release bars |
 | `make LEVEL=ocm_eco1 TARGET` | any own check, `handoff` or `layout_picture` on the ECO's build |
 | `make LEVEL=ocm_lanes2 lanes2_synth` | the derivative's patched copy in `build/ocm_lanes2/src/` and its synthesis |
-| `make LEVEL=ocm_lanes2 place`, `global_route`, `layout_timing`, `check_targets`, `early` | the derivative's layout stages and checks, as for release 1.0 |
+| `make LEVEL=ocm_lanes2 place`, `layout`, `check_targets`, `early`, `lanes2_equivalence` | the derivative's layout stages and checks, as for release 1.0, and the proof of its placed netlist |
+| `make LEVEL=ocm_lanes2 TARGET` | any own check, `handoff` or `layout_picture` on the derivative's build; the hand-off set goes to `build/ocm_lanes2/handoff/` |
+| `make lanes2_lockstep lanes2_lockstep_bad` | the two surviving mutants beside the derivative's true RTL over every bench run and a stress case, and a killed mutant that must differ |
 | `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case` | every testbench run on the derivative, and the stall case that its stall figure must catch |
 
-Every result rebuilds from the committed files with `make signoff` (release 1.0) or `make eco_signoff`
-(release 1.1), and the derivative's placed figures with `make LEVEL=ocm_lanes2 global_route layout_timing`. `build/` may be a link to a
+Every result rebuilds from the committed files with `make signoff`, which builds all three levels; `make
+LEVEL=NAME signoff` builds one. `build/` may be a link to a
 scratch folder that outlives the checkout. Synthesis and each layout stage are redone when the content of
 their sources changes, not their dates (a stamp of checksums per stage), so a new checkout over a kept build
 folder starts nothing. `make -n` cannot show this and lists every stage.
