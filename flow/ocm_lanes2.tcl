@@ -15,3 +15,9 @@ set place_routability_driven 1
 # both ports wired to logic (run record "Two-lane derivative: routing and closure"). The level holds
 # its port buffers, which setup repair may then only work around.
 set keep_port_buffers 1
+
+# DETAILED ROUTE
+# Sign-off found 51 pins of the scan enable tree over the slew limit (0.45 ns against 0.32 behind an
+# INVx1 that setup repair had left driving ten buffers), which the flow's timer had not seen because
+# scan_en is a constant in every mode (run record "Two-lane derivative: routing and closure").
+set repair_scan_enable_tree 1

@@ -157,6 +157,7 @@ set antenna_margin 10                 ;# percent below the allowed ratios
 
 # DETAILED ROUTE
 set route_iterations 64
+set repair_scan_enable_tree 0         ;# design rules of the scan enable tree before routing
 
 # FINISH
 # Each threshold flavour has its own implant, so gaps take fillers of their neighbours' flavour.
