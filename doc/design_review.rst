@@ -9,7 +9,7 @@ The specification describes the design as fixed.
 
 R18 to R21 came from our own runs and reasoning during the trial netlist. R22 came from a review of release 1.0's
 register map after the release. D1 to D3 came from a review of the plan for the two-lane derivative, with its limits
-and release 1.0's specification and run records, D4 from the derivative's first workload run, and D5 to D8 from
+and release 1.0's specification and run records, D4 from the derivative's first workload run, and D5 to D10 from
 its routing, closure and own checks (run record "Two-lane derivative: routing and closure"). The testbench runs
 named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 and later). Sign-off figures that close a finding are in the runs table.
 
@@ -242,3 +242,17 @@ named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 an
        check counts clock inverters, as the chain report does.
      - ``make lanes2_lockstep`` and ``lanes2_lockstep_bad``; ``scan_shift`` on the derivative's final netlist, all
        16 chains (run r24).
+   * - D9
+     - Sign-off found 51 pins of the scan enable tree over the slew limit (0.45 ns against 0.32) on the layout with
+       the reference's pin order. ``scan_en`` is a constant in every mode of the flow's constraints, so the flow's timer
+       passed no slew down the tree and repair never saw an INVx1 left driving ten buffers.
+     - high
+     - The derivative's route stage takes the constant off and repairs the tree's design rules on the global routes
+       (``repair_scan_enable_tree``). Release 1.0's tree has no such driver and its flow is unchanged.
+     - Sign-off slew items on run r26 and the release run r28.
+   * - D10
+     - The crossing entry for the pclk chain's last flop into ``scan_out`` named one register, and each new stitch
+       order put another register last, so the entry matched nothing and the crossing went unlisted.
+     - low
+     - The entry names the APB front end's registers (``u_apb.*``) into ``scan_out``, with the same reason.
+     - Sign-off crossings check on runs r26 and r28.

@@ -1,7 +1,7 @@
 Two-lane derivative: routing and closure
 ========================================
 
-Three runs took the derivative from its global routes (run record "Two-lane derivative: placement to global route")
+Five runs took the derivative from its global routes (run record "Two-lane derivative: placement to global route")
 to a routed, extracted and signed-off layout at level ``ocm_lanes2``. Each layout run is ``make LEVEL=ocm_lanes2
 layout`` from the floorplan, with release 1.0's stage scripts and the level's settings, on eight threads. No RTL
 changed: every run is on the frozen RTL of commit d5f3994.
@@ -9,6 +9,9 @@ changed: every run is on the frozen RTL of commit d5f3994.
 * r22 (commit 5f2c022): the first detailed route, and the sign-off's timing, electrical and layout checks on it.
 * r23 (commit bda1806): the level holds its port buffers through repair.
 * r24 (commits bda1806 to 5799c19): the whole sign-off with ``--record`` on r23's layout, then every own check.
+* r25 (commit 1188c22): pins keep release 1.0's order across layers, which CI found broken; a new layout and a
+  second whole sign-off, stopped after its first failures.
+* r26 (commit 35cff41): the scan enable tree repaired before detailed routing; the release layout.
 
 Run r22: pins off their tracks, then two bare ports
 ---------------------------------------------------
@@ -144,6 +147,99 @@ The own checks, with their bad cases, and the lockstep of the two surviving muta
     handoff scan: 16 chains of 1075 to 1076 flops, 17201 scan flops, 1 lockup latches, every SI driven by the element before
     word_gate_clock: 13 runs pass with no output difference, 610 active cycles     (lockstep of mutant 15)
     new_request: 13 runs pass with no output difference, 19412 active cycles       (lockstep of mutant 22)
+
+Run r25: pin order across layers
+--------------------------------
+
+The first ``make ci`` of the release candidate, on a clean clone of 5799c19, failed the derivative's target check:
+
+::
+
+    FAIL pin order: right: apb_paddr[0] and apb_paddr[1] swapped; bottom: pt_in_data[243] and pt_in_data[144] swapped;
+    left: eq1_i1[8] and eq1_i0[3] swapped; top: ldpc_pl_data[16] and ldpc_pl_data[32] swapped
+
+Release 1.0's pin placer puts pins of two layers a few nanometres apart (``apb_paddr[0]`` on M4 at y = 2.028 um,
+``apb_paddr[1]`` on M6 at 2.064 um). Snapped each to its own layer's nearest track, such pairs swapped. We had not
+run the target check on the routed layouts of r22 to r24, only the sign-off. The floorplan now places the pins of
+each edge in the reference's order, each on the nearest track of its layer that lies after every pin before it, and
+the target check passes with the order of all 1,354 pins. Its bad cases still fail (a turned macro, two exchanged
+pins). The new layout routed with 0 router violations and +36.3 ps at global route.
+
+The whole sign-off of this layout (``SIGNOFF_JOBS=8``, beside four DRC draws) was stopped after two checks had
+failed. Crossings failed again because the stitch now put ``u_apb.response_data[25]`` last in the pclk segment, so
+the entry is now written for any register of the APB front end (``u_apb.*``) into ``scan_out`` and passes alone (16
+of 16). Electrical failed on slew:
+
+::
+
+    FAIL  electrical   21 of 25 items passed, 1426 s
+            fail slew/func/SS: 51 pins over; worst rebuffer989/A 0.4534 ns (at most 0.32), rebuffer988/A 0.4533 ns (at most 0.32)
+    PASS  slack        78 of 78 items passed, 1440 s
+
+All 51 pins are on the scan enable tree: SE pins of scan flops and the buffers that setup repair had built there,
+behind ``rebuffer5179``, an INVx1 driving ten buffers on 21 fF of wire. ``scan_en`` is a constant in every mode of the
+flow's constraints, so the flow's timer propagates no slew through the tree and repair never sees the weak driver.
+At global route the timer read 30 ps at ``rebuffer989/A``; with the constant taken off it read 345 ps, as sign-off
+does. r24's tree happened to have no weak driver there.
+
+Run r26: scan enable tree repaired before routing
+-------------------------------------------------
+
+With ``repair_scan_enable_tree`` set, the route stage takes the constant off ``scan_en`` in its single-mode session,
+repairs design rules on the global routes with the routed slew margin, legalizes, updates the global routes, and
+puts the constant back before detailed routing. The setting is 0 in the shared settings, so release 1.0's route
+stage runs the same commands as before.
+
+The route stage reported ``RSZ-0034 Found 112 slew violations``, resized 90 cells and inserted 75 buffers in 71 nets,
+and detailed routing then left 0 violations (final DEF sha256 d781c147f08b...). ``make LEVEL=ocm_lanes2 signoff
+SIGNOFF_OPTIONS=--record SIGNOFF_JOBS=8`` on it (48 minutes beside four DRC draws):
+
+::
+
+    PASS  crossings    16 of 16 items passed
+    PASS  electrical   25 of 25 items passed
+    PASS  slack        78 of 78 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 141 of the die's 704 windows; --seed draws others
+    SIGNOFF PASS ocm_lanes2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed with its bad case failing. The run's 16 figures replaced r24's in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r24 (pins off order)
+     - r26 (release layout)
+   * - setup, worst at SS (ps)
+     - +64.5, ``ldpc_cw_ready`` port path
+     - +48.5, ``eq1_ncp_start[2]`` to ``u_ch1.u_ingress.queue[5][2]``
+   * - hold, worst at FF (ps)
+     - +9.1
+     - +9.3
+   * - slew items over the limit
+     - 0 (the tree happened to be strong enough)
+     - 0 (51 in r25)
+   * - placed cells
+     - 86,062
+     - 85,654
+   * - cell area (um2), final utilization
+     - 13,135, 55.75%
+     - 13,054, 55.63%
+   * - wire length (um)
+     - 776,985
+     - 781,461
+   * - power at full load, TT (mW, estimate)
+     - 97.9
+     - 97.8
+   * - static IR at 1.0 times, VDD and VSS
+     - 1.76%, 1.66%
+     - 1.84%, 1.76%
+   * - ``clk`` register skew (sign-off figure, ps)
+     - 28.6
+     - 30.7
+
 
 Surviving mutants in lockstep
 -----------------------------

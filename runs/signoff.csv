@@ -32,16 +32,16 @@ ocm_eco1,wire_length_um,736599
 ocm_lanes2,bench_ingress_stall_cycles,0
 ocm_lanes2,bench_lane_occupancy_permille,1000
 ocm_lanes2,bench_subcarriers_per_kcycle,4000
-ocm_lanes2,cell_area_um2,13134.5
+ocm_lanes2,cell_area_um2,13053.7
 ocm_lanes2,core_area_um2,65509
 ocm_lanes2,die_area_um2,66870.1
 ocm_lanes2,excepted_endpoints,1350
 ocm_lanes2,exceptions,38
-ocm_lanes2,hold_slack_ns,0.009063
+ocm_lanes2,hold_slack_ns,0.009342
 ocm_lanes2,max_delays_ns,25
 ocm_lanes2,period_ns,1
-ocm_lanes2,power_mw,97.8935
-ocm_lanes2,setup_slack_ns,0.0645
+ocm_lanes2,power_mw,97.7849
+ocm_lanes2,setup_slack_ns,0.04851
 ocm_lanes2,synth_cells,69906
 ocm_lanes2,timed_endpoints,150336
-ocm_lanes2,wire_length_um,776985
+ocm_lanes2,wire_length_um,781461
