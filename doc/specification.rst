@@ -492,7 +492,16 @@ outline"): 69,919 cells and 17,271 registers, of which 17,201 become scan flops,
 replacement. With the same macros that gives a core of 313.47 x 208.98 um and a die of 316.71 x 211.14 um (66,870 um2),
 52.95% at the start. The macros keep their places relative to the core's edges, so the gain goes to the logic area and
 to the channel between the two tiers of tables. Pins keep release 1.0's edges, layers and order, each at the same
-fraction of its edge.
+fraction of its edge and then on the nearest track of its layer that keeps the order.
+
+The derivative's own layout settings (``flow/ocm_lanes2.tcl``) differ from release 1.0's in three places, each
+from a run that failed without it (run records "Two-lane derivative: placement to global route" and "Two-lane
+derivative: routing and closure"):
+
+* global placement is also routability-driven, to spread the doubled select logic under the upper tier of tables;
+* the port buffers are held through repair, which had removed two of them;
+* the route stage repairs the scan enable tree's design rules with ``scan_en`` taken off its constant, since the
+  flow's timer passes no slew down a constant net and sign-off judges it.
 
 Floorplan
 ~~~~~~~~~
