@@ -324,7 +324,9 @@ Hand-off views
 the same build and from the outputs of the sign-off's whole run and the own shift IR check, which ``make signoff``
 runs first. The set of release 1.0 was written by ``make release`` in run r14, at commit 38d5654. The set of
 release 1.1 is written into ``build/ocm_eco1/handoff/`` by ``make eco_release``, from the ECO's database, and was
-written in run r17 at commit 9064423. Its abstract is release 1.0's in size, pins and blockages, which the ECO's own
+written in run r17 at commit 9064423. The set of release 2.0 is written into ``build/ocm_lanes2/handoff/`` by
+``make LEVEL=ocm_lanes2 release``, from the derivative's database, and was written in run r28 at commit 534a4c7;
+its abstract is 316.71 x 211.14 um with the same 1,354 signal pins. Its abstract is release 1.0's in size, pins and blockages, which the ECO's own
 check ``handoff_lef_base`` compares. The hand-off step then reads the set back: the abstract and both timing models into an empty session against the ports
 of the netlist, each SDC file beside the netlist and one corner's libraries alone, and the chain report against the
 netlist's scan connections. Each check has a bad case that it must refuse.
@@ -418,23 +420,23 @@ outline. Ports, register map, constraints and the bump pitch are release 1.1's. 
      - x = 8.36 + 50\ *i*, y = 5.57 + 50\ *j* um; 105 VDD and 110 VSS feed points
    * - power at full load, typical corner (estimate)
      - 96.7 mW, at the one-lane rate
-     - 97.9 mW, at the two-lane rate (run r24)
+     - 97.8 mW, at the two-lane rate (release run r28)
    * - static IR, full load at 1.0 times (limit 2.4%)
      - VDD 1.88%, VSS 1.50%
-     - VDD 1.76%, VSS 1.66%
+     - VDD 1.84%, VSS 1.76%
    * - static IR, scan shift at 1.25 times (limit 3%)
      - VDD 0.81%, VSS 0.96% at 75.4 mW
-     - VDD 0.83%, VSS 0.87% at 78.0 mW
+     - VDD 0.76%, VSS 0.87% at 77.3 mW
    * - scan chains
      - 16 of 1,020 or 1,021 flops
      - 16 of 1,075 or 1,076 flops; the tester's pattern length grows by 55 shifts
    * - ``clk`` tree, own check
      - 296 ps insertion, 31.1 ps register skew
-     - 321 ps insertion, 31.9 ps register skew
+     - 315 ps insertion, 33.7 ps register skew
 
 The block's drop stays within its share with the same bump array, so the mesh is release 1.0's. Its full-load
 power is close to release 1.0's because the SRAMs' fixed 42 mW and their views' clock power make up most of it
-(macros 78.8 mW of 97.9). The hand-off set is written by ``make LEVEL=ocm_lanes2 handoff`` into
+(macros 78.8 mW of 97.8). The hand-off set is written by ``make LEVEL=ocm_lanes2 handoff`` into
 ``build/ocm_lanes2/handoff/`` with the same file names as release 1.0's.
 
 Open
@@ -443,10 +445,12 @@ Open
 Release 1.0 is commit 38d5654. The RTL is frozen at commit 27673b8, and the release run r14, from a clean clone,
 ended in SIGNOFF PASS under the release bars. Release 1.1 is commit 9064423, an ECO on release 1.0's routed
 database that makes the event counters clear on a read. Its release run r17, from a clean clone, ended in SIGNOFF
-PASS under the release bars with its ``frozen`` check passing. Open in both releases are:
+PASS under the release bars with its ``frozen`` check passing. Release 2.0 is commit 534a4c7, the two-lane
+derivative at level ``ocm_lanes2``, whose release run r28, from a clean clone, ended in SIGNOFF PASS under the release
+bars. Open in all three releases are:
 
 * Power and IR rest on the typical-only fakeram views and stay estimates, as do the timing models' SRAM arcs.
 * The DRC check judges a draw of windows. Nine draws judged 369 of the 672 windows of release 1.0's die (runs r13
   and r15). On release 1.1 ten draws judged 33 of the 35 windows that hold the ECO's cells, and two stay unjudged
-  (run r18).
+  (run r18). On release 2.0 nine draws judged 382 of the 704 windows (run r27).
 * A check of the odd-order label map against the constellation mapping of the DOCSIS 3.1 Physical Layer Specification.

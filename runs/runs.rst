@@ -268,3 +268,43 @@ area with taps and macros.
      - 0 (default draw, 141 of 704 windows)
      - 36,245 (cells 13,135 and macros 23,110)
      - 86,062
+   * - r25 derivative, pins in release 1.0's order across layers
+     - 1188c22
+     - routed, GDS; whole sign-off stopped after slew and crossings failed
+     - +36.3 (flow, global route); slack check passed
+     - 0
+     - +12.0 (flow)
+     - 0
+     - 0 (router); 51 slew items on the scan enable tree
+     - 36,438 (global route)
+     - 85,579 (global route)
+   * - r26 derivative, scan enable tree repaired: release layout
+     - 35cff41, 534a4c7
+     - sign-off (SIGNOFF PASS with --record), own checks, hand-off set
+     - +48.5
+     - 0
+     - +9.3
+     - 0
+     - 0 (default draw)
+     - 36,164 (cells 13,054 and macros 23,110)
+     - 85,654
+   * - r27 derivative, DRC over nine draws
+     - 534a4c7
+     - DRC on r26's layout
+     - 
+     - 
+     - 
+     - 
+     - 0 in judged rules; 382 of 704 windows judged (54.3%)
+     - 
+     - 
+   * - r28 release 2.0 from a clean clone
+     - 534a4c7
+     - CI, layout and release sign-off of ocm_lanes2; releases 1.0 and 1.1 rebuilt
+     - +48.5
+     - 0
+     - +9.3
+     - 0
+     - 0 (default draw)
+     - 36,164
+     - 85,654

@@ -20,7 +20,7 @@ codeword buffers along the north edge, reorder RAM east.
 |---|---|---|---|---|
 | 1.0 | 38d5654 | the block, level `ocm` | r14 | SIGNOFF PASS |
 | 1.1 | 9064423 | event counters clear on a read, as an ECO on release 1.0's routed database, level `ocm_eco1` | r17 | SIGNOFF PASS, `frozen` passing |
-| 2.0, in progress | RTL frozen at d5f3994 | two demapper lanes per channel on its own outline, level `ocm_lanes2` | placed in r20 | not signed off, not routed |
+| 2.0 | 534a4c7 | two demapper lanes per channel on its own outline, level `ocm_lanes2` (RTL frozen at d5f3994) | r28 | SIGNOFF PASS at `ocm_lanes2`; releases 1.0 and 1.1 rebuilt to their DEFs, not signed off again |
 
 Release 1.0 is commit 38d5654. From a clean clone of it, with an empty HOME and an empty build folder,
 `make ci` passed and `make release` rebuilt synthesis and layout (the final DEF byte for byte that of
@@ -54,23 +54,35 @@ moves or changes its master.
 The ECO's 1,280 cells on the die of release 1.1, every other standard cell and all wires hidden. Most lie
 in one cluster just east of the table field, near the counters that they drive.
 
-The two-lane derivative, to become release 2.0, is release 1.1 with two demapper lanes per channel, the planned
+Release 2.0 is the two-lane derivative, release 1.1 with two demapper lanes per channel, the planned
 configuration: each channel takes a beat of two subcarriers every cycle, 4,000 subcarriers per 1,000 cycles for both.
 Its RTL is release 1.1's with one more patch, `eco/lanes2_rtl.patch` (`LANES` = 2, `ID` = 0x4F434D12, and a symbol's
-`none` descriptor leaves with the symbol's first beat, which removed 16 ingress stall cycles from the workload). It is
-synthesized by the same script and laid out by release 1.0's stage scripts, with its own settings in
-`flow/ocm_lanes2.tcl`, on its own outline: core 313.47 x 208.98 um, die 316.71 x 211.14 um (66,870 um2) at 52.95%
-starting utilization (run record r19). Pins keep release 1.0's edges, layers and order. **The derivative's RTL is
-frozen at commit d5f3994**, with that die area; later changes to its RTL need a reason from a report, a review or a
-failing test. Its figures below come from run r20 C on commit 68b1adf: placed and globally routed, not yet routed in
-detail, extracted or signed off. The shared scripts leave release 1.0's and 1.1's final DEFs as they were: rebuilt
-after the last change to them, they gave (run record r21)
+`none` descriptor leaves with the symbol's first beat, which removed 16 ingress stall cycles from the workload), frozen
+at commit d5f3994. It is synthesized by the same script and laid out by release 1.0's stage scripts at level
+`ocm_lanes2`, with its own settings in `flow/ocm_lanes2.tcl`, on its own outline: core 313.47 x 208.98 um, die
+316.71 x 211.14 um (66,870 um2, the locked outline goal is at most 66,900) at 52.95% starting utilization (run record
+r19). Pins keep release 1.0's edges, layers, depth and order, each moved to a track of its layer. What changes for the
+chip between releases 1.1 and 2.0 is tabled in [doc/integration.rst](doc/integration.rst), "Release 2.0, the two-lane
+derivative".
+
+Release 2.0 is commit 534a4c7. In a clean clone with an empty HOME and an empty build folder, `make ci` passed (at
+1188c22, the clone then fast-forwarded to 534a4c7, which adds the route stage's setting and the recorded figures), and
+`make LEVEL=ocm_lanes2 release` rebuilt the derivative from synthesis to GDS (final DEF the same as the working
+build's run r26, sha256 d781c147f08b...), ran its whole sign-off under the release bars, which ended in SIGNOFF PASS
+with the outline goal locked, and passed every own check with its bad case, the lockstep of the surviving mutants and
+the hand-off set (run record r28). `make release` over every level was not run as one call: releases 1.0 and 1.1 were
+rebuilt in the same clone to their final DEFs but not signed off again there.
+
+![two-lane derivative](runs/ocm_lanes2_layout.png)
+
+The routed derivative (run r26), drawn as the picture at the top with the supply grid and fill hidden: release 1.0's
+macro arrangement on a die 1.3% wider and taller.
+
+The layout scripts that the derivative shares with releases 1.0 and 1.1 leave their final DEFs as they were. Rebuilt
+after the last change to a shared script, in the clean clone of release run r28 at commit 534a4c7, they gave
 
     6fb15f69f87f9889fe28c1fd76c9c096aeb39b10d49382f809f6697dc58bcee2  build/ocm/final.def
     a7c30ce054fe3dc56f49b850020e22093380fdedf844f91588c0e87113db45f7  build/ocm_eco1/final.def
-
-The derivative after detail placement is pictured in
-[runs/ocm_lanes2_detail_place.png](runs/ocm_lanes2_detail_place.png) (r20 C).
 
 ## Targets and results
 
@@ -78,28 +90,29 @@ Figures of release 1.0 come from its release run r14 on commit 38d5654 (RTL froz
 release 1.1 from its release run r17 on commit 9064423, each with the project's own checks in the same run,
 unless a row names another run. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-The last column is the two-lane derivative at its RTL freeze, from run r20 C (flow reports at global route, no
-extraction) and the sign-off's lock, design, bench, coverage, mutation and goal checks on its copy.
+The last column is release 2.0, the two-lane derivative, from its release run r28 on commit 534a4c7 (RTL frozen at
+d5f3994), whose figures equal those of run r26 in the working build on the same final DEF (sha256 d781c147f08b...);
+DRC over several draws is run r27.
 
-| target | specification | release 1.0 | release 1.1 | derivative, in progress |
+| target | specification | release 1.0 | release 1.1 | release 2.0 |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met in func, capture, bist; 250 MHz in shift | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +38.1 ps, worst hold +5.3 ps, no failing end point; by mode and corner in run record r11 | met in every mode and corner; worst setup +38.3 ps, worst hold +4.4 ps, no failing end point; by mode in run record r17 | placed and globally routed: setup +24.3 ps at SS in func, capture and bist, +283.1 ps in shift; hold +38.0 ps at SS, +12.0 ps at FF (flow); not extracted |
-| APB and TAP clocks | 250 MHz and 50 MHz, asynchronous | met; crossings bounded and listed by scheme | met; crossings as in 1.0 | the same constraints; early sign-off passes |
+| core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met in func, capture, bist; 250 MHz in shift | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +38.1 ps, worst hold +5.3 ps, no failing end point; by mode and corner in run record r11 | met in every mode and corner; worst setup +38.3 ps, worst hold +4.4 ps, no failing end point; by mode in run record r17 | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +48.5 ps, worst hold +9.3 ps, no failing end point; by mode and corner in run record r28 |
+| APB and TAP clocks | 250 MHz and 50 MHz, asynchronous | met; crossings bounded and listed by scheme | met; crossings as in 1.0 | met; crossings as in 1.0, the pclk chain's last flop listed by its unit |
 | uncertainty | 30 ps setup, 10 ps hold | in the constraints of all four modes | the same constraints | the same constraints |
-| port budgets | 400 / 450 / 500 / 550 ps, APB and TAP half their period | at the mean clock arrival; port registers within 18.1 ps of the mean | the same constraints, met | the same constraints; early sign-off passes |
-| scan chains | 16, lengths within 2% | 16 chains of 1,020 or 1,021 (0.10%), every chain shifts on the final netlist | the same chains, every chain shifts on the ECO's final netlist | 16 chains of 1,075 or 1,076 (0.09%), stitched in placement order; not simulated yet |
-| outline | 3:2, long edges north and south, 53% starting utilization; die at most 65,200 um2 | core 309.4 x 206.3 um, die 312.7 x 208.4 um (65,171 um2), 52.95%; 55.38% final | the same outline (frozen); 55.42% final | core 313.47 x 208.98 um, die 316.71 x 211.14 um (66,870 um2), 52.95% |
-| pin sides | equalizer west, LDPC and pass-through out north, pass-through in south, rest east | all 1,354 signal pins on their edges (CI target check) | the same pins (frozen); hand-off LEF identical to 1.0's in size, pins and blockages | release 1.0's sides, layers and order (CI target check) |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 (cell pins on M1); mesh on M8 and M9, fed from the M1/M2 rails through M7 straps | the same | the same settings |
-| SLVT share | at most 32% of cells | 3.79% | 4.01% | 3.3% at global route |
-| static IR, full load | under 3% per rail at 1.25 times (2.4% at 1.0 times) | 1.88% VDD, 1.50% VSS at 1.0 times (estimate: SRAM views typical only) | 1.88% VDD, 1.50% VSS (estimate) | not run yet |
-| static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | 0.81% VDD, 0.96% VSS (75.4 mW) | not run yet |
-| clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | the same trees (frozen); clk 296 ps, 31.1 ps; pclk 196 ps, 4.1 ps; tck 129 ps, 0.9 ps | not measured yet |
+| port budgets | 400 / 450 / 500 / 550 ps, APB and TAP half their period | at the mean clock arrival; port registers within 18.1 ps of the mean | the same constraints, met | the same constraints, met; port registers within 17.3 ps of the mean |
+| scan chains | 16, lengths within 2% | 16 chains of 1,020 or 1,021 (0.10%), every chain shifts on the final netlist | the same chains, every chain shifts on the ECO's final netlist | 16 chains of 1,075 or 1,076 (0.09%), every chain shifts on the final netlist |
+| outline | 3:2, long edges north and south, 53% starting utilization; die at most 65,200 um2 | core 309.4 x 206.3 um, die 312.7 x 208.4 um (65,171 um2), 52.95%; 55.38% final | the same outline (frozen); 55.42% final | core 313.47 x 208.98 um, die 316.71 x 211.14 um (66,870 um2, goal at most 66,900), 52.95%; 55.63% final |
+| pin sides | equalizer west, LDPC and pass-through out north, pass-through in south, rest east | all 1,354 signal pins on their edges (CI target check) | the same pins (frozen); hand-off LEF identical to 1.0's in size, pins and blockages | release 1.0's sides, layers and order, each pin on a track (CI target check) |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 (cell pins on M1); mesh on M8 and M9, fed from the M1/M2 rails through M7 straps | the same | the same |
+| SLVT share | at most 32% of cells | 3.79% | 4.01% | 3.74% |
+| static IR, full load | under 3% per rail at 1.25 times (2.4% at 1.0 times) | 1.88% VDD, 1.50% VSS at 1.0 times (estimate: SRAM views typical only) | 1.88% VDD, 1.50% VSS (estimate) | 1.84% VDD, 1.76% VSS at 1.0 times, 97.8 mW (estimate) |
+| static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | 0.81% VDD, 0.96% VSS (75.4 mW) | 0.76% VDD, 0.87% VSS (77.3 mW) |
+| clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | the same trees (frozen); clk 296 ps, 31.1 ps; pclk 196 ps, 4.1 ps; tck 129 ps, 0.9 ps | clk 315 ps insertion, 33.7 ps register skew (own check) |
 | throughput | at least 1,980 subcarriers per 1,000 cycles, 990 per mille of the lanes | 2,000 and 1,000 (the bench counts the lanes from the design's peak rate) | 2,000 and 1,000 | 4,000 and 1,000 against 3,960 and 990; 0 ingress stall cycles against 0 |
-| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) | not routed yet |
-| LVS, routing, antennas | clean | clean (the kit has no antenna rules) | clean | not routed yet; 0 antenna violations at global route |
-| cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | 63,372 at synthesis of the patched copy, 77,410 routed | 69,919 at synthesis, 86,969 at global route |
-| power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | 96.7 mW (estimate) | not run yet |
+| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) | none in the judged classes; 382 of the die's 704 windows judged over nine draws (54.3%) (r26, r27) |
+| LVS, routing, antennas | clean | clean (the kit has no antenna rules) | clean | clean |
+| cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | 63,372 at synthesis of the patched copy, 77,410 routed | 69,906 at synthesis, 85,654 routed |
+| power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | 96.7 mW (estimate) | 97.8 mW at the two-lane rate (estimate) |
 
 The DEF has 1,356 pins: the 1,354 signal pins of the specification and the abstract, and the two supply
 pins VDD and VSS, whose shapes are the M9 straps. The target check holds only the signal pins to their edges.
@@ -124,32 +137,44 @@ patched testbench fails on release 1.0's RTL as listed, and the hand-off LEF is 
 testbench shows the defect on release 1.0 (nine of the twelve runs fail on the counter sums, the FIFO drops
 or `ID`) and passes on 1.1. There is no pending item in either release.
 
-The two-lane derivative, in progress: its RTL is frozen at d5f3994 and its outline derived (66,870 um2, run r19).
-On its patched copy the sign-off's lock, design, bench, coverage, mutation and goal checks pass, with 4,000
-subcarriers per 1,000 cycles, 1,000 per mille of the lanes and 0 ingress stall cycles (run r20). Its placed timing
-meets the clock in every mode at SS and FF on the global routes with no overflow, the early sign-off passes on its
-placed DEF and the target check on its placement. Open for the derivative: detailed routing, extraction, the whole
-sign-off with the outline goal locked, the own checks on its final netlist (scan shift, BIST, four-state reset, shift
-IR, clock skew), the equivalence proof of its netlist, power and IR, DRC and LVS, the hand-off set and release 2.0.
-Two mutants survive on it (run record r20), release 1.0's two equivalent ones (r09's 16 and 22, numbered 15 and 22
-in this draw); r09's lockstep run was not repeated on the derivative.
+Release 2.0, closed at its own level: the derivative is **signed off** at the level `ocm_lanes2`. The release run
+r28 ended in SIGNOFF PASS under the release bars. The derivative's whole sign-off passed under the locked limits, the outline goal included
+(66,870 um2 against at most 66,900), and every own check passed on its final netlist and layout with its bad case
+failing: scan shift through all 16 chains, BIST on the final netlist naming a seeded macro and address, the
+four-state reset check, SLVT share, start and final utilization, clock insertion and skew per clock, static IR in scan
+shift at 1.25 times, the hand-off set read back, and the lockstep of its two surviving mutants (runs r26 and r28).
+Closure took four fixes, each at its cause (run record r22): pins moved onto their tracks in release 1.0's order,
+port buffers held through repair, the scan enable tree's slews repaired before routing, and the crossing entry for
+the pclk chain's last flop. No violation was left for an ECO on the routed database. There is no pending item.
+Open in release 2.0: `make release` over all three levels in one call has not been run, and releases 1.0 and 1.1
+were not signed off again at commit 534a4c7, only rebuilt there to their released final DEFs (run record r28).
 
-Known limits, which stay open in releases 1.0 and 1.1 unless noted:
+Known limits, which stay open in releases 1.0, 1.1 and 2.0 unless noted:
 
 * Power, IR and the timing models' SRAM arcs rest on the fakeram views, which are typical only, so they are
   estimates.
 * The DRC check judges a draw of windows: nine draws covered 54.9% of release 1.0's die (runs r13 and r15).
   For release 1.1 ten draws judged 33 of the 35 windows that hold new cells (run r18). Two windows with three
   new cells each stay unjudged: x 97.7 to 107.5 um, y 69.5 to 79.4 um, and x 107.5 to 117.2 um, y 89.3 to
-  99.3 um (tiles 10,7 and 11,9 of the 32 x 21 grid, from the lower-left corner).
-* The equivalence of 357 of 52,422 compare points (360 in release 1.1) rests on random simulation.
+  99.3 um (tiles 10,7 and 11,9 of the 32 x 21 grid, from the lower-left corner). For release 2.0 nine draws judged 382 of the
+  704 windows (54.3%); the 322 never judged lie mostly in the east quarter and the top rows (run r27).
+* The equivalence of 357 of 52,422 compare points (360 in release 1.1, 124 of 54,794 in release 2.0) rests on random
+  simulation.
 * The odd-order label map is not checked against the constellation mapping of the DOCSIS 3.1 Physical Layer
   Specification.
 * Two mutants (16 and 22) survive and are argued equivalent in zero-delay simulation (run record r09). In
   release 1.1 the kill of mutant 21 (flow 3's timer restart) rests on the cycle alignment of the reseq run's
   timed events with the gap-timer tick, and the same fault on flow 5 survives the patched testbench. The
   patched testbench checks a read in the cycle of an event on one counter only, and writes on two (run
-  record r16, with its other limits).
+  record r16, with its other limits). On release 2.0 the same two survive (numbered 15 and 22 there) and ran in
+  lockstep with the true RTL over every bench run and a 4,000-frame stress case with no output differing
+  (`make lanes2_lockstep`, run record r22). The lockstep has no delays and two states, so mutant 15's load at the
+  falling edge is left to timing analysis.
+* Release 2.0's stress case sends a frame on one flow every eight cycles. At one every four the resequencer's input
+  FIFO fills and drops a frame, as specified (`FIFO_DROP`), which the model does not follow.
+* `make signoff` and `make release` over every level were not run as one call. Release 2.0's release run covered its
+  own level; releases 1.0 and 1.1 were rebuilt to their final DEFs from the same clone but not signed off again
+  (run record r28).
 * The BIST run time (2,566 cycles) was measured on the RTL with a probe outside the committed testbench.
 * Release 1.0 has no spare cells, so any later functional change is an all-layer ECO (run record r16).
 * Releases 1.0 and 1.1 have no ingress stall figure: their bench prints only the throughput figures, which a stall at
@@ -177,7 +202,9 @@ its lock, design, testbench, coverage, mutation, placement and goal checks, the 
 the placed DEF so that the outline goal is judged with the throughput and stall goals. CI leaves out everything after
 placement: clock trees, routing, the whole sign-off runs, the own checks on final netlists, the ECO's layout and
 mutation check, the lockstep of the surviving mutants, and the project's own bench runs in the team's simulator
-(`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`). CI_TIME_PLACEHOLDER
+(`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`). From a clean clone of commit 1188c22 with an empty HOME it
+took 15.3 minutes (920 s, "15 passed, 0 failed") on the 15 cores of the build machine, which a layout and a sign-off
+run shared at the time (run record r28).
 
 | target | what it does |
 |---|---|
