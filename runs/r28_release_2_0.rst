@@ -5,7 +5,7 @@ Run r28 is the release of the two-lane derivative. The repository was cloned int
 HOME and no build folder, at commit 1188c22, and ``make ci`` was run in it. The derivative's layout then changed
 once more (run r26, the scan enable tree), so the clone was fast-forwarded to the release commit 534a4c7, whose
 changes after 1188c22 are the route stage's setting, the derivative's recorded figures in ``runs/signoff.csv`` and
-documents, and ``make LEVEL=ocm_lanes2 release`` was run in the same folder. Beside it, the clone rebuilt release
+documents, and ``make LEVEL=ocm_lanes2 release`` and then ``make LEVEL=ocm release`` were run in the same folder. Beside it, the clone rebuilt release
 1.0's and release 1.1's layouts (``make LEVEL=ocm layout``, ``make LEVEL=ocm_eco1 layout``) to show their final
 DEFs. The whole sign-off ran with ``SIGNOFF_JOBS=8``, since four DRC draws of run r27 shared the machine.
 
@@ -138,11 +138,27 @@ Power hardly moves at twice the rate because the SRAMs' fixed 42 mW and their vi
 make up most of it. The worst setup path moved from the lane's gain stage to the equalizer and LDPC port budgets.
 
 
+Release 1.0's level at the release commit
+-----------------------------------------
+
+After the derivative's call, ``make LEVEL=ocm release`` ran in the same clone (its layout was already built there) and
+took 27.1 minutes (1,626 s), with nothing else on the machine. Its whole sign-off under the release bars ended in
+SIGNOFF PASS with the same figures as r14, and every own check, bad case and the hand-off set passed:
+
+::
+
+    figures: bench_subcarriers_per_kcycle=2000 bench_lane_occupancy_permille=1000 synth_cells=63502 die_area_um2=65171
+             core_area_um2=63827 cell_area_um2=11963 wire_length_um=7.2925e+05 power_mw=96.699 period_ns=1
+             setup_slack_ns=0.03812 hold_slack_ns=0.005332 ...
+    SIGNOFF PASS ocm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    scan shift: 16321 flops, 1277 shift cycles, simulation 12.8 s
+    XCHECK PASS, 0 problems
+    PASS clk register skew: 31.1 ps over 16237 registers, bar 40 ps
+
 What was not run
 ----------------
 
-``make release`` over every level was not run as one call. Releases 1.0 and 1.1 were not signed off again at the
-release commit: their stage scripts changed since r14 and r17 only through settings that they leave off, and their
-final DEFs from the release commit are byte for byte those of r14 and r17, which ended in SIGNOFF PASS under the
-release bars. Their whole sign-off runs, about an hour each one after the other, did not fit in the session after
-the derivative's.
+``make release`` over every level was not run as one call; the levels ran as separate calls in the same clone.
+Release 1.1's level (``make LEVEL=ocm_eco1 release``) was started last and had not ended when the record was
+written, so its whole sign-off at the release commit is not part of this record. Its final DEF from the release
+commit is byte for byte r17's, whose release run ended in SIGNOFF PASS.

@@ -300,7 +300,7 @@ area with taps and macros.
      - 
    * - r28 release 2.0 from a clean clone
      - 534a4c7
-     - CI, layout and release sign-off of ocm_lanes2; releases 1.0 and 1.1 rebuilt
+     - CI, layout and release sign-off of ocm_lanes2 and ocm; release 1.1 rebuilt
      - +48.5
      - 0
      - +9.3

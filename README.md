@@ -20,7 +20,7 @@ codeword buffers along the north edge, reorder RAM east.
 |---|---|---|---|---|
 | 1.0 | 38d5654 | the block, level `ocm` | r14 | SIGNOFF PASS |
 | 1.1 | 9064423 | event counters clear on a read, as an ECO on release 1.0's routed database, level `ocm_eco1` | r17 | SIGNOFF PASS, `frozen` passing |
-| 2.0 | 534a4c7 | two demapper lanes per channel on its own outline, level `ocm_lanes2` (RTL frozen at d5f3994) | r28 | SIGNOFF PASS at `ocm_lanes2`; releases 1.0 and 1.1 rebuilt to their DEFs, not signed off again |
+| 2.0 | 534a4c7 | two demapper lanes per channel on its own outline, level `ocm_lanes2` (RTL frozen at d5f3994) | r28 | SIGNOFF PASS at `ocm_lanes2` and at `ocm`; release 1.1's level rebuilt to its DEF, its sign-off not repeated |
 
 Release 1.0 is commit 38d5654. From a clean clone of it, with an empty HOME and an empty build folder,
 `make ci` passed and `make release` rebuilt synthesis and layout (the final DEF byte for byte that of
@@ -70,8 +70,9 @@ Release 2.0 is commit 534a4c7. In a clean clone with an empty HOME and an empty 
 `make LEVEL=ocm_lanes2 release` rebuilt the derivative from synthesis to GDS (final DEF the same as the working
 build's run r26, sha256 d781c147f08b...), ran its whole sign-off under the release bars, which ended in SIGNOFF PASS
 with the outline goal locked, and passed every own check with its bad case, the lockstep of the surviving mutants and
-the hand-off set (run record r28). `make release` over every level was not run as one call: releases 1.0 and 1.1 were
-rebuilt in the same clone to their final DEFs but not signed off again there.
+the hand-off set (run record r28). In the same clone `make LEVEL=ocm release` then ended in SIGNOFF PASS with every own
+check passing (27 minutes). `make release` over every level was not run as one call, and release 1.1's level was
+rebuilt there to its final DEF but its sign-off was not repeated at 534a4c7.
 
 ![two-lane derivative](runs/ocm_lanes2_layout.png)
 
@@ -146,8 +147,9 @@ shift at 1.25 times, the hand-off set read back, and the lockstep of its two sur
 Closure took four fixes, each at its cause (run record r22): pins moved onto their tracks in release 1.0's order,
 port buffers held through repair, the scan enable tree's slews repaired before routing, and the crossing entry for
 the pclk chain's last flop. No violation was left for an ECO on the routed database. There is no pending item.
-Open in release 2.0: `make release` over all three levels in one call has not been run, and releases 1.0 and 1.1
-were not signed off again at commit 534a4c7, only rebuilt there to their released final DEFs (run record r28).
+Open in release 2.0: `make release` over all three levels in one call has not been run, and release 1.1's level was
+not signed off again at commit 534a4c7, only rebuilt there to its released final DEF; release 1.0's level passed its
+release sign-off again there (run record r28).
 
 Known limits, which stay open in releases 1.0, 1.1 and 2.0 unless noted:
 
@@ -172,9 +174,9 @@ Known limits, which stay open in releases 1.0, 1.1 and 2.0 unless noted:
   falling edge is left to timing analysis.
 * Release 2.0's stress case sends a frame on one flow every eight cycles. At one every four the resequencer's input
   FIFO fills and drops a frame, as specified (`FIFO_DROP`), which the model does not follow.
-* `make signoff` and `make release` over every level were not run as one call. Release 2.0's release run covered its
-  own level; releases 1.0 and 1.1 were rebuilt to their final DEFs from the same clone but not signed off again
-  (run record r28).
+* `make signoff` and `make release` over every level were not run as one call. At release 2.0's commit the levels
+  `ocm_lanes2` and `ocm` passed their release calls in one clone; `ocm_eco1` was rebuilt to its final DEF there but
+  not signed off again (run record r28).
 * The BIST run time (2,566 cycles) was measured on the RTL with a probe outside the committed testbench.
 * Release 1.0 has no spare cells, so any later functional change is an all-layer ECO (run record r16).
 * Releases 1.0 and 1.1 have no ingress stall figure: their bench prints only the throughput figures, which a stall at
