@@ -5,9 +5,10 @@ Run r28 is the release of the two-lane derivative. The repository was cloned int
 HOME and no build folder, at commit 1188c22, and ``make ci`` was run in it. The derivative's layout then changed
 once more (run r26, the scan enable tree), so the clone was fast-forwarded to the release commit 534a4c7, whose
 changes after 1188c22 are the route stage's setting, the derivative's recorded figures in ``runs/signoff.csv`` and
-documents, and ``make LEVEL=ocm_lanes2 release`` and then ``make LEVEL=ocm release`` were run in the same folder. Beside it, the clone rebuilt release
-1.0's and release 1.1's layouts (``make LEVEL=ocm layout``, ``make LEVEL=ocm_eco1 layout``) to show their final
-DEFs. The whole sign-off ran with ``SIGNOFF_JOBS=8``, since four DRC draws of run r27 shared the machine.
+documents, and ``make LEVEL=ocm_lanes2 release`` and then ``make LEVEL=ocm release`` were run in the same folder.
+Beside the first, the clone rebuilt release 1.0's and release 1.1's layouts (``make LEVEL=ocm layout``, ``make
+LEVEL=ocm_eco1 layout``) to show their final DEFs. The derivative's whole sign-off ran with ``SIGNOFF_JOBS=8``, since
+four DRC draws of run r27 shared the machine.
 
 .. list-table::
    :header-rows: 1
