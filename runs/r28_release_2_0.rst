@@ -160,6 +160,7 @@ What was not run
 ----------------
 
 ``make release`` over every level was not run as one call; the levels ran as separate calls in the same clone.
-Release 1.1's level (``make LEVEL=ocm_eco1 release``) was started last and had not ended when the record was
-written, so its whole sign-off at the release commit is not part of this record. Its final DEF from the release
-commit is byte for byte r17's, whose release run ended in SIGNOFF PASS.
+Release 1.1's level (``make LEVEL=ocm_eco1 release``) ran last. Its whole sign-off under the release bars ended in
+``SIGNOFF PASS ocm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with ``frozen`` passing (7 of 7),
+but its own checks were still running when this record was written, so their result at the release commit is not
+recorded here. Its final DEF there is byte for byte r17's, whose own checks passed.

@@ -20,7 +20,7 @@ codeword buffers along the north edge, reorder RAM east.
 |---|---|---|---|---|
 | 1.0 | 38d5654 | the block, level `ocm` | r14 | SIGNOFF PASS |
 | 1.1 | 9064423 | event counters clear on a read, as an ECO on release 1.0's routed database, level `ocm_eco1` | r17 | SIGNOFF PASS, `frozen` passing |
-| 2.0 | 534a4c7 | two demapper lanes per channel on its own outline, level `ocm_lanes2` (RTL frozen at d5f3994) | r28 | SIGNOFF PASS at `ocm_lanes2` and at `ocm`; release 1.1's level rebuilt to its DEF, its sign-off not repeated |
+| 2.0 | 534a4c7 | two demapper lanes per channel on its own outline, level `ocm_lanes2` (RTL frozen at d5f3994) | r28 | SIGNOFF PASS at `ocm_lanes2`, `ocm` and `ocm_eco1` (`frozen` passing); the own checks of `ocm_eco1` not recorded |
 
 Release 1.0 is commit 38d5654. From a clean clone of it, with an empty HOME and an empty build folder,
 `make ci` passed and `make release` rebuilt synthesis and layout (the final DEF byte for byte that of
@@ -71,8 +71,8 @@ Release 2.0 is commit 534a4c7. In a clean clone with an empty HOME and an empty 
 build's run r26, sha256 d781c147f08b...), ran its whole sign-off under the release bars, which ended in SIGNOFF PASS
 with the outline goal locked, and passed every own check with its bad case, the lockstep of the surviving mutants and
 the hand-off set (run record r28). In the same clone `make LEVEL=ocm release` then ended in SIGNOFF PASS with every own
-check passing (27 minutes). `make release` over every level was not run as one call, and release 1.1's level was
-rebuilt there to its final DEF but its sign-off was not repeated at 534a4c7.
+check passing (27 minutes), and `make LEVEL=ocm_eco1 release` reached SIGNOFF PASS with `frozen` passing, while its own
+checks were still running when the record was written. `make release` over every level was not run as one call.
 
 ![two-lane derivative](runs/ocm_lanes2_layout.png)
 
@@ -147,9 +147,8 @@ shift at 1.25 times, the hand-off set read back, and the lockstep of its two sur
 Closure took four fixes, each at its cause (run record r22): pins moved onto their tracks in release 1.0's order,
 port buffers held through repair, the scan enable tree's slews repaired before routing, and the crossing entry for
 the pclk chain's last flop. No violation was left for an ECO on the routed database. There is no pending item.
-Open in release 2.0: `make release` over all three levels in one call has not been run, and release 1.1's level was
-not signed off again at commit 534a4c7, only rebuilt there to its released final DEF; release 1.0's level passed its
-release sign-off again there (run record r28).
+Open in release 2.0: `make release` over all three levels in one call has not been run; at commit 534a4c7 all three
+levels reached SIGNOFF PASS in separate calls, and the own checks of `ocm_eco1` there are not recorded (run record r28).
 
 Known limits, which stay open in releases 1.0, 1.1 and 2.0 unless noted:
 
@@ -175,8 +174,8 @@ Known limits, which stay open in releases 1.0, 1.1 and 2.0 unless noted:
 * Release 2.0's stress case sends a frame on one flow every eight cycles. At one every four the resequencer's input
   FIFO fills and drops a frame, as specified (`FIFO_DROP`), which the model does not follow.
 * `make signoff` and `make release` over every level were not run as one call. At release 2.0's commit the levels
-  `ocm_lanes2` and `ocm` passed their release calls in one clone; `ocm_eco1` was rebuilt to its final DEF there but
-  not signed off again (run record r28).
+  `ocm_lanes2` and `ocm` passed their release calls in one clone, and `ocm_eco1` its sign-off, its own checks there
+  not recorded (run record r28).
 * The BIST run time (2,566 cycles) was measured on the RTL with a probe outside the committed testbench.
 * Release 1.0 has no spare cells, so any later functional change is an all-layer ECO (run record r16).
 * Releases 1.0 and 1.1 have no ingress stall figure: their bench prints only the throughput figures, which a stall at
