@@ -587,6 +587,56 @@ The two-lane derivative (release 2.0) has this register map and reads 0x4F434D12
 Its equalizer ports accept a beat every cycle, where releases 1.0 and 1.1 accept one every two cycles at most. Ports,
 pins and timing budgets are the same.
 
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is the two-lane derivative laid out again with spare cells. Its register map is version 3: ``ID`` reads
+0x4F434D13, and one read-only register is added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x0018
+     - ``REVISION``
+     - RO
+     - see text
+     - bits 7:0: metal revision, bits 31:8 read 0
+
+``REVISION`` is not a register but eight constants, one for each bit, each from a tie cell that a change of metal alone can
+turn to the other value. It reads 0 on release 2.1 and on every metal revision counts up from there. A write to
+``REVISION`` completes without ``apb_pslverr`` and has no effect.
+
+A driver tells the releases apart by ``ID`` and reads ``REVISION`` only where bits 3:0 of ``ID``, the register map's
+version, are 3 or more. On releases 1.0 to 2.0, 0x0018 is unmapped and an access to it completes with ``apb_pslverr``.
+
+Metal revision 1 (rehearsal)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only rehearsal on release 2.1 reads 1 in ``REVISION`` and adds one read-only register. Nothing else differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x001C
+     - ``FIFO_HIGH_WATER``
+     - RO
+     - 0
+     - bits 4:0: the most entries the resequencer's input FIFO has held since the core's reset, 0 to 16; bits 31:5 read 0
+
+The mark takes the FIFO's entry count one ``clk`` cycle after the count exceeds it. Only a reset of ``rst_n``
+clears it, and a read leaves it as it is. A write completes without ``apb_pslverr`` and has no effect.
+On release 2.1 the address is unmapped and an access to it completes with ``apb_pslverr``.
+
 Release 1.0
 ~~~~~~~~~~~
 

@@ -26,6 +26,14 @@ configuration. It is laid out from its own synthesis on its own outline, as leve
 (``eco/lanes2_rtl.patch``), frozen at the commit given in the README. Everything else is release 1.1's: ports, clocks,
 modes, memories, test structures and targets.
 
+Release 2.1 is the derivative laid out again with spare cells and a metal revision field, as level
+``ocm_lanes2_spares`` (``signoff/ocm_lanes2_spares.toml``, ``build/ocm_lanes2_spares/``). Its function is release 2.0's
+with the read-only ``REVISION`` register (``eco/revision_rtl.patch``), and its core, die and pins are release 2.0's.
+About 600 spare cells stand in clusters over the standard-cell field, so that a later fix can be made in metal alone.
+A metal-only rehearsal on its routed database, level ``ocm_lanes2_meco``, proves that they serve. It is built and signed
+off with the others but not released, and its only difference is metal revision 1 with the ``FIFO_HIGH_WATER`` register
+(see "Interface of ocm").
+
 .. list-table::
    :header-rows: 1
 
