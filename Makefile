@@ -62,8 +62,18 @@ CHECK_NETLIST := $(LAYOUT_DIR)/final.v
 CHECK_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
 SIGNOFF_DIR := build/signoff/ocm_lanes2
 FULL_LOAD_POWER := $(SIGNOFF_DIR)/power/instances.tsv
-else
+else ifeq ($(LEVEL),ocm_lanes2_spares)
+include flow/spares.mk
 include flow/layout.mk
+CHECK_DIR := $(LAYOUT_DIR)/checks
+CHECK_NETLIST := $(LAYOUT_DIR)/final.v
+CHECK_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
+SIGNOFF_DIR := build/signoff/ocm_lanes2_spares
+FULL_LOAD_POWER := $(SIGNOFF_DIR)/power/instances.tsv
+else ifeq ($(LEVEL),ocm)
+include flow/layout.mk
+else
+$(error LEVEL $(LEVEL) is not a level of this block)
 endif
 -include flow/handoff.mk
 include tb/bench.mk
@@ -104,22 +114,44 @@ SIGNOFF_JOBS ?=
 SIGNOFF_LOCK := build/signoff.lock
 ifdef EVERY_LEVEL
 # EVERY LEVEL
-# Release 1.0's layout first, since the ECO starts from its routed database and the derivative takes its
-# pin order from its floorplan. Then the three levels side by side, each to its own verdict and checks;
-# make fails if any level fails.
-LEVELS := ocm ocm_eco1 ocm_lanes2
-.PHONY: $(LEVELS:%=signoff-%)
+# Every level's layout to GDS first, then the sign-offs, so that a layout stage never runs beside a
+# whole sign-off: on a 47 GB machine the two together ran out of memory. Layouts run two at a time in
+# the order that their databases need. Then each level's whole sign-off and own checks, with one whole
+# sign-off at a time (the lock) and one level's own checks beside the next level's sign-off, whose
+# tools SIGNOFF_JOBS bounds (8 unless given). Peak memory and wall time of each stage and sign-off are
+# written under memory/ (run record "Release 2.1: the every-level run"). make fails if any level fails.
+LEVELS := ocm ocm_eco1 ocm_lanes2 ocm_lanes2_spares
+LAYOUT_JOBS ?= 2
+LEVEL_JOBS ?= 2
+.PHONY: layouts $(LEVELS:%=layout-%) $(LEVELS:%=signoff-%) floorplan-ocm floorplan-ocm_lanes2
 signoff:
-	$(MAKE) LEVEL=ocm layout
-	$(MAKE) -k -j3 --output-sync=recurse $(LEVELS:%=signoff-%)
+	$(MAKE) -j$(LAYOUT_JOBS) --output-sync=recurse layouts
+	$(MAKE) -k -j$(LEVEL_JOBS) --output-sync=recurse $(LEVELS:%=signoff-%)
+
+layouts: $(LEVELS:%=layout-%)
+
+floorplan-ocm:
+	$(MAKE) -j1 LEVEL=ocm floorplan
+
+floorplan-ocm_lanes2: floorplan-ocm
+	$(MAKE) -j1 LEVEL=ocm_lanes2 floorplan
+
+layout-ocm: floorplan-ocm
+layout-ocm_lanes2 layout-ocm_lanes2_spares: floorplan-ocm_lanes2
+layout-ocm_eco1: layout-ocm
+# Release 1.0's and 2.0's abstracts are the references of later levels' own checks, so they are written here.
+LAYOUT_GOALS_ocm := build/ocm/handoff/ocm.lef
+LAYOUT_GOALS_ocm_lanes2 := build/ocm_lanes2/handoff/ocm.lef
+$(LEVELS:%=layout-%): layout-%:
+	$(MAKE) -j1 LEVEL=$* layout $(LAYOUT_GOALS_$*)
 
 $(LEVELS:%=signoff-%): signoff-%:
-	$(MAKE) LEVEL=$* signoff
+	$(MAKE) -j1 LEVEL=$* signoff SIGNOFF_JOBS=$(or $(SIGNOFF_JOBS),8)
 else
 signoff: layout $(POWER_SOURCES) $(SIGNOFF_INPUTS)
-	@mkdir -p $(dir $(SIGNOFF_LOCK))
-	status=0; flock $(SIGNOFF_LOCK) signoff run signoff/$(LEVEL).toml $(SIGNOFF_OPTIONS) \
-		$(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) || status=1; \
+	@mkdir -p $(dir $(SIGNOFF_LOCK)) build/memory
+	status=0; flock $(SIGNOFF_LOCK) $(PYTHON) flow/peak_memory.py --output build/memory/signoff_$(LEVEL).txt -- \
+		signoff run signoff/$(LEVEL).toml $(SIGNOFF_OPTIONS) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 endif
 

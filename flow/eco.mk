@@ -20,6 +20,7 @@ IMAGE_VIEWER ?= openroad -no_splash
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 PYTHON ?= python3
 STAMP_DIR := $(LAYOUT_DIR)/stamps
+MEASURE ?= $(PYTHON) flow/peak_memory.py
 
 # Liberty of every cell flavour and macro at the slow corner, for the cone views
 ECO_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -33,7 +34,8 @@ ECO_LIBS := $(foreach vt,RVT LVT SLVT,$(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nl
 define eco_stage
 	@mkdir -p $(LAYOUT_DIR)
 	ECO_BASE=$(ECO_BASE_DIR)/final.odb ECO_PATCH=$(ECO_CONE_DIR)/patch.tcl ECO_PREFIX=$(ECO_PREFIX) \
-		BUILD_DIR=$(LAYOUT_DIR) $(LAYOUT) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 || (tail -30 $(LAYOUT_DIR)/$(2).log; exit 1)
+		BUILD_DIR=$(LAYOUT_DIR) $(MEASURE) --output $(LAYOUT_DIR)/memory/$(2).txt -- env $(LAYOUT) $(1) \
+		> $(LAYOUT_DIR)/$(2).log 2>&1 || (tail -30 $(LAYOUT_DIR)/$(2).log; exit 1)
 	@grep -E '^eco' $(LAYOUT_DIR)/$(2).log || true
 endef
 

@@ -65,13 +65,15 @@ $(HANDOFF_DIR)/timing/summary.rpt: $(STAMP_DIR)/handoff_summary.sum $(filter %.s
 	$(PYTHON) flow/timing_summary.py --work $(HANDOFF_WORK) --modes $(LAYOUT_MODES) --corners $(HANDOFF_CORNERS) --output $@
 
 # IR DROP
-# Neither IR run is repeated here. A missing output stops make, and the report refuses outputs of
-# another layout.
+# The full-load run is not repeated here: its outputs come from the sign-off's whole run, which make
+# signoff runs before the own checks, and a missing one stops make. The shift outputs are shift_ir's,
+# which the report waits for at any -j. The report refuses outputs of another layout.
 $(SIGNOFF_DIR)/%:
 	@echo "handoff: $@ is missing; the sign-off's whole run writes it"; exit 1
 
-$(SHIFT_IR_DIR)/%:
-	@echo "handoff: $@ is missing; make shift_ir writes it"; exit 1
+SHIFT_IR_FILES := $(addprefix $(SHIFT_IR_DIR)/,shift.log shift_power.log scan_shift.log shift.VDD.voltage.csv \
+	shift.VSS.voltage.csv shift.VDD.vsrc shift.VSS.vsrc)
+$(SHIFT_IR_FILES): shift_ir ;
 
 $(eval $(call content_stamp,$(STAMP_DIR)/handoff_ir.sum,flow/ir_report.py signoff/$(LEVEL).toml signoff/ocm.limits.toml))
 $(HANDOFF_DIR)/ir/full_load.rpt: $(STAMP_DIR)/handoff_ir.sum $(HANDOFF_DIR)/ocm_pg.v $(HANDOFF_DIR)/ocm.def \
@@ -82,9 +84,7 @@ $(HANDOFF_DIR)/ir/full_load.rpt: $(STAMP_DIR)/handoff_ir.sum $(HANDOFF_DIR)/ocm_
 		--signoff-report $(SIGNOFF_DIR)/report.json --signoff-config signoff/$(LEVEL).toml \
 		--supply $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) --limit-scale $(IR_SCALE) --output $(HANDOFF_DIR)/ir
 
-$(HANDOFF_DIR)/ir/shift.rpt: $(STAMP_DIR)/handoff_ir.sum $(HANDOFF_DIR)/ocm_pg.v $(HANDOFF_DIR)/ocm.def \
-		$(addprefix $(SHIFT_IR_DIR)/,shift.log shift_power.log scan_shift.log shift.VDD.voltage.csv \
-		shift.VSS.voltage.csv shift.VDD.vsrc shift.VSS.vsrc)
+$(HANDOFF_DIR)/ir/shift.rpt: $(STAMP_DIR)/handoff_ir.sum $(HANDOFF_DIR)/ocm_pg.v $(HANDOFF_DIR)/ocm.def $(SHIFT_IR_FILES)
 	$(PYTHON) flow/ir_report.py --case shift --netlist $(HANDOFF_DIR)/ocm_pg.v --def $(HANDOFF_DIR)/ocm.def \
 		--rail VDD $(SHIFT_IR_DIR)/shift.log $(SHIFT_IR_DIR)/shift.VDD.voltage.csv \
 		--rail VSS $(SHIFT_IR_DIR)/shift.log $(SHIFT_IR_DIR)/shift.VSS.voltage.csv \

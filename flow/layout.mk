@@ -12,9 +12,13 @@ PYTHON ?= python3
 
 STAMP_DIR := $(LAYOUT_DIR)/stamps
 
+# Each stage's peak memory and wall time go to memory/STAGE.txt, for the schedule of the every-level run.
+MEASURE ?= $(PYTHON) flow/peak_memory.py
+
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)
-	NETLIST=$(LAYOUT_NETLIST) BUILD_DIR=$(LAYOUT_DIR) LEVEL_SETTINGS=$(LEVEL_SETTINGS) $(LAYOUT) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
+	NETLIST=$(LAYOUT_NETLIST) BUILD_DIR=$(LAYOUT_DIR) LEVEL_SETTINGS=$(LEVEL_SETTINGS) \
+		$(MEASURE) --output $(LAYOUT_DIR)/memory/$(2).txt -- env $(LAYOUT) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
 		|| (tail -30 $(LAYOUT_DIR)/$(2).log; exit 1)
 endef
 
@@ -46,8 +50,17 @@ $(eval $(call content_stamp,$(STAMP_DIR)/clock_tree.sum,flow/clock_tree.tcl $(LA
 $(LAYOUT_DIR)/clock_tree.odb: $(STAMP_DIR)/clock_tree.sum $(LAYOUT_DIR)/detail_place.odb
 	$(call layout_stage,flow/clock_tree.tcl,clock_tree)
 
+# SPARE CELLS
+# Only a level whose REPAIR_START names this stage builds it.
+$(eval $(call content_stamp,$(STAMP_DIR)/spare_cells.sum,flow/spare_cells.tcl $(LAYOUT_COMMON)))
+$(LAYOUT_DIR)/spare_cells.odb: $(STAMP_DIR)/spare_cells.sum $(LAYOUT_DIR)/clock_tree.odb
+	$(call layout_stage,flow/spare_cells.tcl,spare_cells)
+
+# A level may put a stage of its own between the clock tree and timing repair (REPAIR_START, with the
+# same name in its settings).
+REPAIR_START ?= clock_tree
 $(eval $(call content_stamp,$(STAMP_DIR)/timing_repair.sum,flow/timing_repair.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC)))
-$(LAYOUT_DIR)/timing_repair.odb: $(STAMP_DIR)/timing_repair.sum $(LAYOUT_DIR)/clock_tree.odb
+$(LAYOUT_DIR)/timing_repair.odb: $(STAMP_DIR)/timing_repair.sum $(LAYOUT_DIR)/$(REPAIR_START).odb
 	$(call layout_stage,flow/timing_repair.tcl,timing_repair)
 
 $(eval $(call content_stamp,$(STAMP_DIR)/global_route.sum,flow/global_route.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC)))
