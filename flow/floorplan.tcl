@@ -38,10 +38,38 @@ foreach lib [$db getLibs] {
 }
 set row_height [microns [$site_master getHeight]]
 set site_width [microns [$site_master getWidth]]
-set core_height [expr {2 * $row_height * round(sqrt($core_area / $aspect_ratio) / (2 * $row_height))}]
-set core_width [expr {$aspect_ratio * $core_height}]
-set margin_y [expr {$core_margin_rows * $row_height}]
-set margin_x [expr {$core_margin_sites * $site_width}]
+if {![info exists outline_reference_def]} {
+    set core_height [expr {2 * $row_height * round(sqrt($core_area / $aspect_ratio) / (2 * $row_height))}]
+    set core_width [expr {$aspect_ratio * $core_height}]
+    set margin_y [expr {$core_margin_rows * $row_height}]
+    set margin_x [expr {$core_margin_sites * $site_width}]
+} else {
+    # A new layout of a released block keeps that block's die and core, so that it can take its place.
+    # The rows of the reference floorplan give the core.
+    set file [open $outline_reference_def]
+    set text [read $file]
+    close $file
+    regexp {UNITS DISTANCE MICRONS ([0-9]+)} $text -> reference_units
+    set core_box {}
+    foreach {-> x y count step} [regexp -all -inline -line {^ROW \S+ \S+ ([0-9]+) ([0-9]+) \S+ DO ([0-9]+) BY 1 STEP ([0-9]+) 0 ;} $text] {
+        set box [list $x $y [expr {$x + $count * $step}] [expr {$y + round($row_height * $reference_units)}]]
+        if {$core_box eq ""} {
+            set core_box $box
+        }
+        set core_box [list [expr {min([lindex $core_box 0], $x)}] [expr {min([lindex $core_box 1], $y)}] \
+            [expr {max([lindex $core_box 2], [lindex $box 2])}] [expr {max([lindex $core_box 3], [lindex $box 3])}]]
+    }
+    if {$core_box eq "" || ![regexp {DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \)} $text -> die_x die_y]} {
+        error "floorplan: no rows or die area in $outline_reference_def"
+    }
+    lassign [lmap value $core_box {expr {double($value) / $reference_units}}] margin_x margin_y core_right core_top
+    set core_width [expr {$core_right - $margin_x}]
+    set core_height [expr {$core_top - $margin_y}]
+    if {abs($margin_x + $core_right - double($die_x) / $reference_units) > 1e-6
+            || abs($margin_y + $core_top - double($die_y) / $reference_units) > 1e-6} {
+        error "floorplan: the core of $outline_reference_def is not centred in its die"
+    }
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site \

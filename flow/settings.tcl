@@ -143,6 +143,7 @@ set clock_ports {clk pclk tck}
 set port_buffer BUFx4_ASAP7_75t_R
 set port_cell_pattern {^(BUF|INV)}    ;# cells that may stand alone at a port
 set keep_port_buffers 0               ;# hold the port buffers through repair
+set repair_start clock_tree           ;# stage whose database timing repair reads
 set test_state_registers {u_tap.test_mode_q* u_tap.bist_enable_q*}
 set slvt_limit 0.32                   ;# share of cells
 set slvt_pattern *_ASAP7_75t_SL
