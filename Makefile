@@ -174,20 +174,23 @@ eco_release: layout
 endif
 
 # CONTINUOUS INTEGRATION
-# Release 1.0's placement first, since the derivative takes its pin order from that floorplan. Then
-# three branches side by side, one a level: release 1.0's bench, target check, equivalence proof and
-# early sign-off run; the early run of release 1.1's ECO on its patched copy's netlist, with that copy's
-# lock, design and bench; and the two-lane derivative's placement, target check, equivalence proof of its
-# placed netlist against its patched copy, early run, and the lock, design, bench, coverage, mutation and
-# goal checks of its frozen RTL, with the die measured on the placed DEF. A failing step stops its branch and fails the run, and the last line counts the steps
-# when all passed.
+# Release 1.0's placement and release 2.0's floorplan first, since the later levels take their pin order
+# and outline from them. Then one branch a level, side by side: release 1.0's bench, target check,
+# equivalence proof and early sign-off run; the early run of release 1.1's ECO on its patched copy's
+# netlist, with that copy's lock, design and bench; for release 2.0 and release 2.1 each, the placement,
+# target check, equivalence proof of the placed netlist against the patched copy, early run, and the
+# lock, design, bench, coverage and goal checks of the frozen RTL with the die measured on the placed
+# DEF (mutants on release 2.0's). A failing step stops its branch and fails the run, and the last line
+# counts the steps when all passed.
 CI_STEPS := model-test place sign-off-function check_targets check_targets_bad equivalence early \
 	eco-early eco-function lanes2-place lanes2-check_targets lanes2-check_targets_bad lanes2-equivalence \
-	lanes2-early lanes2-function
-.PHONY: ci-ocm ci-eco1 ci-lanes2
+	lanes2-early lanes2-function spares-place spares-check_targets spares-check_targets_bad \
+	spares-equivalence spares-early spares-function
+.PHONY: ci-ocm ci-eco1 ci-lanes2 ci-spares
 ci: model-test
 	$(MAKE) place
-	$(MAKE) -j3 --output-sync=target ci-ocm ci-eco1 ci-lanes2
+	$(MAKE) LEVEL=ocm_lanes2 floorplan
+	$(MAKE) -j4 --output-sync=target ci-ocm ci-eco1 ci-lanes2 ci-spares
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
 ci-ocm:
@@ -207,6 +210,14 @@ ci-lanes2:
 	$(MAKE) LEVEL=ocm_lanes2 early
 	signoff run signoff/ocm_lanes2.toml --only lock,design,bench,coverage,mutants,placement,goals \
 		-D layout=build/ocm_lanes2/detail_place.def
+
+ci-spares:
+	$(MAKE) LEVEL=ocm_lanes2_spares place
+	$(MAKE) LEVEL=ocm_lanes2_spares check_targets check_targets_bad
+	$(MAKE) LEVEL=ocm_lanes2_spares spares_equivalence
+	$(MAKE) LEVEL=ocm_lanes2_spares early
+	signoff run signoff/ocm_lanes2_spares.toml --only lock,design,bench,coverage,placement,goals \
+		-D layout=build/ocm_lanes2_spares/detail_place.def
 
 clean:
 	rm -rf build/*
