@@ -23,7 +23,8 @@ $(SPARES_SOURCE_DIR)/design.json $(SPARES_RTL_FILES) &: $(SPARES_DIR)/stamps/sou
 	cp -r rtl tb $(SPARES_SOURCE_DIR)/
 	for patch in $(SPARES_RTL_PATCHES) $(SPARES_BENCH_PATCHES); do \
 		patch -d $(SPARES_SOURCE_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	$(PYTHON) flow/eco_design.py --design design.json --prefix $(SPARES_SOURCE_DIR) --output $(SPARES_SOURCE_DIR)/design.json
+	$(PYTHON) flow/eco_design.py --design design.json --prefix $(SPARES_SOURCE_DIR) $(SPARES_NEW_RTL:%=--add-file %) \
+		--output $(SPARES_SOURCE_DIR)/design.json
 
 # SYNTHESIS
 $(eval $(call content_stamp,$(SPARES_SYNTH_DIR)/stamps/synth.sum,tools/synth.tcl $(SPARES_RTL_FILES) $(SDC_FILES)))
