@@ -70,6 +70,7 @@ CHECK_NETLIST := $(LAYOUT_DIR)/final.v
 CHECK_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
 SIGNOFF_DIR := build/signoff/ocm_lanes2_spares
 FULL_LOAD_POWER := $(SIGNOFF_DIR)/power/instances.tsv
+SPARES_CHECKS := 1
 else ifeq ($(LEVEL),ocm)
 include flow/layout.mk
 else
@@ -80,6 +81,9 @@ include tb/bench.mk
 -include tests/checks.mk
 -include tests/layout_checks.mk
 -include tests/ir_checks.mk
+ifdef SPARES_CHECKS
+include tests/spares_checks.mk
+endif
 -include tools/gate_sim.mk
 -include model/murphi/model.mk
 
@@ -106,6 +110,10 @@ OWN_CHECKS += base_def base_def_bad eco_verify eco_verify_bad eco_bench_on_base 
 endif
 ifeq ($(LEVEL),ocm_lanes2)
 OWN_CHECKS += lanes2_lockstep lanes2_lockstep_bad
+endif
+ifdef SPARES_CHECKS
+OWN_CHECKS += spare_check spare_check_bad revision_trace revision_trace_bad revision_force revision_force_bad \
+	handoff_lef_base handoff_lef_base_bad
 endif
 # A whole sign-off takes most of the machine's memory, so the levels' runs wait for each other on a lock.
 # SIGNOFF_JOBS bounds its parallel tools: at the derivative's size each timing session takes 2.3 GB.

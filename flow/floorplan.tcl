@@ -186,6 +186,26 @@ set reorder_master [$db findMaster fakeram_256x64]
 set reorder_width [microns [$reorder_master getWidth]]
 place_on_grid [lindex $reorder 0] [expr {$core_right - $reorder_width}] [expr {$core_y + $reorder_offset}] R0
 
+# KEPT CELLS
+# Cells that the settings name, and the nets they drive, are held through every repair that follows.
+if {[info exists kept_cell_regexp]} {
+    set kept 0
+    foreach inst [$block getInsts] {
+        if {[regexp $kept_cell_regexp [$inst getName]]} {
+            $inst setDoNotTouch 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$iterm getNet] setDoNotTouch 1
+                }
+            }
+            incr kept
+        }
+    }
+    if {$kept != $kept_cell_count} {
+        error "floorplan: $kept cells match $kept_cell_regexp, $kept_cell_count expected"
+    }
+}
+
 # HALOS
 set macros {}
 foreach inst [$block getInsts] {

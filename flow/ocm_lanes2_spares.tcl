@@ -7,3 +7,44 @@ source [file join [file dirname [info script]] ocm_lanes2.tcl]
 # from the new synthesis at 53%, a change of 0.5% in cell area moves the core by a pair of rows and every
 # pin with it.
 set outline_reference_def build/ocm_lanes2/floorplan.def
+
+# KEPT CELLS
+# The revision bits' tie cells and their nets are held from the floorplan on, so that no repair folds,
+# buffers or shares them.
+set kept_cell_regexp {^u_regs\.g_revision\\?\[[0-7]\\?\]\.u_bit\.g_low\.u_tie$}
+set kept_cell_count 8
+
+# SPARE CELLS
+# Each cluster holds the cells below with one TIEHI and one TIELO of its own. A gate's inputs go to its
+# controlling value (low for NAND and OAI, high for NOR and AOI), so that its output stays put while a
+# metal fix moves the inputs one at a time. The flops take D, SI and the clock low, and SE from the
+# scan enable tree.
+set repair_start spare_cells
+set spare_cells {
+    SDFHx1_ASAP7_75t_R   2 low
+    NAND2x1_ASAP7_75t_R  2 low
+    NOR2x1_ASAP7_75t_R   2 high
+    AOI21x1_ASAP7_75t_R  1 high
+    OAI21x1_ASAP7_75t_R  1 low
+    AOI22x1_ASAP7_75t_R  1 high
+    OAI22x1_ASAP7_75t_R  1 low
+    XOR2x1_ASAP7_75t_R   2 low
+    INVx1_ASAP7_75t_R    2 low
+    INVx3_ASAP7_75t_R    1 low
+    BUFx2_ASAP7_75t_R    2 low
+    BUFx4_ASAP7_75t_R    1 low
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_prefix spare
+set spare_cluster_rows 4              ;# rows that one cluster spans
+set spare_reach 30.0                  ;# um, from any register to the middle of its nearest cluster
+set spare_register_pattern {^(ASYNC_)?(DFF|SDF)}
+set spare_dense_block u_regs          ;# register-map fixes land here
+set spare_dense_clusters 3
+
+# Each revision tie gets a TIEHI abutting it, so that a metal change can move the bit to the other
+# constant.
+set spare_revision_pattern {u_regs.g_revision*.u_bit.g_low.u_tie}
+set spare_revision_master TIELOx1_ASAP7_75t_R
+set spare_revision_count 8
