@@ -179,7 +179,8 @@ handoff_sdc_bad: $(HANDOFF_DIR)/sdc/func_ss.sdc $(filter $(HANDOFF_WORK)/func_ss
 	grep '^  missing: max_delay from=port:trst_n to=\* ignore_clock_latency$$' $(HANDOFF_BAD_DIR)/no_trst_bound/sdc.log
 	grep '^  missing: max asynchronous, u_tap\.' $(HANDOFF_BAD_DIR)/no_trst_bound/replay.log
 
-# The chain report must refuse a netlist in which the middle flop of chain 5 takes its SI from chain 6.
+# The chain report must refuse a netlist in which the middle flop of chain 5 takes its SI from chain 6, one
+# in which that flop is a plain flop on no chain and, with spares, one with a spare flop on a running clock.
 handoff_scan_bad: $(HANDOFF_SCAN)
 	@mkdir -p $(HANDOFF_BAD_DIR)
 	$(PYTHON) tests/cases/break_chain.py $(HANDOFF_DIR)/ocm.v $(HANDOFF_DIR)/scan_chains.txt 5 \
@@ -187,3 +188,16 @@ handoff_scan_bad: $(HANDOFF_SCAN)
 	! $(PYTHON) flow/scan_report.py --netlist $(HANDOFF_BAD_DIR)/break_chain.v --chains $(HANDOFF_DIR)/scan_chains.txt \
 		--shift-sdc $(HANDOFF_DIR)/sdc/shift_ss.sdc --output $(HANDOFF_BAD_DIR)/scan > $(HANDOFF_BAD_DIR)/scan.log 2>&1
 	grep '^scan chains FAIL: chain 5 position [0-9]* (.*): SI is driven by .*, not by ' $(HANDOFF_BAD_DIR)/scan.log
+	$(PYTHON) tests/cases/off_chain_flop.py $(HANDOFF_DIR)/ocm.v $(HANDOFF_DIR)/scan_chains.txt 5 \
+		$(HANDOFF_BAD_DIR)/off_chain.v $(HANDOFF_BAD_DIR)/off_chain_chains.txt
+	! $(PYTHON) flow/scan_report.py --netlist $(HANDOFF_BAD_DIR)/off_chain.v --chains $(HANDOFF_BAD_DIR)/off_chain_chains.txt \
+		--shift-sdc $(HANDOFF_DIR)/sdc/shift_ss.sdc --output $(HANDOFF_BAD_DIR)/off_chain_scan > $(HANDOFF_BAD_DIR)/off_chain.log 2>&1
+	grep '^scan chains FAIL: .*: a DFFHQNx1 clocked on clk, on no chain$$' $(HANDOFF_BAD_DIR)/off_chain.log
+ifdef SPARES_CHECKS
+	$(PYTHON) tests/cases/off_chain_flop.py --spare $(HANDOFF_DIR)/ocm.v $(HANDOFF_DIR)/scan_chains.txt 5 \
+		$(HANDOFF_BAD_DIR)/clocked_spare.v $(HANDOFF_BAD_DIR)/clocked_spare_chains.txt
+	! $(PYTHON) flow/scan_report.py --netlist $(HANDOFF_BAD_DIR)/clocked_spare.v \
+		--chains $(HANDOFF_BAD_DIR)/clocked_spare_chains.txt --shift-sdc $(HANDOFF_DIR)/sdc/shift_ss.sdc \
+		--output $(HANDOFF_BAD_DIR)/clocked_spare_scan > $(HANDOFF_BAD_DIR)/clocked_spare.log 2>&1
+	grep '^scan chains FAIL: .*: a spare SDFHx1 with its clock on clk, on no chain$$' $(HANDOFF_BAD_DIR)/clocked_spare.log
+endif

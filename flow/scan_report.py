@@ -14,7 +14,12 @@ ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.MULTILINE)
 
 # Outputs of the cells that a scan or clock path passes, and the input that each follows
 THROUGH = {"Y": "A", "GCLK": "CLK"}
-OUTPUTS = ("Y", "Q", "QN", "GCLK")
+OUTPUTS = ("Y", "Q", "QN", "GCLK", "H", "L")
+CONSTANTS = {"1'b0": 0, "1'b1": 1}
+TIES = {"TIELO": 0, "TIEHI": 1}
+
+# Flops that the scan insertion leaves off the chains: the TAP's and the reset synchronizers'
+OFF_CHAIN_UNITS = ("u_tap.", "u_rst_core.", "u_rst_apb.", "u_apb.u_core_reset_sync.")
 
 
 def plain_name(name):
@@ -68,6 +73,26 @@ class Netlist:
                 return None, inverters, gates
         raise RuntimeError(f"no end to the buffers before {net}")
 
+    def constant(self, net):
+        """0 or 1 where a tie cell or a constant holds the net through buffers and inverters, else None"""
+        inverted = 0
+        for _ in range(256):
+            net = self.aliases.get(net, net)
+            if net in CONSTANTS:
+                return CONSTANTS[net] ^ inverted
+            if net not in self.drivers:
+                return None
+            name, pin = self.drivers[net]
+            cell = self.cells[name]
+            for prefix, value in TIES.items():
+                if cell.startswith(prefix):
+                    return value ^ inverted
+            if not (re.match(r"(BUF|INV|HB|CKINV)", cell) and pin == "Y"):
+                return None
+            inverted ^= bool(re.match(r"(INV|CKINV)", cell))
+            net = self.pins[name].get("A")
+        raise RuntimeError(f"no end to the buffers before {net}")
+
 
 def read_chains(path):
     chains = collections.defaultdict(list)
@@ -96,6 +121,7 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--test-mode", default="u_tap.test_mode_q", help="register that holds test mode")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist)
@@ -169,10 +195,26 @@ def main():
         inversions += inverters
         summary.append((chain, source, output, flops, segments, lockups, inversions))
 
-    # Every scan flop on exactly one chain
-    scan_flops = {name for name, cell in netlist.cells.items() if cell.startswith("SDFH")}
-    for name in sorted(scan_flops - set(on_chains))[:10]:
-        failures.append(f"{name}: a scan flop on no chain")
+    # OFF THE CHAINS
+    # Every scan flop is on exactly one chain, and so is every other flop whose clock runs, but for those
+    # of OFF_CHAIN_UNITS. A spare flop stays off the chains only while its clock is tied low.
+    registers = {name: cell for name, cell in netlist.cells.items() if re.match(r"(SDF|DFF)", cell)}
+    spares = set()
+    for name in sorted(set(registers) - set(on_chains)):
+        cell = registers[name]
+        base = re.sub(r"_ASAP7_75t_\w+$", "", cell)
+        clock = netlist.constant(netlist.pins[name].get("CLK", ""))
+        if name.startswith(args.spare_prefix):
+            if clock == 0:
+                spares.add(name)
+            else:
+                held = "tied high" if clock == 1 else f"on {clock_of(name)[0]}"
+                failures.append(f"{name}: a spare {base} with its clock {held}, on no chain")
+        elif cell.startswith("SDFH"):
+            failures.append(f"{name}: a scan flop on no chain")
+        elif clock is None and not name.startswith(OFF_CHAIN_UNITS):
+            failures.append(f"{name}: a {base} clocked on {clock_of(name)[0]}, on no chain")
+    scan_flops = {name for name, cell in registers.items() if cell.startswith("SDFH")} - spares
     for name, count in sorted(on_chains.items()):
         if count > 1:
             failures.append(f"{name}: on {count} chain places")
@@ -212,11 +254,10 @@ def main():
         sys.exit(1)
 
     # TEST FIGURES
-    registers = {name: cell for name, cell in netlist.cells.items() if re.match(r"(SDF|DFF)", cell)}
     gated = [name for name in registers if clock_of(name)[2]]
     off_chains = collections.Counter()
     for name, cell in registers.items():
-        if name not in on_chains:
+        if name not in on_chains and name not in spares:
             off_chains[(clock_of(name)[0], re.sub(r"_ASAP7_75t_\w+$", "", cell))] += 1
     lengths = [flops for _, _, _, flops, _, _, _ in summary]
 
@@ -249,6 +290,8 @@ def main():
     lines += ["", "TEST FIGURES", ""]
     spread = 100.0 * (max(lengths) - min(lengths)) / min(lengths)
     lines.append(f"scan flops             {len(scan_flops)}, all on the chains")
+    if spares:
+        lines.append(f"spare flops            {len(spares)}, clock tied low, on no chain")
     lines.append(f"chains                 {len(summary)}, {min(lengths)} to {max(lengths)} flops ({spread:.2f} %)")
     lines.append(f"lockup latches         {sum(len(entry[5]) for entry in summary)}")
     lines.append(f"clock gates            {len(gates)}, {len(gates_on_enable)} with SE on {args.scan_enable}")
