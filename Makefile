@@ -29,6 +29,11 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/equivalence.mk
 include tools/bench.mk
+# Release 2.1 repeats release 2.0's lockstep of the surviving mutants on its own patched copy.
+ifeq ($(LEVEL),ocm_lanes2_spares)
+LANES2_SOURCE_DIR := build/ocm_lanes2_spares/src
+LOCKSTEP_DIR := build/ocm_lanes2_spares/lockstep
+endif
 -include tests/lanes2_bench.mk
 -include tests/lockstep.mk
 
@@ -112,7 +117,7 @@ ifeq ($(LEVEL),ocm_lanes2)
 OWN_CHECKS += lanes2_lockstep lanes2_lockstep_bad
 endif
 ifdef SPARES_CHECKS
-OWN_CHECKS += spare_check spare_check_bad revision_trace revision_trace_bad revision_force revision_force_bad \
+OWN_CHECKS += lanes2_lockstep lanes2_lockstep_bad spare_check spare_check_bad revision_trace revision_trace_bad revision_force revision_force_bad \
 	handoff_lef_base handoff_lef_base_bad
 endif
 # A whole sign-off takes most of the machine's memory, so the levels' runs wait for each other on a lock.
