@@ -511,6 +511,29 @@ derivative: routing and closure"):
 * the route stage repairs the scan enable tree's design rules with ``scan_en`` taken off its constant, since the
   flow's timer passes no slew down a constant net and sign-off judges it.
 
+Release 2.1 takes release 2.0's die and core as they stand in release 2.0's floorplan, as it takes the pins, so
+that its abstract matches release 2.0's and the chip can take either. Its starting utilization is reported, not
+solved for: 52.97% (run record "Release 2.1: spare cells and the revision field").
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.1 carries spare cells for metal-only fixes. A cluster holds 20 cells: two SDFHx1 scan flops, two each of
+NAND2x1, NOR2x1, XOR2x1, INVx1 and BUFx2, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1, INVx3 and BUFx4, and a
+TIEHIx1 and a TIELOx1 whose nets tie the others. A gate's inputs sit at its controlling value, outputs are open, and
+the spare flops have D, SI and the clock low and SE on the scan enable tree, so they load no clock and stay off the
+chains while unused. Every spare is fixed and ``dont_touch``.
+
+Clusters stand on a grid over the standard-cell field, in rows that no macro, halo or blockage covers. No register may
+lie farther than 30 um from a cluster's middle. A square tile keeps all its points within half its diagonal of the
+centre, so the pitch is at most 30 x sqrt(2) = 42.4 um, which on the core gives 8 x 5 tiles of 39.18 x 41.80 um.
+Tiles without registers get no cluster, and a cluster whose registers all lie within reach of others is dropped.
+Three more clusters stand beside the register block, where register-map fixes land. The layout has 32 clusters and
+640 spare cells, 0.75% of the routed cells.
+
+Each of the eight ``REVISION`` tie cells has a TIEHIx1 abutting it in the same row, so that a metal change can move
+the bit's net from one tie to the other. Ties and nets are held from the floorplan on.
+
 Floorplan
 ~~~~~~~~~
 
