@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_scenes timing_repair $timing_modes
+load_scenes $global_route_start $timing_modes
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 foreach {layers adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment

@@ -50,21 +50,20 @@ $(eval $(call content_stamp,$(STAMP_DIR)/clock_tree.sum,flow/clock_tree.tcl $(LA
 $(LAYOUT_DIR)/clock_tree.odb: $(STAMP_DIR)/clock_tree.sum $(LAYOUT_DIR)/detail_place.odb
 	$(call layout_stage,flow/clock_tree.tcl,clock_tree)
 
-# SPARE CELLS
-# Only a level whose REPAIR_START names this stage builds it.
-$(eval $(call content_stamp,$(STAMP_DIR)/spare_cells.sum,flow/spare_cells.tcl $(LAYOUT_COMMON)))
-$(LAYOUT_DIR)/spare_cells.odb: $(STAMP_DIR)/spare_cells.sum $(LAYOUT_DIR)/clock_tree.odb
-	$(call layout_stage,flow/spare_cells.tcl,spare_cells)
-
-# A level may put a stage of its own between the clock tree and timing repair (REPAIR_START, with the
-# same name in its settings).
-REPAIR_START ?= clock_tree
 $(eval $(call content_stamp,$(STAMP_DIR)/timing_repair.sum,flow/timing_repair.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC)))
-$(LAYOUT_DIR)/timing_repair.odb: $(STAMP_DIR)/timing_repair.sum $(LAYOUT_DIR)/$(REPAIR_START).odb
+$(LAYOUT_DIR)/timing_repair.odb: $(STAMP_DIR)/timing_repair.sum $(LAYOUT_DIR)/clock_tree.odb
 	$(call layout_stage,flow/timing_repair.tcl,timing_repair)
 
+# SPARE CELLS
+# Only a level whose GLOBAL_ROUTE_START names this stage builds it, between timing repair and global
+# routing (GLOBAL_ROUTE_START, with the same name in its settings).
+GLOBAL_ROUTE_START ?= timing_repair
+$(eval $(call content_stamp,$(STAMP_DIR)/spare_cells.sum,flow/spare_cells.tcl $(LAYOUT_COMMON)))
+$(LAYOUT_DIR)/spare_cells.odb: $(STAMP_DIR)/spare_cells.sum $(LAYOUT_DIR)/timing_repair.odb
+	$(call layout_stage,flow/spare_cells.tcl,spare_cells)
+
 $(eval $(call content_stamp,$(STAMP_DIR)/global_route.sum,flow/global_route.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC)))
-$(LAYOUT_DIR)/global_route.odb: $(STAMP_DIR)/global_route.sum $(LAYOUT_DIR)/timing_repair.odb
+$(LAYOUT_DIR)/global_route.odb: $(STAMP_DIR)/global_route.sum $(LAYOUT_DIR)/$(GLOBAL_ROUTE_START).odb
 	$(call layout_stage,flow/global_route.tcl,global_route)
 
 $(eval $(call content_stamp,$(STAMP_DIR)/route.sum,flow/route.tcl $(LAYOUT_COMMON)))

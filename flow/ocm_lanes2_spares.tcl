@@ -19,7 +19,7 @@ set kept_cell_count 8
 # controlling value (low for NAND and OAI, high for NOR and AOI), so that its output stays put while a
 # metal fix moves the inputs one at a time. The flops take D, SI and the clock low, and SE from the
 # scan enable tree.
-set repair_start spare_cells
+set global_route_start spare_cells
 set spare_cells {
     SDFHx1_ASAP7_75t_R   2 low
     NAND2x1_ASAP7_75t_R  2 low
@@ -39,6 +39,7 @@ set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_prefix spare
 set spare_cluster_rows 4              ;# rows that one cluster spans
 set spare_reach 30.0                  ;# um, from any register to the middle of its nearest cluster
+set spare_reach_margin 0.5            ;# um, the routing stages moved registers by 0.27 um at most (run record r29)
 set spare_register_pattern {^(ASYNC_)?(DFF|SDF)}
 set spare_dense_block u_regs          ;# register-map fixes land here
 set spare_dense_clusters 3

@@ -143,7 +143,6 @@ set clock_ports {clk pclk tck}
 set port_buffer BUFx4_ASAP7_75t_R
 set port_cell_pattern {^(BUF|INV)}    ;# cells that may stand alone at a port
 set keep_port_buffers 0               ;# hold the port buffers through repair
-set repair_start clock_tree           ;# stage whose database timing repair reads
 set test_state_registers {u_tap.test_mode_q* u_tap.bist_enable_q*}
 set slvt_limit 0.32                   ;# share of cells
 set slvt_pattern *_ASAP7_75t_SL
@@ -155,6 +154,7 @@ set slvt_pattern *_ASAP7_75t_SL
 set layer_adjustments {M2-M3 0.25 M4-M5 0.12 M6 0.0 M7 0.15}
 set congestion_iterations 100
 set antenna_margin 10                 ;# percent below the allowed ratios
+set global_route_start timing_repair ;# stage whose database global routing reads
 
 # DETAILED ROUTE
 set route_iterations 64

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-load_stage clock_tree
+load_stage timing_repair
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -298,6 +298,10 @@ for {set number 0} {$number < $spare_dense_clusters} {incr number} {
 }
 
 # GRID
+# Clusters are dropped and added to a reach shorter by a margin, since the routing stages still move
+# a few registers.
+set placement_reach [expr {$spare_reach - $spare_reach_margin}]
+
 # Tiles whose diagonal is twice the reach, so that the middle of the registers in a tile lies within
 # reach of each of them. A tile without registers has no cluster.
 set core [$block getCoreArea]
@@ -366,7 +370,7 @@ foreach entry [lsort -integer -index 1 $order] {
                 }
                 incr other
             }
-            if {[lindex $best 1] > [dbu $spare_reach]} {
+            if {[lindex $best 1] > [dbu $placement_reach]} {
                 lset active $index 1
                 break
             }
@@ -427,7 +431,7 @@ foreach name [lsort -dictionary $revision_ties] {
 # legalized again.
 global_connect
 while {1} {
-    while {[lindex [set far [farthest_register]] 3] > [dbu $spare_reach]} {
+    while {[lindex [set far [farthest_register]] 3] > [dbu $placement_reach]} {
         if {[llength $clusters] >= [llength $centres]} {
             error "spare cells: [lindex $far 0] still out of reach with [llength $clusters] clusters"
         }
@@ -435,7 +439,7 @@ while {1} {
     }
     global_connect
     detailed_placement
-    if {[lindex [set far [farthest_register]] 3] <= [dbu $spare_reach]} {
+    if {[lindex [set far [farthest_register]] 3] <= [dbu $placement_reach]} {
         break
     }
 }

@@ -13,7 +13,7 @@ SPARES_SYNTH_DIR := $(SPARES_DIR)/synth
 LAYOUT_DIR := $(SPARES_DIR)
 LAYOUT_NETLIST := $(SPARES_SYNTH_DIR)/ocm.v
 LEVEL_SETTINGS := flow/ocm_lanes2_spares.tcl
-REPAIR_START := spare_cells
+GLOBAL_ROUTE_START := spare_cells
 
 # PATCHED COPY
 $(eval $(call content_stamp,$(SPARES_DIR)/stamps/source.sum,$(SPARES_RTL_PATCHES) $(SPARES_BENCH_PATCHES) \

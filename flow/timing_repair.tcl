@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_scenes $repair_start $timing_modes
+load_scenes clock_tree $timing_modes
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 estimate_parasitics -placement
 

@@ -195,7 +195,8 @@ def check(args):
     marked = Path(args.dont_touch).read_text().splitlines()
     if not marked or not re.match(r"end \d+ instances \d+ nets$", marked[-1]):
         raise InputError(f"{args.dont_touch} has no closing line")
-    marked = {tuple(line.split(" ", 1)) for line in marked[:-1]}
+    # The database escapes the brackets of bus bits in its names, and the DEF reader takes them off.
+    marked = {tuple(line.replace("\\[", "[").replace("\\]", "]").split(" ", 1)) for line in marked[:-1]}
 
     prefix = settings["spare_prefix"]
     failures = collections.defaultdict(list)
