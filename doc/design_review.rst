@@ -10,7 +10,10 @@ The specification describes the design as fixed.
 R18 to R21 came from our own runs and reasoning during the trial netlist. R22 came from a review of release 1.0's
 register map after the release. D1 to D3 came from a review of the plan for the two-lane derivative, with its limits
 and release 1.0's specification and run records, D4 from the derivative's first workload run, and D5 to D10 from
-its routing, closure and own checks (run record "Two-lane derivative: routing and closure"). The testbench runs
+its routing, closure and own checks (run record "Two-lane derivative: routing and closure"). S1 to S5 came from a
+review of the plan for release 2.1 (spare cells, the revision field and the metal-only rehearsal), with the register
+block and resequencer RTL, the floorplan and settings scripts, the chain report and the ECO and release run records,
+and S6 from release 2.1's first layout. The testbench runs
 named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 and later). Sign-off figures that close a finding are in the runs table.
 
 .. list-table::
@@ -256,3 +259,56 @@ named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 an
      - low
      - The entry names the APB front end's registers (``u_apb.*``) into ``scan_out``, with the same reason.
      - Sign-off crossings check on runs r26 and r28.
+   * - S1
+     - ``REVISION`` reads ``{24'd0, revision}`` from tie cells behind a wrapper. Synthesis passes a constant at a kept
+       wrapper's output on to its readers, so the read of 0x0018 can become a hard 0 and the tie pair restraps a net
+       that reaches nothing. Equivalence, the RTL check and the bench all accept that.
+     - high
+     - ``dont_touch`` on each tie cell and its output net in the RTL, held in the database from the floorplan on.
+       Folding was seen only with the synthesizer's cell rebuild turned on, and the attribute stops it there too
+       (run record "Release 2.1: spare cells and the revision field").
+     - ``make LEVEL=ocm_lanes2_spares revision_trace`` on the synthesized and the final netlist, with a folded bit
+       as its bad case, and ``revision_force``, which forces each tie net on the final netlist and reads
+       ``REVISION`` over the APB.
+   * - S2
+     - Copying the resynthesized fan-in cones of the changed registers, as release 1.1 did, does not fit in spares:
+       a read data bit's cone is the whole read selector (release 1.1 copied 1,222 cells for 274 changed inputs),
+       and a metal-only change cannot remove the old cones.
+     - high
+     - The rehearsal is a small gate-level patch on release 2.1's netlist, mapped onto spares in reach and counted
+       by type against the clusters first. Only nets with no wire above M5 are tapped, and the sign-off's
+       ``frozen`` check holds M6 to M9 and the vias above M5.
+     - Sign-off equiv and frozen at level ``ocm_lanes2_meco``, and the rehearsal's run record.
+   * - S3
+     - 73.7% of the flops sit behind one of 196 clock gates, and the ``pclk`` and ``tck`` leaves lie at the east
+       edge. A spare flop tapped to the nearest leaf can miss updates behind another register's gate or become an
+       unsynchronized crossing.
+     - high
+     - A used spare flop takes an ungated ``clk`` leaf traced back to the port through buffers alone. The spare check
+       lists each cluster's nearest ungated ``clk`` and ``pclk`` leaf, and hold is rechecked after the tap.
+     - Sign-off equiv, crossings and slack at level ``ocm_lanes2_meco``; ``spare_check`` and its bad case.
+   * - S4
+     - The floorplan solves the core from the synthesized cell area at 53% in pairs of rows. Release 2.0's area lies
+       0.5% above the lower edge of its row count, so a small change of synthesis moves every pin or takes the die
+       over the locked 66,900 um2.
+     - medium
+     - Release 2.1 takes release 2.0's die and core from its floorplan, as it takes the pins, and reports its
+       starting utilization (52.97%).
+     - ``make LEVEL=ocm_lanes2_spares handoff_lef_base``, which compares the abstract with release 2.0's in size,
+       pins and blockages, with a moved pin as its bad case; signoff's goals check.
+   * - S5
+     - A ``dont_touch`` spare flop placed before the clock tree stops the tree builder, and a used plain spare flop is
+       a functional flop on no chain, which the chain report, counting only scan flops, does not see.
+     - medium
+     - Spare flops are SDFH scan flops with D, SI and the clock low, created after timing repair; a used one is
+       spliced into the nearest chain in metal. The chain report fails on any clocked flop off the chains other than
+       the TAP's, the reset synchronizers' and spare flops with the clock tied low.
+     - The hand-off's chain report and its bad cases (a plain flop taken off a chain, a clocked spare flop), and the
+       scan shift check on the rehearsal's final netlist.
+   * - S6
+     - The first layout placed the spares after the clock tree, to a reach of exactly 30 um. Timing repair then moved
+       registers by up to 14 um, and one ended 31.67 um from its nearest cluster.
+     - low
+     - The spare stage runs after timing repair, where the routing stages moved registers by 0.27 um at most, and
+       drops and adds clusters to a reach 0.5 um short of the limit.
+     - ``make LEVEL=ocm_lanes2_spares spare_check`` on the final layout.
