@@ -128,18 +128,23 @@ SIGNOFF_LOCK := build/signoff.lock
 ifdef EVERY_LEVEL
 # EVERY LEVEL
 # Every level's layout to GDS first, then the sign-offs, so that a layout stage never runs beside a
-# whole sign-off: on a 47 GB machine the two together ran out of memory. Layouts run two at a time in
-# the order that their databases need. Then each level's whole sign-off and own checks, with one whole
-# sign-off at a time (the lock) and one level's own checks beside the next level's sign-off, whose
-# tools SIGNOFF_JOBS bounds (8 unless given). Peak memory and wall time of each stage and sign-off are
-# written under memory/ (run record "Release 2.1: the every-level run"). make fails if any level fails.
+# whole sign-off: on a 47 GB machine the two together ran out of memory. Timing repair and global routing
+# take 16 to 19 GB each and a whole sign-off on eight jobs 29 GB, so the layouts run one at a time, in
+# the order that their databases need. Then each level's whole sign-off and own checks, one whole
+# sign-off at a time (the lock), with one level's own checks beside the next level's sign-off, whose
+# tools SIGNOFF_JOBS bounds (8 unless given). Peak memory and wall time of each stage, sign-off and set
+# of own checks are written under memory/ (run record "Release 2.1: the every-level run"). make fails
+# if any level fails.
 LEVELS := ocm ocm_eco1 ocm_lanes2 ocm_lanes2_spares
-LAYOUT_JOBS ?= 2
+LAYOUT_JOBS ?= 1
 LEVEL_JOBS ?= 2
 .PHONY: layouts $(LEVELS:%=layout-%) $(LEVELS:%=signoff-%) floorplan-ocm floorplan-ocm_lanes2
 signoff:
-	$(MAKE) -j$(LAYOUT_JOBS) --output-sync=recurse layouts
-	$(MAKE) -k -j$(LEVEL_JOBS) --output-sync=recurse $(LEVELS:%=signoff-%)
+	@mkdir -p build/memory
+	$(PYTHON) flow/peak_memory.py --output build/memory/layouts.txt -- \
+		$(MAKE) -j$(LAYOUT_JOBS) --output-sync=recurse layouts
+	$(PYTHON) flow/peak_memory.py --output build/memory/signoffs.txt -- \
+		$(MAKE) -k -j$(LEVEL_JOBS) --output-sync=recurse $(LEVELS:%=signoff-%)
 
 layouts: $(LEVELS:%=layout-%)
 
@@ -165,7 +170,8 @@ signoff: layout $(POWER_SOURCES) $(SIGNOFF_INPUTS)
 	@mkdir -p $(dir $(SIGNOFF_LOCK)) build/memory
 	status=0; flock $(SIGNOFF_LOCK) $(PYTHON) flow/peak_memory.py --output build/memory/signoff_$(LEVEL).txt -- \
 		signoff run signoff/$(LEVEL).toml $(SIGNOFF_OPTIONS) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
+	$(PYTHON) flow/peak_memory.py --output build/memory/checks_$(LEVEL).txt -- $(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 endif
 
 # A release is the same run under the release bars, where nothing may stand open.
