@@ -439,6 +439,54 @@ power is close to release 1.0's because the SRAMs' fixed 42 mW and their views' 
 (macros 78.8 mW of 97.8). The hand-off set is written by ``make LEVEL=ocm_lanes2 handoff`` into
 ``build/ocm_lanes2/handoff/`` with the same file names as release 1.0's.
 
+Release 2.1, spare cells and a metal revision
+---------------------------------------------
+
+Release 2.1 is release 2.0's function and outline laid out again at level ``ocm_lanes2_spares``, with spare cells for
+metal-only fixes and a read-only ``REVISION`` register. It drops into release 2.0's place: the abstract is release
+2.0's in size, pins and blockages (own check ``handoff_lef_base``), and ports, constraints and bump sites are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - ``ID``
+     - 0x4F434D12
+     - 0x4F434D13 (register map version 3)
+   * - ``REVISION`` (0x0018)
+     - unmapped, ``apb_pslverr``
+     - bits 7:0 the metal revision, 0 on release 2.1
+   * - spare cells
+     - none
+     - 660 in 33 clusters of 20, no register farther than 30 um from one (29.25 um at most), three clusters beside
+       the register block
+   * - abstract (LEF)
+     - 316.71 x 211.14 um, 1,354 signal pins
+     - identical in size, pins and blockages
+   * - power at full load, typical corner (estimate)
+     - 97.8 mW
+     - 97.5 mW (run r29)
+   * - static IR, full load at 1.0 times (limit 2.4%)
+     - VDD 1.84%, VSS 1.76%
+     - VDD 2.02%, VSS 1.66%
+   * - static IR, scan shift at 1.25 times (limit 3%)
+     - VDD 0.76%, VSS 0.87%
+     - VDD 0.82%, VSS 0.88%
+   * - scan chains
+     - 16 of 1,075 or 1,076 flops
+     - the same lengths; the 66 spare flops are on no chain while unused
+
+Reading the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software reads ``ID`` first. Where its bits 3:0, the register map's version, are 3 or more, ``REVISION`` at 0x0018
+gives the metal revision in bits 7:0: 0 for release 2.1 as taped out, then one more for each change of metal. Bits
+31:8 read 0. On earlier releases 0x0018 is unmapped and the read ends with ``apb_pslverr``. A metal revision changes
+no port, pin or timing budget. Its functional change, if any, is described with it (see "Interface of ocm", section
+"Metal revision 1 (rehearsal)", for the rehearsal's).
+
 Open
 ----
 
