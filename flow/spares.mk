@@ -55,7 +55,9 @@ $(POWER_SOURCES): $(LAYOUT_DIR)/power_grid.odb
 	  cat $(LAYOUT_DIR)/power_sources.toml; } > $@
 
 # EQUIVALENCE
-# The placed netlist against the patched copy, by the same proof as release 1.0's.
+# The placed netlist against the patched copy, by the same proof as release 1.0's. The reference also
+# reads the tie cells' library, since the revision bits instantiate them.
+EQ_REF_LIBS += $(EQ_LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
 SPARES_EQ_DIR := $(SPARES_DIR)/equivalence
 .PHONY: spares_equivalence
 spares_equivalence: $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_NETLIST)
