@@ -16,27 +16,29 @@ Release 1.0 as routed (the same layout since run r07), with the supply grid and 
 Each column holds the figures of its release run, own checks included, unless a row names another run. Release 1.0 is
 run r14 on commit 38d5654 (RTL frozen at 27673b8), release 1.1 run r17 on commit 9064423, and release 2.0 run r28 on
 commit 534a4c7 (RTL frozen at d5f3994). Release 2.0's figures equal those of run r26 in the working build on the same
-final DEF (sha256 d781c147f08b...), and its DRC over several draws is run r27. Release 2.1 has no figures yet.
+final DEF (sha256 d781c147f08b...), and its DRC over several draws is run r27. Release 2.1 is not released yet: its
+column holds the working build's run r29 B on commit e661fbe (RTL frozen at 22f66dd), SIGNOFF PASS with every own
+check passing, not yet a release run from a clean clone.
 
 | target | specification | release 1.0 | release 1.1 | release 2.0 | release 2.1 |
 |---|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met in func, capture, bist; 250 MHz in shift | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +38.1 ps, worst hold +5.3 ps, no failing end point; by mode and corner in run record r11 | met in every mode and corner; worst setup +38.3 ps, worst hold +4.4 ps, no failing end point; by mode in run record r17 | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +48.5 ps, worst hold +9.3 ps, no failing end point; by mode and corner in run record r28 | |
-| APB and TAP clocks | 250 MHz and 50 MHz, asynchronous | met; crossings bounded and listed by scheme | met; crossings as in 1.0 | met; crossings as in 1.0, the pclk chain's last flop listed by its unit | |
-| uncertainty | 30 ps setup, 10 ps hold | in the constraints of all four modes | the same constraints | the same constraints | |
-| port budgets | 400 / 450 / 500 / 550 ps, APB and TAP half their period | at the mean clock arrival; port registers within 18.1 ps of the mean | the same constraints, met | the same constraints, met; port registers within 17.3 ps of the mean | |
-| scan chains | 16, lengths within 2% | 16 chains of 1,020 or 1,021 (0.10%), every chain shifts on the final netlist | the same chains, every chain shifts on the ECO's final netlist | 16 chains of 1,075 or 1,076 (0.09%), every chain shifts on the final netlist | |
-| outline | 3:2, long edges north and south, 53% starting utilization; die at most 65,200 um2 | core 309.4 x 206.3 um, die 312.7 x 208.4 um (65,171 um2), 52.95%; 55.38% final | the same outline (frozen); 55.42% final | core 313.47 x 208.98 um, die 316.71 x 211.14 um (66,870 um2, goal at most 66,900), 52.95%; 55.63% final | |
-| pin sides | equalizer west, LDPC and pass-through out north, pass-through in south, rest east | all 1,354 signal pins on their edges (CI target check) | the same pins (frozen); hand-off LEF identical to 1.0's in size, pins and blockages | release 1.0's sides, layers and order, each pin on a track (CI target check) | |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 (cell pins on M1); mesh on M8 and M9, fed from the M1/M2 rails through M7 straps | the same | the same | |
-| SLVT share | at most 32% of cells | 3.79% | 4.01% | 3.74% | |
-| static IR, full load | under 3% per rail at 1.25 times (2.4% at 1.0 times) | 1.88% VDD, 1.50% VSS at 1.0 times (estimate: SRAM views typical only) | 1.88% VDD, 1.50% VSS (estimate) | 1.84% VDD, 1.76% VSS at 1.0 times, 97.8 mW (estimate) | |
-| static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | 0.81% VDD, 0.96% VSS (75.4 mW) | 0.76% VDD, 0.87% VSS (77.3 mW) | |
-| clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | the same trees (frozen); clk 296 ps, 31.1 ps; pclk 196 ps, 4.1 ps; tck 129 ps, 0.9 ps | clk 315 ps insertion, 33.7 ps register skew (own check) | |
-| throughput | at least 1,980 subcarriers per 1,000 cycles, 990 per mille of the lanes | 2,000 and 1,000 (the bench counts the lanes from the design's peak rate) | 2,000 and 1,000 | 4,000 and 1,000 against 3,960 and 990; 0 ingress stall cycles against 0 | |
-| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) | none in the judged classes; 382 of the die's 704 windows judged over nine draws (54.3%) (r26, r27) | |
-| LVS, routing, antennas | clean | clean (the kit has no antenna rules) | clean | clean | |
-| cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | 63,372 at synthesis of the patched copy, 77,410 routed | 69,906 at synthesis, 85,654 routed | |
-| power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | 96.7 mW (estimate) | 97.8 mW at the two-lane rate (estimate) | |
+| core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met in func, capture, bist; 250 MHz in shift | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +38.1 ps, worst hold +5.3 ps, no failing end point; by mode and corner in run record r11 | met in every mode and corner; worst setup +38.3 ps, worst hold +4.4 ps, no failing end point; by mode in run record r17 | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +48.5 ps, worst hold +9.3 ps, no failing end point; by mode and corner in run record r28 || met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +39.6 ps, worst hold +9.3 ps, no failing end point (r29) |
+| APB and TAP clocks | 250 MHz and 50 MHz, asynchronous | met; crossings bounded and listed by scheme | met; crossings as in 1.0 | met; crossings as in 1.0, the pclk chain's last flop listed by its unit || met; crossings as in 2.0 |
+| uncertainty | 30 ps setup, 10 ps hold | in the constraints of all four modes | the same constraints | the same constraints || the same constraints |
+| port budgets | 400 / 450 / 500 / 550 ps, APB and TAP half their period | at the mean clock arrival; port registers within 18.1 ps of the mean | the same constraints, met | the same constraints, met; port registers within 17.3 ps of the mean || the same constraints, met |
+| scan chains | 16, lengths within 2% | 16 chains of 1,020 or 1,021 (0.10%), every chain shifts on the final netlist | the same chains, every chain shifts on the ECO's final netlist | 16 chains of 1,075 or 1,076 (0.09%), every chain shifts on the final netlist || 16 chains of 1,075 or 1,076, every chain shifts on the final netlist; 66 unused spare flops off the chains, clock tied low |
+| outline | 3:2, long edges north and south, 53% starting utilization; die at most 65,200 um2 | core 309.4 x 206.3 um, die 312.7 x 208.4 um (65,171 um2), 52.95%; 55.38% final | the same outline (frozen); 55.42% final | core 313.47 x 208.98 um, die 316.71 x 211.14 um (66,870 um2, goal at most 66,900), 52.95%; 55.63% final || release 2.0's core and die, taken from its floorplan; 52.97% start, 55.60% final; hand-off LEF identical to 2.0's in size, pins and blockages |
+| pin sides | equalizer west, LDPC and pass-through out north, pass-through in south, rest east | all 1,354 signal pins on their edges (CI target check) | the same pins (frozen); hand-off LEF identical to 1.0's in size, pins and blockages | release 1.0's sides, layers and order, each pin on a track (CI target check) || release 2.0's pins (CI target check, LEF comparison) |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 (cell pins on M1); mesh on M8 and M9, fed from the M1/M2 rails through M7 straps | the same | the same || the same |
+| SLVT share | at most 32% of cells | 3.79% | 4.01% | 3.74% || 3.30% |
+| static IR, full load | under 3% per rail at 1.25 times (2.4% at 1.0 times) | 1.88% VDD, 1.50% VSS at 1.0 times (estimate: SRAM views typical only) | 1.88% VDD, 1.50% VSS (estimate) | 1.84% VDD, 1.76% VSS at 1.0 times, 97.8 mW (estimate) || 2.02% VDD, 1.66% VSS at 1.0 times, 97.5 mW (estimate) |
+| static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | 0.81% VDD, 0.96% VSS (75.4 mW) | 0.76% VDD, 0.87% VSS (77.3 mW) || 0.82% VDD, 0.88% VSS (77.2 mW) |
+| clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | the same trees (frozen); clk 296 ps, 31.1 ps; pclk 196 ps, 4.1 ps; tck 129 ps, 0.9 ps | clk 315 ps insertion, 33.7 ps register skew (own check) || clk 332 ps insertion, 22.5 ps register skew (own check) |
+| throughput | at least 1,980 subcarriers per 1,000 cycles, 990 per mille of the lanes | 2,000 and 1,000 (the bench counts the lanes from the design's peak rate) | 2,000 and 1,000 | 4,000 and 1,000 against 3,960 and 990; 0 ingress stall cycles against 0 || 4,000 and 1,000; 0 ingress stall cycles |
+| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) | none in the judged classes; 382 of the die's 704 windows judged over nine draws (54.3%) (r26, r27) || none in the judged classes on the default draw (r29); the other draws are open |
+| LVS, routing, antennas | clean | clean (the kit has no antenna rules) | clean | clean || clean |
+| cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | 63,372 at synthesis of the patched copy, 77,410 routed | 69,906 at synthesis, 85,654 routed || 69,920 at synthesis, 84,945 routed, of which 660 spare cells in 33 clusters (0.78%), no register farther than 29.25 um from one |
+| power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | 96.7 mW (estimate) | 97.8 mW at the two-lane rate (estimate) || 97.5 mW (estimate) |
 
 ## Status
 
@@ -91,10 +93,10 @@ the team's simulator (`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lane
 | `make synth` | synthesis to `build/ocm/synth/ocm.v` |
 | `make place` | floorplan, power grid, scan replacement, global placement, chain stitching, detail placement |
 | `make layout` | clock trees, timing repair, global and detailed routing, fill, final netlist and parasitics, merged GDS |
-| `make signoff` | every level: release 1.0's layout first, then the three levels side by side, each to its whole sign-off, every own check with its bad case and its hand-off set; fails when any level fails. The whole sign-off runs wait for each other (they take most of the memory) |
+| `make signoff` | every level (`ocm`, `ocm_eco1`, `ocm_lanes2`, `ocm_lanes2_spares`, `ocm_lanes2_meco`): each layout to GDS one at a time, then each level's whole sign-off, one at a time, with its own checks and hand-off set beside the next level's sign-off; fails when any level fails. Peak memory and wall time of each stage, sign-off and set of own checks go to `build/*/memory/` and `build/memory/` |
 | `make release` | the same under the release bars, where nothing may stand open |
-| `make LEVEL=NAME signoff`, `release` | one level: `ocm`, `ocm_eco1` or `ocm_lanes2` |
-| `SIGNOFF_JOBS=N` | bounds the parallel tools of a whole sign-off run (8 used in the release runs beside other work) |
+| `make LEVEL=NAME signoff`, `release` | one level: `ocm`, `ocm_eco1`, `ocm_lanes2`, `ocm_lanes2_spares` or `ocm_lanes2_meco` |
+| `SIGNOFF_JOBS=N` | bounds the parallel tools of a whole sign-off run (8 unless given in the every-level run, 29.6 GB at release 2.1's size) |
 | `make bench` | the twelve testbench runs in Verilator (release 1.0's locked runner) |
 | `make bench-sim` | the same runs built by the team's simulator (tools/) |
 | `make bench_lanes2` | the workload run on a copy of release 1.0's RTL with two demapper lanes per channel |
@@ -113,6 +115,8 @@ the team's simulator (`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lane
 | `make LEVEL=ocm_lanes2 TARGET` | any own check, `handoff` or `layout_picture` on the derivative's build; the hand-off set goes to `build/ocm_lanes2/handoff/` |
 | `make lanes2_lockstep lanes2_lockstep_bad` | the two surviving mutants beside the derivative's true RTL over every bench run and a stress case, and a killed mutant that must differ |
 | `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case` | every testbench run on the derivative, and the stall case that its stall figure must catch |
+| `make LEVEL=ocm_lanes2_spares TARGET` | release 2.1's build in `build/ocm_lanes2_spares/`: `spares_synth`, `place`, `layout`, `check_targets`, `early`, `spares_equivalence`, any own check, `handoff` |
+| `make LEVEL=ocm_lanes2_spares spare_check revision_trace revision_force handoff_lef_base` | own checks of release 2.1 (each with `_bad`): the spare clusters, each revision tie traced to its read data bit on the synthesized and final netlists, `REVISION` over the APB with each tie forced on the final netlist, and the abstract against release 2.0's |
 
 `make signoff` rebuilds every result from the committed files, and `make LEVEL=NAME signoff` one level. `build/` may be
 a link to a scratch folder that outlives the checkout. Synthesis and each layout stage are redone when their sources'
