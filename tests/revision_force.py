@@ -16,6 +16,7 @@ parser.add_argument("--simulator", required=True, help="command with {files} and
 parser.add_argument("--build", required=True)
 parser.add_argument("--revision", type=int, default=0, help="metal revision that REVISION must read")
 parser.add_argument("--block", default="u_regs", help="instance whose tie cells hold REVISION")
+parser.add_argument("--pair-prefix", default="spare_rev", help="name of the other tie cell of each bit, before the bit")
 parser.add_argument("--invert-bit", type=int, help="expect this bit of every read inverted, which must fail")
 args = parser.parse_args()
 if not 0 <= args.revision < 1 << BITS:
@@ -33,20 +34,30 @@ problems = []
 text = pathlib.Path(args.netlist).read_text()
 instance = re.compile(r"^\s*(TIE(?:LO|HI)x1_ASAP7_75t_R)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
 pin = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+# A metal revision moves a bit's net to the other cell of its pair (PAIR_PREFIX and the bit), and the
+# cell left without a net holds nothing.
 ties = {}
+open_ties = {}
 for cell, name, body in instance.findall(text):
-    if not re.match(re.escape(args.block) + r"[.\[]", name.lstrip("\\")):
+    pair = re.match(re.escape(args.pair_prefix) + r"(\d+)_", name.lstrip("\\"))
+    if not pair and not re.match(re.escape(args.block) + r"[.\[]", name.lstrip("\\")):
         continue
     output, level = TIE_CELLS[cell]
     net = dict(pin.findall(body)).get(output, "")
-    indexes = re.findall(r"\[(\d+)\]", name) or re.findall(r"\[(\d+)\]", net)
+    indexes = [pair.group(1)] if pair else re.findall(r"\[(\d+)\]", name) or re.findall(r"\[(\d+)\]", net)
     if not indexes:
         problems.append(f"{name}: no bit number in the instance or net name")
         continue
     bit = int(indexes[-1])
+    if not net:
+        if not pair:
+            open_ties[bit] = (name, cell, net, level)
+        continue
     if bit in ties:
         problems.append(f"{name} and {ties[bit][0]} both hold bit {bit}")
     ties[bit] = (name, cell, net, level)
+for bit, entry in open_ties.items():
+    ties.setdefault(bit, entry)
 
 missing = [bit for bit in range(BITS) if bit not in ties]
 if missing:

@@ -301,7 +301,7 @@ def main():
     parser.add_argument("--top", default="ocm")
     parser.add_argument("--lib", action="append", help="Liberty files (patterns allowed)")
     parser.add_argument("--bits", type=int, default=8)
-    parser.add_argument("--tie", default=r"u_regs\.g_revision\[{bit}\]\.",
+    parser.add_argument("--tie", default=r"(u_regs\.g_revision\[{bit}\]\.|spare_rev{bit}_)",
                         help="pattern of a bit's tie instance, {bit} for the bit")
     parser.add_argument("--register", default=r"u_regs\.ack_rdata\[{bit}\]",
                         help="pattern of the read-data register of a bit, {bit} for the bit")
