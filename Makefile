@@ -76,6 +76,16 @@ CHECK_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
 SIGNOFF_DIR := build/signoff/ocm_lanes2_spares
 FULL_LOAD_POWER := $(SIGNOFF_DIR)/power/instances.tsv
 SPARES_CHECKS := 1
+else ifeq ($(LEVEL),ocm_lanes2_meco)
+include flow/meco.mk
+CHECK_DIR := $(LAYOUT_DIR)/checks
+CHECK_NETLIST := $(LAYOUT_DIR)/final.v
+CHECK_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
+SIGNOFF_DIR := build/signoff/ocm_lanes2_meco
+FULL_LOAD_POWER := $(SIGNOFF_DIR)/power/instances.tsv
+SYNTH_CHECK_NETLIST := $(MECO_SYNTH_DIR)/ocm.v
+REVISION_VALUE := 1
+SPARES_CHECKS := 1
 else ifeq ($(LEVEL),ocm)
 include flow/layout.mk
 else
@@ -89,6 +99,9 @@ include tb/bench.mk
 ifdef SPARES_CHECKS
 include tests/spares_checks.mk
 endif
+ifeq ($(LEVEL),ocm_lanes2_meco)
+include tests/meco_checks.mk
+endif
 -include tools/gate_sim.mk
 -include model/murphi/model.mk
 
@@ -96,9 +109,11 @@ synth: $(SYNTH_NETLIST)
 
 # SIGN-OFF
 # The first run of early needs no routed layout: constraints and taps on the placed design. CI does not
-# lay out the ECO, so its early run takes the patched copy's synthesized netlist, and judges no taps.
+# lay out the ECOs, so their early runs take the patched copies' synthesized netlists, and judge no taps.
 ifeq ($(LEVEL),ocm_eco1)
 EARLY_INPUT := $(ECO_SYNTH_NETLIST)
+else ifeq ($(LEVEL),ocm_lanes2_meco)
+EARLY_INPUT := $(MECO_SYNTH_DIR)/ocm.v
 else
 EARLY_INPUT := $(LAYOUT_DIR)/detail_place.def
 endif
@@ -116,9 +131,13 @@ endif
 ifeq ($(LEVEL),ocm_lanes2)
 OWN_CHECKS += lanes2_lockstep lanes2_lockstep_bad
 endif
-ifdef SPARES_CHECKS
-OWN_CHECKS += lanes2_lockstep lanes2_lockstep_bad spare_check spare_check_bad revision_trace revision_trace_bad revision_force revision_force_bad \
-	handoff_lef_base handoff_lef_base_bad
+ifeq ($(LEVEL),ocm_lanes2_spares)
+OWN_CHECKS += lanes2_lockstep lanes2_lockstep_bad spare_check spare_check_bad revision_trace revision_trace_bad \
+	revision_force revision_force_bad handoff_lef_base handoff_lef_base_bad
+endif
+ifeq ($(LEVEL),ocm_lanes2_meco)
+OWN_CHECKS += revision_trace revision_trace_bad revision_force revision_force_bad handoff_lef_base handoff_lef_base_bad \
+	meco_patch_bad meco_splice_bad meco_bench_on_base
 endif
 # A whole sign-off takes most of the machine's memory, so the levels' runs wait for each other on a lock.
 # SIGNOFF_JOBS bounds its parallel tools: at the derivative's size each timing session takes 2.3 GB.
