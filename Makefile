@@ -154,7 +154,7 @@ ifdef EVERY_LEVEL
 # tools SIGNOFF_JOBS bounds (8 unless given). Peak memory and wall time of each stage, sign-off and set
 # of own checks are written under memory/ (run record "Release 2.1: the every-level run"). make fails
 # if any level fails.
-LEVELS := ocm ocm_eco1 ocm_lanes2 ocm_lanes2_spares
+LEVELS := ocm ocm_eco1 ocm_lanes2 ocm_lanes2_spares ocm_lanes2_meco
 LAYOUT_JOBS ?= 1
 LEVEL_JOBS ?= 2
 .PHONY: layouts $(LEVELS:%=layout-%) $(LEVELS:%=signoff-%) floorplan-ocm floorplan-ocm_lanes2
@@ -176,6 +176,7 @@ floorplan-ocm_lanes2: floorplan-ocm
 layout-ocm: floorplan-ocm
 layout-ocm_lanes2 layout-ocm_lanes2_spares: floorplan-ocm_lanes2
 layout-ocm_eco1: layout-ocm
+layout-ocm_lanes2_meco: layout-ocm_lanes2_spares
 # Release 1.0's and 2.0's abstracts are the references of later levels' own checks, so they are written here.
 LAYOUT_GOALS_ocm := build/ocm/handoff/ocm.lef
 LAYOUT_GOALS_ocm_lanes2 := build/ocm_lanes2/handoff/ocm.lef
@@ -214,16 +215,16 @@ endif
 # CONTINUOUS INTEGRATION
 # Release 1.0's placement and release 2.0's floorplan first, since the later levels take their pin order
 # and outline from them. Then one branch a level, side by side: release 1.0's bench, target check,
-# equivalence proof and early sign-off run; the early run of release 1.1's ECO on its patched copy's
-# netlist, with that copy's lock, design and bench; for release 2.0 and release 2.1 each, the placement,
-# target check, equivalence proof of the placed netlist against the patched copy, early run, and the
-# lock, design, bench, coverage and goal checks of the frozen RTL with the die measured on the placed
-# DEF (mutants on release 2.0's). A failing step stops its branch and fails the run, and the last line
-# counts the steps when all passed.
+# equivalence proof and early sign-off run; the early runs of release 1.1's ECO and of release 2.1's metal
+# rehearsal on their patched copies' netlists, with each copy's lock, design and bench; for release 2.0
+# and release 2.1 each, the placement, target check, equivalence proof of the placed netlist against the
+# patched copy, early run, and the lock, design, bench, coverage and goal checks of the frozen RTL with
+# the die measured on the placed DEF (mutants on release 2.0's). A failing step stops its branch and
+# fails the run, and the last line counts the steps when all passed.
 CI_STEPS := model-test place sign-off-function check_targets check_targets_bad equivalence early \
 	eco-early eco-function lanes2-place lanes2-check_targets lanes2-check_targets_bad lanes2-equivalence \
 	lanes2-early lanes2-function spares-place spares-check_targets spares-check_targets_bad \
-	spares-equivalence spares-early spares-function
+	spares-equivalence spares-early spares-function meco-early meco-function
 .PHONY: ci-ocm ci-eco1 ci-lanes2 ci-spares
 ci: model-test
 	$(MAKE) place
@@ -240,6 +241,8 @@ ci-ocm:
 ci-eco1:
 	$(MAKE) LEVEL=ocm_eco1 early
 	signoff run signoff/ocm_eco1.toml --only lock,design,bench
+	$(MAKE) LEVEL=ocm_lanes2_meco early
+	signoff run signoff/ocm_lanes2_meco.toml --only lock,design,bench
 
 ci-lanes2:
 	$(MAKE) LEVEL=ocm_lanes2 place
