@@ -308,3 +308,33 @@ area with taps and macros.
      - 0 (default draw)
      - 36,164
      - 85,654
+   * - r29 A release 2.1, spares after the clock tree
+     - 0d3785c
+     - whole sign-off, every check but record passing; own spare check failed on reach (31.67 um)
+     - 
+     - 
+     - 
+     - 0
+     - 0 (default draw)
+     - 36,424 (global route)
+     - 84,900 (global route)
+   * - r29 B release 2.1, spares after timing repair
+     - e661fbe
+     - whole sign-off with --record, SIGNOFF PASS; every own check passing
+     - +39.6
+     - 0
+     - +9.3
+     - 0
+     - 0 (default draw)
+     - 36,421 (global route)
+     - 84,945
+   * - r31 release 2.1, eight more DRC draws
+     - e661fbe
+     - drc only, seeds 11 to 18
+     - 
+     - 
+     - 
+     - 
+     - 0 in judged rules; 389 of 704 windows judged (55.3%)
+     - 
+     - 
