@@ -232,3 +232,27 @@ Nine DRC draws judged 382 of the die's 704 windows (54.3%), with no marker in a 
 Release 2.0 has no pending item. Still open is ``make release`` over all three levels in one call. At commit
 534a4c7 all three levels reached SIGNOFF PASS in separate calls, and the own checks of ``ocm_eco1`` there are not
 recorded (run r28).
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's function and outline laid out again at level ``ocm_lanes2_spares``, with 660 spare cells
+in 33 clusters and a read-only ``REVISION`` register whose bits come from tie cells that metal alone can restrap
+(run record "Release 2.1: spare cells and the revision field"). Its RTL is release 2.0's patched copy with
+``eco/revision_rtl.patch``, frozen at commit 22f66dd after the sign-off's bench, coverage and mutants checks. The die,
+core and pins are release 2.0's, and the hand-off abstract matches release 2.0's in size, pins and blockages.
+
+In the working build (run r29 B, commit e661fbe) the level's whole sign-off with ``--record`` ended in SIGNOFF PASS,
+28 checks, and every own check passed with its bad case failing: the release 2.0 set, the lockstep of the surviving
+mutants on release 2.1's copy, and the spare, revision trace, revision force and abstract checks. Nine DRC draws
+judged 389 of the die's 704 windows and 49 of the 52 that hold spare cells, none with a marker in a judged rule
+(run record "Release 2.1: DRC over several draws").
+
+A metal-only rehearsal at level ``ocm_lanes2_meco`` proves that the spares serve (run record "Release 2.1: the
+metal-only rehearsal"). It moves ``REVISION`` to 1 and adds ``FIFO_HIGH_WATER`` with a 54-cell gate-level patch on
+five spare flops and 49 spare gates from six clusters, routed on M1 to M5 with every other net held. Its sign-off
+holds base layers, ports, pins, outline and the masks above M5 against release 2.1's final DEF.
+
+Release 2.1 has not had its release run. From a clean clone of the release commit, ``make ci`` and then one
+``make release`` over every level are still to run (run record "Release 2.1: the every-level run" gives the
+schedule and the memory figures behind it).
