@@ -81,12 +81,14 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's self-test, then each level side by side with the sign-off command's lock, design and
-testbench checks and an early sign-off. Releases 1.0 and 2.0 are also placed, with coverage and mutation checks, the
-target check and its bad cases and the equivalence proof of the placed netlist (and the derivative's placement and goal
-checks). CI leaves out everything after placement: clock trees, routing, the whole sign-off runs, the own checks on
-final netlists, the ECO's layout and mutation check, the lockstep of the surviving mutants, and the own bench runs in
-the team's simulator (`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`). A clean clone of commit
-1188c22 took 15.3 minutes (run r28).
+testbench checks and an early sign-off. Releases 1.0, 2.0 and 2.1 are also placed, with the target check and its bad
+cases, the equivalence proof of the placed netlist, coverage, and the placement and goal checks of the derivatives
+(mutation checks on releases 1.0 and 2.0). The ECO of release 1.1 and the metal rehearsal of release 2.1 get their
+early runs on their patched copies' netlists. CI leaves out everything after placement: clock trees, routing, the
+whole sign-off runs, the own checks on final netlists, the layouts of the ECO and the rehearsal, the mutation checks
+of release 1.1, 2.1 and the rehearsal, the lockstep of the surviving mutants, and the own bench runs in the team's
+simulator (`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`). A clean clone of commit 03a64f5
+with an empty HOME took 12.5 minutes, "23 passed, 0 failed", beside a whole sign-off run (run r30).
 
 | target | what it does |
 |---|---|
