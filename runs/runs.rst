@@ -338,3 +338,23 @@ area with taps and macros.
      - 0 in judged rules; 389 of 704 windows judged (55.3%)
      - 
      - 
+   * - r30 metal rehearsal on release 2.1
+     - 008ed26
+     - metal-only ECO to GDS and the level's whole sign-off with --record
+     - +38.0
+     - 0
+     - +9.4
+     - 0
+     - see r30
+     - 36,421 (release 2.1's cells, 54 spares wired)
+     - 84,945
+   * - r32 every-level schedule
+     - a16de9e
+     - rebuild of release 1.0, 1.1 and 2.0 layouts with stage memory; final DEFs unchanged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -49,10 +49,21 @@ review item R22, which was open in release 1.0 (counters that lose events betwee
 single RTL change, the patch `eco/read_clear_rtl.patch`. Release 1.0's RTL stays frozen at commit 27673b8. Releases 1.1
 and 2.0 have no pending item.
 
-These limits stay open in releases 1.0, 1.1 and 2.0 unless noted:
+Release 2.1 (`ocm_lanes2_spares`) and its metal rehearsal (`ocm_lanes2_meco`) are **not released**. In the working
+build, release 2.1's whole sign-off ended in SIGNOFF PASS with its figures recorded and every own check passing (run
+r29 B), and the rehearsal's is given in run record r30. The rebuild of commit a16de9e, after the last change to a
+shared layout script, gave release 1.0's, 1.1's and 2.0's final DEFs byte for byte (sha256 6fb15f69f87f...,
+a7c30ce054fe..., d781c147f08b...).
 
-* `make signoff` and `make release` over every level were not run as one call. At commit 534a4c7 `ocm_lanes2` and `ocm`
-  passed their release calls in one clone and `ocm_eco1` its sign-off, its own checks unrecorded (run r28).
+These limits stay open unless noted:
+
+* Release 2.1 still needs its release run: from a clean clone of the release commit, `make ci`, then `make release`
+  over all five levels in one call. That call, with the new schedule (layouts one at a time, then one whole sign-off
+  at a time, run record r32), has not been run, so its wall time and peak memory are not measured. At commit 534a4c7
+  `ocm_lanes2` and `ocm` passed their release calls in one clone and `ocm_eco1` its sign-off (run r28).
+* Three of the 52 DRC windows that hold spare cells were not judged by the nine draws on release 2.1 (run r31), and
+  the DRC windows that hold the rehearsal's changed wires were not drawn.
+* The spare check does not run on the rehearsal, whose used spares drive nets.
 * Power, IR and the timing models' SRAM arcs are estimates, because the fakeram views are typical only.
 * The DRC check judges a draw of windows. Nine draws covered 54.9% of release 1.0's die (runs r13 and r15). For release
   1.1 ten draws judged 33 of the 35 windows that hold new cells, and two with three new cells each stay unjudged (tiles
