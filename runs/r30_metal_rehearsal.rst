@@ -143,9 +143,21 @@ its place. Reconnecting the TIELO in a copy of the DEF gave 0 and 0. The configu
      - +27.1 ps
      - +28.3 ps
 
-The sign-off timing figures above are from scratch runs of equiv, frozen, structure, crossings, slack, electrical,
-clocks, routing, parasitics and placement on the same final DEF (``make LEVEL=ocm_lanes2_meco layout`` gave the
-scratch run's DEF byte for byte). The level's whole sign-off is recorded in the runs table.
+The level's whole sign-off with ``--record`` (commit 008ed26 with the patched copy made again, ``-j 6`` beside CI and
+DRC draws, 47 minutes) ended in SIGNOFF PASS, and its frozen items read 0 changes in ports, pins, pin order,
+outline, base layers and each of M6 to M9 and V5 to V9:
+
+::
+
+    PASS  frozen       14 of 14 items passed, 270 s
+    PASS  equiv        6 of 6 items passed, 834 s
+    SIGNOFF PASS ocm_lanes2_meco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.037987 hold_slack_ns=0.009373 ... power_mw=97.483
+
+DRC draws on the changed wires: the 116 rerouted nets have 2,174 um of wire in 34 windows of the 32 x 22 grid. The
+sign-off's own draw and seeds 11 and 12 (``--only drc --seed N``) passed with no marker in a judged rule and judged
+the windows that hold 1,848 um of it (85.0%, ``runs/drc_windows.py --nets`` over the routed nets). The windows with
+the other 15% stay unjudged.
 
 The first whole sign-off under make failed every check that elaborates the RTL (``MODMISSING TIEHIx1_ASAP7_75t_R``):
 the patched copy had been made before the level's make include passed ``--add-file`` for the revision wrapper, and

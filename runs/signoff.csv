@@ -45,6 +45,22 @@ ocm_lanes2,setup_slack_ns,0.04851
 ocm_lanes2,synth_cells,69906
 ocm_lanes2,timed_endpoints,150336
 ocm_lanes2,wire_length_um,781461
+ocm_lanes2_meco,bench_ingress_stall_cycles,0
+ocm_lanes2_meco,bench_lane_occupancy_permille,1000
+ocm_lanes2_meco,bench_subcarriers_per_kcycle,4000
+ocm_lanes2_meco,cell_area_um2,13032
+ocm_lanes2_meco,core_area_um2,65509
+ocm_lanes2_meco,die_area_um2,66870.1
+ocm_lanes2_meco,excepted_endpoints,1350
+ocm_lanes2_meco,exceptions,38
+ocm_lanes2_meco,hold_slack_ns,0.009373
+ocm_lanes2_meco,max_delays_ns,25
+ocm_lanes2_meco,period_ns,1
+ocm_lanes2_meco,power_mw,97.4826
+ocm_lanes2_meco,setup_slack_ns,0.037987
+ocm_lanes2_meco,synth_cells,70182
+ocm_lanes2_meco,timed_endpoints,150408
+ocm_lanes2_meco,wire_length_um,782605
 ocm_lanes2_spares,bench_ingress_stall_cycles,0
 ocm_lanes2_spares,bench_lane_occupancy_permille,1000
 ocm_lanes2_spares,bench_subcarriers_per_kcycle,4000
