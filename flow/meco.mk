@@ -14,6 +14,7 @@ MECO_SYNTH_DIR := $(LAYOUT_DIR)/synth
 LEVEL_SETTINGS := flow/ocm_lanes2_spares.tcl
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl flow/ocm_lanes2.tcl $(LEVEL_SETTINGS) $(LAYOUT_TOOL_FILES)
 LAYOUT_SDC := $(wildcard constraints/*.sdc constraints/*.tcl)
+LAYOUT_MODES := func capture bist shift
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow

@@ -166,3 +166,11 @@ was made again by hand and the whole sign-off run again.
 
 Not checked: the spare check does not run at this level, since it refuses any spare whose output is wired and does
 not read which spares the patch used.
+
+The level's own checks after that sign-off passed but for two, which stay listed as misses:
+
+* ``handoff``: the timing summary got no modes (``timing_summary.py: error: argument --modes``), because the
+  level's make include did not set ``LAYOUT_MODES``. The include now sets it; the hand-off was not run again.
+* ``handoff_scan_bad``, clocked-spare case: the case clocks the first spare flop of chain 5's clock, which on the
+  rehearsal is ``spare_c00_sdfhx1_0``, a used spare already on a chain, so the chain report rightly did not fail.
+  The case must pick an unused spare. Not fixed.

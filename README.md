@@ -51,7 +51,7 @@ and 2.0 have no pending item.
 
 Release 2.1 (`ocm_lanes2_spares`) and its metal rehearsal (`ocm_lanes2_meco`) are **not released**. In the working
 build, release 2.1's whole sign-off ended in SIGNOFF PASS with its figures recorded and every own check passing (run
-r29 B), and the rehearsal's is given in run record r30. The rebuild of commit a16de9e, after the last change to a
+r29 B), and the rehearsal's in SIGNOFF PASS with `frozen` passing (run r30). The rebuild of commit a16de9e, after the last change to a
 shared layout script, gave release 1.0's, 1.1's and 2.0's final DEFs byte for byte (sha256 6fb15f69f87f...,
 a7c30ce054fe..., d781c147f08b...).
 
@@ -64,6 +64,9 @@ These limits stay open unless noted:
 * Three of the 52 DRC windows that hold spare cells were not judged by the nine draws on release 2.1 (run r31), and
   the DRC windows that hold the rehearsal's changed wires were not drawn.
 * The spare check does not run on the rehearsal, whose used spares drive nets.
+* The rehearsal's sign-off ended in SIGNOFF PASS with `frozen` passing (run r30), but two of its own checks failed:
+  the hand-off's timing summary (no modes set at the level, since fixed and not rerun) and the clocked-spare bad case
+  of the chain report, which picked a used spare. Three DRC draws judged 85% of its changed wire.
 * Power, IR and the timing models' SRAM arcs are estimates, because the fakeram views are typical only.
 * The DRC check judges a draw of windows. Nine draws covered 54.9% of release 1.0's die (runs r13 and r15). For release
   1.1 ten draws judged 33 of the 35 windows that hold new cells, and two with three new cells each stay unjudged (tiles
