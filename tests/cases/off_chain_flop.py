@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write a copy of a netlist and its chain file with one clocked flop on no chain: the middle flop of a chain
-taken off it as a plain flop, or with --spare the first spare flop on that flop's clock."""
+taken off it as a plain flop, or with --spare the first unused spare flop (one on no chain) on that flop's
+clock."""
 
 import argparse
 import pathlib
@@ -39,10 +40,12 @@ def statement(name):
 
 
 if args.spare:
+    # A spare used by a metal revision is on a chain and already clocked: take one on no chain.
+    chained = {gate_run.verilog_name(line.split()[2]) for line in lines if len(line.split()) == 4}
     spare = next((name for name, (cell, _) in sorted(instances.items())
-                  if name.startswith("spare_") and cell.startswith("SDFH")), None)
+                  if name.startswith("spare_") and cell.startswith("SDFH") and name not in chained), None)
     if not spare:
-        sys.exit(f"{args.netlist}: no spare flop")
+        sys.exit(f"{args.netlist}: no unused spare flop")
     clock = instances[victim][1]["CLK"]
     start, end = statement(spare)
     body, count = re.subn(r"\.CLK\([^()]*\)", f".CLK({clock})", text[start:end])
