@@ -167,10 +167,18 @@ was made again by hand and the whole sign-off run again.
 Not checked: the spare check does not run at this level, since it refuses any spare whose output is wired and does
 not read which spares the patch used.
 
-The level's own checks after that sign-off passed but for two, which stay listed as misses:
+The level's own checks after that sign-off passed but for two, listed as misses there and fixed since:
 
 * ``handoff``: the timing summary got no modes (``timing_summary.py: error: argument --modes``), because the
-  level's make include did not set ``LAYOUT_MODES``. The include now sets it; the hand-off was not run again.
-* ``handoff_scan_bad``, clocked-spare case: the case clocks the first spare flop of chain 5's clock, which on the
+  level's make include did not set ``LAYOUT_MODES``. The include sets it since commit e04ca10.
+* ``handoff_scan_bad``, clocked-spare case: the case clocked the first spare flop of chain 5's clock, which on the
   rehearsal is ``spare_c00_sdfhx1_0``, a used spare already on a chain, so the chain report rightly did not fail.
-  The case must pick an unused spare. Not fixed.
+  Since commit 7b21bf8 the case takes the first spare flop on no chain.
+
+Both were run again on the rehearsal's layout from the release run r33 (final DEF sha256 c5f93b00...), in a working
+checkout on copies of the clone's layout files while the clone's sign-offs ran: the hand-off timing summary now
+lists all four modes at SS and FF with no failing end point (worst setup +22.97 ps at SS and worst hold +8.32 ps at
+FF on the hand-off SPEF, against +38.0 and +9.4 ps in the sign-off, which extracts its own parasitics), the SDC
+read-back and replay of all eight scenes and their two bad cases pass, and the clocked-spare case takes
+``spare_c00_sdfhx1_1`` and the chain report fails on it as it must (``scan chains FAIL: spare_c00_sdfhx1_1: a spare
+SDFHx1 with its clock on clk, on no chain``). The release run itself runs the whole hand-off set (run record r33).
