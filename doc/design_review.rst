@@ -13,7 +13,7 @@ and release 1.0's specification and run records, D4 from the derivative's first 
 its routing, closure and own checks (run record "Two-lane derivative: routing and closure"). S1 to S5 came from a
 review of the plan for release 2.1 (spare cells, the revision field and the metal-only rehearsal), with the register
 block and resequencer RTL, the floorplan and settings scripts, the chain report and the ECO and release run records,
-and S6 from release 2.1's first layout. The testbench runs
+and S6 from release 2.1's first layout, S7 to S9 from the rehearsal's own checks and sign-off. The testbench runs
 named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 and later). Sign-off figures that close a finding are in the runs table.
 
 .. list-table::
@@ -312,3 +312,24 @@ named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 an
      - The spare stage runs after timing repair, where the routing stages moved registers by 0.27 um at most, and
        drops and adds clusters to a reach 0.5 um short of the limit.
      - ``make LEVEL=ocm_lanes2_spares spare_check`` on the final layout.
+   * - S7
+     - The clocked-spare bad case of the chain report clocked the first spare flop by name. On the rehearsal that
+       spare is used and already on a chain, so the case produced no fault and the report rightly passed it: the
+       bad case could not fail there.
+     - low
+     - The case takes the first spare flop on no chain (commit 7b21bf8).
+     - ``make LEVEL=ocm_lanes2_meco handoff_scan_bad`` on the layout of release run r33 (run record r30).
+   * - S8
+     - The rehearsal's make include did not set the level's modes, so the hand-off timing summary got none and
+       failed after the level's SIGNOFF PASS.
+     - low
+     - The include sets the modes (commit e04ca10).
+     - The hand-off timing summary at ``ocm_lanes2_meco`` on the layout of release run r33 (run record r30).
+   * - S9
+     - The patched copies of release 2.1 and the rehearsal are stamped by the patches and the RTL, not by the make
+       include that adds ``rtl/revision_bit.sv``. A copy made before that option was added kept a design
+       description without the wrapper, and every check that elaborates the RTL failed (``MODMISSING``).
+     - low
+     - Open: a kept build folder must make the copy again by hand after such a change. A clean build, as in CI and
+       the release run, is not affected.
+     - Run record r30 (the first whole sign-off under make).
