@@ -229,9 +229,10 @@ against 3,960 and 990, with 0 ingress stall cycles.
 Nine DRC draws judged 382 of the die's 704 windows (54.3%), with no marker in a judged class (runs r26 and r27). The
 322 windows never judged lie mostly in the east quarter and the top rows.
 
-Release 2.0 has no pending item. Still open is ``make release`` over all three levels in one call. At commit
-534a4c7 all three levels reached SIGNOFF PASS in separate calls, and the own checks of ``ocm_eco1`` there are not
-recorded (run r28).
+Release 2.0 has no pending item. At commit 534a4c7 all three levels of the time reached SIGNOFF PASS in separate
+calls, and the own checks of ``ocm_eco1`` there are not recorded (run r28). The one call over every level, tried at
+release 2.1's commit, reached SIGNOFF PASS at ``ocm_eco1``, ``ocm`` and ``ocm_lanes2`` with every own check passing
+(run r33), and was stopped before its end.
 
 Release 2.1
 -----------
@@ -253,6 +254,10 @@ metal-only rehearsal"). It moves ``REVISION`` to 1 and adds ``FIFO_HIGH_WATER`` 
 five spare flops and 49 spare gates from six clusters, routed on M1 to M5 with every other net held. Its sign-off
 holds base layers, ports, pins, outline and the masks above M5 against release 2.1's final DEF.
 
-Release 2.1 has not had its release run. From a clean clone of the release commit, ``make ci`` and then one
-``make release`` over every level are still to run (run record "Release 2.1: the every-level run" gives the
-schedule and the memory figures behind it).
+Release 2.1 has not had a complete release run. Run r33 cloned commit 7b21bf8 into an empty folder with an empty
+HOME and ran ``make ci`` ("23 passed, 0 failed") and then one ``make release`` over every level. It built all five
+layouts, with release 1.0's, 1.1's and 2.0's final DEFs byte for byte as before and release 2.1's as in run r29 B,
+and reached SIGNOFF PASS at ``ocm_eco1`` (``frozen`` passing), ``ocm`` and ``ocm_lanes2``, every own check passing.
+Each whole sign-off took 76 to 101 minutes on the machine of that run, so the call needs about 8.5 hours there, and
+it was stopped during release 2.1's own sign-off. Release 2.1 and the rehearsal therefore have no release verdict
+yet (run record "Release 2.1 from a clean clone: every level in one call").

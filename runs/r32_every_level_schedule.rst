@@ -68,6 +68,15 @@ by that target, so that the own checks give the same result at any ``-j``.
 Open
 ----
 
-The one call over all five levels was not run in this work. Its wall time is therefore not measured; from the
-parts it comes to about 30 minutes of layouts and five sign-offs of 25 to 40 minutes each, near 3.5 hours. The
-peak of one level's own checks beside another level's sign-off was not measured either.
+The one call over all five levels was not run in this work. Its first try, run r33 at commit 7b21bf8, kept to the
+schedule with no memory fault: the layouts peaked at 18.66 GB, each whole sign-off at 28.2 to 28.7 GB, and a level's
+own checks beside the next sign-off at 1.9 GB. The estimate above was short. There the same steps took 1.4 to 2.1
+times as long as in the runs the estimate came from: whole sign-offs under the release bars 76 to 101 minutes (53 to
+58 in runs r14, r17 and r28), CI 20.7 minutes (12.5 in run r30), timing repair and global routing 266 to 302 seconds
+(135 to 152 above); the cause was not looked into. At that pace the call comes to about 8.5 hours, and it was
+stopped before its end (run record r33).
+
+The tail of each sign-off is its timing audit at SS, one thread per mode for about 30 minutes. With eight jobs
+the bist mode's audit waited for a free job and started some 30 minutes after the other three, which made it the
+last step of the run. More jobs for the whole sign-off would start all four together; the memory that takes was
+not measured.

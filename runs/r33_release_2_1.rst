@@ -18,12 +18,28 @@ folder, on the 15-core, 47 GB machine, with no other job of ours beside it excep
    * - ``make release``, phase 1: every level's layout to GDS, one at a time
      - 44.9 min (2,695 s), peak 18.66 GB
      - final DEFs below; releases 1.0, 1.1 and 2.0 byte for byte as before
-   * - ``make release``, phase 2: whole sign-off of ``ocm_eco1`` under the release bars (the first to take the
-       sign-off lock)
-     - 75 min (13:41 to 14:56 UTC)
-     - SIGNOFF PASS, ``frozen`` passing; the longest checks were mutants (58 min), clocks, sdc and constrained (75
-       min each, waiting on a single-threaded timing audit at its end)
-
+   * - phase 2: whole sign-off of ``ocm_eco1`` (the first to take the sign-off lock)
+     - 75.8 min (4,546 s), peak 28.71 GB
+     - SIGNOFF PASS, 30 checks, ``frozen`` passing; worst setup +38.3 ps, hold +4.4 ps, as in run r17
+   * - own checks, bad cases and hand-off set of ``ocm_eco1``, beside the next sign-off
+     - 6.9 min (413 s), peak 1.92 GB
+     - exit 0: every check passes, every bad case fails as it must
+   * - phase 2: whole sign-off of ``ocm``
+     - 82.0 min (4,919 s), peak 28.18 GB
+     - SIGNOFF PASS, 29 checks; worst setup +38.1 ps, hold +5.3 ps, as in run r14
+   * - own checks of ``ocm``
+     - 8.3 min (496 s), peak 1.88 GB
+     - exit 0
+   * - phase 2: whole sign-off of ``ocm_lanes2``
+     - 100.8 min (6,046 s), peak 28.37 GB
+     - SIGNOFF PASS, 29 checks; worst setup +48.5 ps, hold +9.3 ps, 4,000 and 1,000 against 3,960 and 990, 0
+       ingress stall cycles, as in run r28; the mutants check alone took 73 minutes
+   * - own checks of ``ocm_lanes2`` with the lockstep of its surviving mutants
+     - 11.2 min (674 s), peak 2.40 GB
+     - exit 0
+   * - phase 2: whole sign-off of ``ocm_lanes2_spares``
+     - started 18:00 UTC
+     - stopped by hand at 18:12 UTC, with the whole call (5.3 hours since its start)
 Final DEFs
 ----------
 
@@ -71,12 +87,29 @@ with the same final DEFs. The cause was not looked into.
 Phase 2
 -------
 
-The other four whole sign-offs and every level's own checks had not ended when this part of the record was
-written; the rest of the record follows the call's end.
+Phase 2 runs two levels at a time under ``make -k -j2``, and the sign-off lock keeps one whole sign-off at a time:
+``ocm_eco1`` took the lock first, then ``ocm``, then ``ocm_lanes2``, each level's own checks running beside the
+next level's sign-off. The whole sign-offs took 76 to 101 minutes, against 53 to 58 minutes for the release
+sign-offs of runs r14, r17 and r28, and CI and the heavy layout stages took 1.4 to 2.1 times as long as before too;
+the cause was not looked into. The mutants check took 57 to 73 minutes of each, and the sign-offs of ``ocm`` and ``ocm_lanes2`` had one DRC draw on two cores beside them (below). The tail of each run was its timing
+audit at SS, one thread per mode for about 30 minutes: with eight jobs the bist mode's audit started only when a
+job was free, some 30 minutes after the other three, and ended the run 24 to 36 minutes after them.
+
+At that pace the call needs about 21 + 45 minutes and five sign-offs of 76 to about 100 minutes, near 8.5 hours, more time than
+was left for it. It was stopped by hand at 18:12 UTC, during the whole sign-off of ``ocm_lanes2_spares``,
+with nothing failed before the stop. Release 2.1 and the rehearsal therefore have no release verdict from this
+run, and the call's wall time over every level is not measured. Its memory kept to the plan: the largest peak was a
+whole sign-off's 28.7 GB, with one level's own checks at 1.9 GB beside it.
 
 Beside the call
 ---------------
 
-From 13:57 to 14:05 UTC, while ``ocm_eco1``'s sign-off ran, the rehearsal's hand-off timing, SDC read-back and replay
-and the chain report with its bad cases ran in a working checkout on copies of this clone's layout files, with two
-jobs (run record r30 gives the results). Nothing else of ours ran beside the call.
+* 13:57 to 14:05 UTC, beside ``ocm_eco1``'s sign-off: the rehearsal's hand-off timing, SDC read-back and replay and
+  the chain report with its bad cases, in a working checkout on copies of this clone's layout files, two jobs (the
+  results are in run record r30).
+* 16:17 to 17:37 UTC, beside the sign-offs of ``ocm`` and ``ocm_lanes2``: one more DRC draw of the rehearsal
+  (``signoff run signoff/ocm_lanes2_meco.toml --only drc --seed 13 -j 2`` on the same copies), peak 3.70 GB, 80
+  minutes. It passed (``PASS drc 3 of 3 items passed``, 78,322 markers in the 15 rules that stock blocks break
+  too) and judged 141 of the 704 windows, which hold 948.5 um of the rehearsal's 2,174.3 um of changed wire
+  (43.6%, ``runs/drc_windows.py --nets``). The folders of the earlier draws of run r30 are not kept, so how much of
+  the 15% that they left this draw judged is not known.

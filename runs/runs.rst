@@ -358,3 +358,14 @@ area with taps and macros.
      - 
      - 
      - 
+   * - r33 release 2.1 from a clean clone, every level in one call
+     - 7b21bf8
+     - make ci, layouts of all five levels, SIGNOFF PASS at ocm_eco1, ocm and ocm_lanes2 with own checks; stopped
+       during ocm_lanes2_spares's sign-off
+     - +48.5 (ocm_lanes2)
+     - 0
+     - +9.3 (ocm_lanes2)
+     - 0
+     - 0 (default draws); one more draw of the rehearsal, seed 13
+     - 
+     - 

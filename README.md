@@ -14,11 +14,12 @@ Release 1.0 as routed (the same layout since run r07), with the supply grid and 
 ## Targets and results
 
 Each column holds the figures of its release run, own checks included, unless a row names another run. Release 1.0 is
-run r14 on commit 38d5654 (RTL frozen at 27673b8), release 1.1 run r17 on commit 9064423, release 2.0 run r28 on
-commit 534a4c7 (RTL frozen at d5f3994), and release 2.1 run r33 on commit 7b21bf8 (RTL frozen at 22f66dd), where one
-`make release` built and signed off all five levels. Release 2.0's figures equal those of run r26 and release 2.1's
-those of run r29 B, each in the working build on the same final DEF (sha256 d781c147f08b... and 105d85f7a889...).
-DRC over several draws is run r27 for release 2.0 and r31 for release 2.1.
+run r14 on commit 38d5654 (RTL frozen at 27673b8), release 1.1 run r17 on commit 9064423, and release 2.0 run r28 on
+commit 534a4c7 (RTL frozen at d5f3994). Release 2.0's figures equal those of run r26 in the working build on the same
+final DEF (sha256 d781c147f08b...), and its DRC over several draws is run r27. Release 2.1 is not released yet: its
+column holds the working build's run r29 B on commit e661fbe (RTL frozen at 22f66dd), SIGNOFF PASS with every own
+check passing, with DRC over several draws in run r31. Its release run r33 on commit 7b21bf8 gave the same final DEF
+(sha256 105d85f7a889...) and was stopped before release 2.1's sign-off ended.
 
 | target | specification | release 1.0 | release 1.1 | release 2.0 | release 2.1 |
 |---|---|---|---|---|---|
@@ -49,18 +50,24 @@ review item R22, which was open in release 1.0 (counters that lose events betwee
 single RTL change, the patch `eco/read_clear_rtl.patch`. Release 1.0's RTL stays frozen at commit 27673b8. Releases 1.1
 and 2.0 have no pending item.
 
-Release 2.1 (`ocm_lanes2_spares`) and its metal rehearsal (`ocm_lanes2_meco`) are **not yet signed off as a
-release**. In the working build, release 2.1's whole sign-off ended in SIGNOFF PASS with its figures recorded and every
-own check passing (run r29 B), and the rehearsal's in SIGNOFF PASS with `frozen` passing (run r30). The release run r33,
-`make ci` and then one `make release` over all five levels in a clean clone of commit 7b21bf8, has passed CI ("23
-passed, 0 failed", 20.7 minutes), built every layout (release 1.0's, 1.1's and 2.0's final DEFs byte for byte, sha256
-6fb15f69f87f..., a7c30ce054fe..., d781c147f08b...) and ended `ocm_eco1`'s whole sign-off in SIGNOFF PASS with `frozen`
-passing; the other four sign-offs had not ended when this was written.
+Release 2.1 (`ocm_lanes2_spares`) and its metal rehearsal (`ocm_lanes2_meco`) are **not yet signed off as a release**.
+In the working build, release 2.1's whole sign-off ended in SIGNOFF PASS with its figures recorded and every own check
+passing (run r29 B), and the rehearsal's in SIGNOFF PASS with `frozen` passing (run r30). The release run r33, `make
+ci` and then one `make release` over all five levels in a clean clone of commit 7b21bf8, passed CI ("23 passed, 0
+failed", 20.7 minutes), built every layout (release 1.0's, 1.1's and 2.0's final DEFs byte for byte, sha256
+6fb15f69f87f..., a7c30ce054fe..., d781c147f08b..., and release 2.1's as in r29 B) and reached SIGNOFF PASS at
+`ocm_eco1` (`frozen` passing), `ocm` and `ocm_lanes2` with every own check passing. It was stopped by hand during
+release 2.1's whole sign-off, since each whole sign-off took 76 to 101 minutes there and the call needs about 8.5 hours
+at that pace.
 
 These limits stay open unless noted:
 
+* Release 2.1 and the rehearsal still need a complete release call over every level (run record r33). At r33's pace
+  it needs about 8.5 hours; in each whole sign-off the bist mode's timing audit waits for a free job and ends the run
+  24 to 36 minutes after the other modes' (run records r32 and r33).
 * Three of the 52 DRC windows that hold spare cells were not judged by the nine draws on release 2.1 (run r31), and
-  of the rehearsal's changed wire the windows that hold 15% were not judged by its three draws (run r30).
+  of the rehearsal's changed wire the windows that hold 15% were not judged by its three draws (run r30). A fourth
+  draw judged the windows with 43.6% of it (run r33); how much of the 15% it took is not known.
 * The spare check does not run on the rehearsal, whose used spares drive nets.
 * Power, IR and the timing models' SRAM arcs are estimates, because the fakeram views are typical only.
 * The DRC check judges a draw of windows. Nine draws covered 54.9% of release 1.0's die (runs r13 and r15). For release
