@@ -40,7 +40,9 @@ endif
 # LEVELS
 # ocm is release 1.0's layout. ocm_eco1 is the functional ECO of release 1.1 on its routed database,
 # with its own build folder, checks and hand-off set. ocm_lanes2 is the two-lane derivative, laid out
-# by the same stage scripts from its own synthesis.
+# by the same stage scripts from its own synthesis. ocm_lanes2_spares is release 2.1, the derivative laid
+# out again with spare cells. The metal-only rehearsal on release 2.1's first layout (flow/meco.mk,
+# tests/meco_checks.mk) is no level of this build; it runs at the commit that the README names.
 # Without LEVEL on the command line, signoff and release run every level.
 ifeq ($(origin LEVEL),undefined)
 EVERY_LEVEL := 1
@@ -76,18 +78,6 @@ CHECK_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
 SIGNOFF_DIR := build/signoff/ocm_lanes2_spares
 FULL_LOAD_POWER := $(SIGNOFF_DIR)/power/instances.tsv
 SPARES_CHECKS := 1
-else ifeq ($(LEVEL),ocm_lanes2_meco)
-include flow/meco.mk
-CHECK_DIR := $(LAYOUT_DIR)/checks
-CHECK_NETLIST := $(LAYOUT_DIR)/final.v
-CHECK_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
-SIGNOFF_DIR := build/signoff/ocm_lanes2_meco
-FULL_LOAD_POWER := $(SIGNOFF_DIR)/power/instances.tsv
-CHECK_START := build/ocm_lanes2_spares/scan_insert.def
-IR_SOURCES := build/ocm_lanes2_spares/power_sources.toml
-SYNTH_CHECK_NETLIST := $(MECO_SYNTH_DIR)/ocm.v
-REVISION_VALUE := 1
-SPARES_CHECKS := 1
 else ifeq ($(LEVEL),ocm)
 include flow/layout.mk
 else
@@ -101,9 +91,6 @@ include tb/bench.mk
 ifdef SPARES_CHECKS
 include tests/spares_checks.mk
 endif
-ifeq ($(LEVEL),ocm_lanes2_meco)
-include tests/meco_checks.mk
-endif
 -include tools/gate_sim.mk
 -include model/murphi/model.mk
 
@@ -114,8 +101,6 @@ synth: $(SYNTH_NETLIST)
 # lay out the ECOs, so their early runs take the patched copies' synthesized netlists, and judge no taps.
 ifeq ($(LEVEL),ocm_eco1)
 EARLY_INPUT := $(ECO_SYNTH_NETLIST)
-else ifeq ($(LEVEL),ocm_lanes2_meco)
-EARLY_INPUT := $(MECO_SYNTH_DIR)/ocm.v
 else
 EARLY_INPUT := $(LAYOUT_DIR)/detail_place.def
 endif
@@ -137,10 +122,6 @@ ifeq ($(LEVEL),ocm_lanes2_spares)
 OWN_CHECKS += lanes2_lockstep lanes2_lockstep_bad spare_check spare_check_bad revision_trace revision_trace_bad \
 	revision_force revision_force_bad handoff_lef_base handoff_lef_base_bad
 endif
-ifeq ($(LEVEL),ocm_lanes2_meco)
-OWN_CHECKS += revision_trace revision_trace_bad revision_force revision_force_bad handoff_lef_base handoff_lef_base_bad \
-	meco_patch_bad meco_splice_bad meco_bench_on_base
-endif
 # A whole sign-off takes most of the machine's memory, so the levels' runs wait for each other on a lock.
 # SIGNOFF_JOBS bounds its parallel tools: at the derivative's size each timing session takes 2.3 GB.
 SIGNOFF_OPTIONS ?=
@@ -156,7 +137,7 @@ ifdef EVERY_LEVEL
 # tools SIGNOFF_JOBS bounds (8 unless given). Peak memory and wall time of each stage, sign-off and set
 # of own checks are written under memory/ (run record "Release 2.1: the every-level run"). make fails
 # if any level fails.
-LEVELS := ocm ocm_eco1 ocm_lanes2 ocm_lanes2_spares ocm_lanes2_meco
+LEVELS := ocm ocm_eco1 ocm_lanes2 ocm_lanes2_spares
 LAYOUT_JOBS ?= 1
 LEVEL_JOBS ?= 2
 .PHONY: layouts $(LEVELS:%=layout-%) $(LEVELS:%=signoff-%) floorplan-ocm floorplan-ocm_lanes2
@@ -178,7 +159,6 @@ floorplan-ocm_lanes2: floorplan-ocm
 layout-ocm: floorplan-ocm
 layout-ocm_lanes2 layout-ocm_lanes2_spares: floorplan-ocm_lanes2
 layout-ocm_eco1: layout-ocm
-layout-ocm_lanes2_meco: layout-ocm_lanes2_spares
 # Release 1.0's and 2.0's abstracts are the references of later levels' own checks, so they are written here.
 LAYOUT_GOALS_ocm := build/ocm/handoff/ocm.lef
 LAYOUT_GOALS_ocm_lanes2 := build/ocm_lanes2/handoff/ocm.lef
@@ -217,8 +197,8 @@ endif
 # CONTINUOUS INTEGRATION
 # Release 1.0's placement and release 2.0's floorplan first, since the later levels take their pin order
 # and outline from them. Then one branch a level, side by side: release 1.0's bench, target check,
-# equivalence proof and early sign-off run; the early runs of release 1.1's ECO and of release 2.1's metal
-# rehearsal on their patched copies' netlists, with each copy's lock, design and bench; for release 2.0
+# equivalence proof and early sign-off run; the early run of release 1.1's ECO on its patched copy's
+# netlist, with the copy's lock, design and bench; for release 2.0
 # and release 2.1 each, the placement, target check, equivalence proof of the placed netlist against the
 # patched copy, early run, and the lock, design, bench, coverage and goal checks of the frozen RTL with
 # the die measured on the placed DEF (mutants on release 2.0's). A failing step stops its branch and
@@ -226,7 +206,7 @@ endif
 CI_STEPS := model-test place sign-off-function check_targets check_targets_bad equivalence early \
 	eco-early eco-function lanes2-place lanes2-check_targets lanes2-check_targets_bad lanes2-equivalence \
 	lanes2-early lanes2-function spares-place spares-check_targets spares-check_targets_bad \
-	spares-equivalence spares-early spares-function meco-early meco-function
+	spares-equivalence spares-early spares-function
 .PHONY: ci-ocm ci-eco1 ci-lanes2 ci-spares
 ci: model-test
 	$(MAKE) place
@@ -243,8 +223,6 @@ ci-ocm:
 ci-eco1:
 	$(MAKE) LEVEL=ocm_eco1 early
 	signoff run signoff/ocm_eco1.toml --only lock,design,bench
-	$(MAKE) LEVEL=ocm_lanes2_meco early
-	signoff run signoff/ocm_lanes2_meco.toml --only lock,design,bench
 
 ci-lanes2:
 	$(MAKE) LEVEL=ocm_lanes2 place
