@@ -49,3 +49,14 @@ set spare_dense_clusters 3
 set spare_revision_pattern {u_regs.g_revision*.u_bit.g_low.u_tie}
 set spare_revision_master TIELOx1_ASAP7_75t_R
 set spare_revision_count 8
+
+# POWER GRID
+# The IR checks run at four alignments of the 50 um bump array, and the sign-off takes the feed points
+# of the worst, the array shifted by half a pitch in x and in y. There the worst pin, a port buffer of
+# the pass-through on the south edge, lies 29 um below the first bump row and 47 um along it from the
+# nearest VDD bump.
+set bump_alignment shift_xy
+# M8 straps every 6 um per net instead of 8, which gives the M7 straps more crossings with the mesh.
+# M9 keeps release 2.0's straps, because they are the supply pins of the abstract, which must stay
+# release 2.0's. M8 carries no signal, so routing keeps every track.
+set mesh_layer_sizes {M8 {1.8 6.0}}   ;# width and pitch per net, um, below M8's 1.805 um two-cut width

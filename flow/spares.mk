@@ -48,11 +48,13 @@ $(LAYOUT_DIR)/stamps/floorplan.sum: | $(PIN_REFERENCE_DEF) $(OUTLINE_REFERENCE_D
 spares_source: $(SPARES_SOURCE_DIR)/design.json
 spares_synth: $(LAYOUT_NETLIST)
 
-# The sign-off configuration takes the bump feed points of the level's own grid.
+# The sign-off configuration takes the bump feed points of the level's own grid at its bump alignment
+# (bump_alignment in the level's settings), which is the worst of the four that the own IR checks run.
 POWER_SOURCES := signoff/ocm_lanes2_spares_power_sources.toml
 $(POWER_SOURCES): $(LAYOUT_DIR)/power_grid.odb
-	{ echo "# Bump feed points of the power grid stage, copied from $(LAYOUT_DIR)/power_sources.toml by make."; \
+	{ echo "# Bump feed points of the power grid stage at the level's bump alignment, copied from $(LAYOUT_DIR)/power_sources.toml by make."; \
 	  cat $(LAYOUT_DIR)/power_sources.toml; } > $@
+IR_ALIGNMENTS := centred shift_x shift_y shift_xy
 
 # EQUIVALENCE
 # The placed netlist against the patched copy, by the same proof as release 1.0's. The reference also

@@ -29,6 +29,41 @@ static_ir_bad = $(PYTHON) tests/cases/one_bump.py $(IR_SOURCES) $(IR_DIR)/one_bu
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL static IR $(1) ' $(IR_DIR)/$(1).log; then \
 		echo "$(1): expected FAIL static IR $(1)"; exit 1; fi
 
+# BUMP ALIGNMENTS
+# A level that lists IR_ALIGNMENTS is checked at each, on the feed points that the power grid stage
+# writes beside IR_SOURCES, and fails if any alignment fails. The run on the sign-off's own feed points
+# keeps the case's name, whose log and voltage files the hand-off report reads, and the others add the
+# alignment to it.
+IR_ALIGNMENTS ?=
+IR_ALIGNMENT_SOURCES ?= $(basename $(IR_SOURCES))_%.toml
+
+# $(1) case, $(2) per-instance power table, $(3) feed points with % for the alignment. Leaves the exit
+# code in failed and a table of every alignment's drop in CASE_alignments.log.
+static_ir_aligned = failed=0; runs=""; \
+	for alignment in $(IR_ALIGNMENTS); do \
+		sources=$(subst %,$$alignment,$(3)); \
+		if cmp -s $$sources $(IR_SOURCES); then name=$(1); else name=$(1)_$$alignment; fi; \
+		$(call static_ir,$$name,$(2),$$sources); \
+		if [ $$status -ne 0 ]; then failed=1; fi; \
+		runs="$$runs $$alignment=$(IR_DIR)/$$name.log"; \
+	done; \
+	$(PYTHON) tests/ir_alignments.py --case $(1) $$runs > $(IR_DIR)/$(1)_alignments.log || failed=1; \
+	cat $(IR_DIR)/$(1)_alignments.log
+
+# One bump a rail at the first alignment only, the others as they are. The target must fail on that
+# alignment's own FAIL line and the summary's.
+IR_BAD_ALIGNMENT ?= $(firstword $(IR_ALIGNMENTS))
+static_ir_aligned_bad = rm -rf $(IR_DIR)/$(1)_sources; mkdir -p $(IR_DIR)/$(1)_sources; \
+	for alignment in $(IR_ALIGNMENTS); do \
+		cp $(subst %,$$alignment,$(IR_ALIGNMENT_SOURCES)) $(IR_DIR)/$(1)_sources/$$alignment.toml || exit 1; \
+	done; \
+	$(PYTHON) tests/cases/one_bump.py $(subst %,$(IR_BAD_ALIGNMENT),$(IR_ALIGNMENT_SOURCES)) \
+		$(IR_DIR)/$(1)_sources/$(IR_BAD_ALIGNMENT).toml --pad 20 || exit 1; \
+	$(call static_ir_aligned,$(1),$(2),$(IR_DIR)/$(1)_sources/%.toml); \
+	if [ $$failed -eq 0 ] || ! grep -q '^FAIL static IR $(1)_$(IR_BAD_ALIGNMENT) ' $(IR_DIR)/$(1)_$(IR_BAD_ALIGNMENT).log \
+		|| ! grep -q '^FAIL static IR $(1) at .*$(IR_BAD_ALIGNMENT)' $(IR_DIR)/$(1)_alignments.log; then \
+		echo "$(1): expected FAIL static IR $(1) at $(IR_BAD_ALIGNMENT)"; exit 1; fi
+
 .PHONY: shift_power shift_ir shift_ir_bad full_load_ir full_load_ir_bad
 
 # SHIFT
@@ -44,14 +79,23 @@ shift_power: $(CHECK_CELLS)
 		> $(IR_DIR)/shift_power.log 2>&1 || (tail -20 $(IR_DIR)/shift_power.log; exit 1)
 	grep '^shift power' $(IR_DIR)/shift_power.log
 
+ifeq ($(IR_ALIGNMENTS),)
 shift_ir: shift_power
 	$(call static_ir,shift,$(IR_DIR)/shift_power.tsv,$(IR_SOURCES)); exit $$status
 
 shift_ir_bad: shift_power
 	$(call static_ir_bad,shift_one_bump,$(IR_DIR)/shift_power.tsv)
+else
+shift_ir: shift_power
+	$(call static_ir_aligned,shift,$(IR_DIR)/shift_power.tsv,$(IR_ALIGNMENT_SOURCES)); exit $$failed
+
+shift_ir_bad: shift_power
+	$(call static_ir_aligned_bad,shift_one_bump,$(IR_DIR)/shift_power.tsv)
+endif
 
 # FULL LOAD
 # The per-instance power of the full-load workload, as the sign-off's power check writes it.
+ifeq ($(IR_ALIGNMENTS),)
 full_load_ir:
 	@mkdir -p $(IR_DIR)
 	$(call static_ir,full_load,$(FULL_LOAD_POWER),$(IR_SOURCES)); exit $$status
@@ -59,3 +103,12 @@ full_load_ir:
 full_load_ir_bad:
 	@mkdir -p $(IR_DIR)
 	$(call static_ir_bad,full_load_one_bump,$(FULL_LOAD_POWER))
+else
+full_load_ir:
+	@mkdir -p $(IR_DIR)
+	$(call static_ir_aligned,full_load,$(FULL_LOAD_POWER),$(IR_ALIGNMENT_SOURCES)); exit $$failed
+
+full_load_ir_bad:
+	@mkdir -p $(IR_DIR)
+	$(call static_ir_aligned_bad,full_load_one_bump,$(FULL_LOAD_POWER))
+endif
