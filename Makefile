@@ -90,6 +90,7 @@ include tb/bench.mk
 -include tests/ir_checks.mk
 ifdef SPARES_CHECKS
 include tests/spares_checks.mk
+include tests/reseq_compare.mk
 endif
 -include tools/gate_sim.mk
 -include model/murphi/model.mk
@@ -120,7 +121,8 @@ OWN_CHECKS += lanes2_lockstep lanes2_lockstep_bad
 endif
 ifeq ($(LEVEL),ocm_lanes2_spares)
 OWN_CHECKS += lanes2_lockstep lanes2_lockstep_bad spare_check spare_check_bad revision_trace revision_trace_bad \
-	revision_force revision_force_bad handoff_lef_base handoff_lef_base_bad
+	revision_force revision_force_bad handoff_lef_base handoff_lef_base_bad full_load_ir full_load_ir_bad \
+	reseq_compare reseq_compare_bad
 endif
 # A whole sign-off takes most of the machine's memory, so the levels' runs wait for each other on a lock.
 # SIGNOFF_JOBS bounds its parallel tools: at the derivative's size each timing session takes 2.3 GB.

@@ -105,14 +105,15 @@ to = ["u_tap.state", "u_tap.instruction", "u_tap.test_mode_q", "u_tap.bist_enabl
 reason = "IEEE 1149.1 resets the TAP without a tck edge, so trst_n drives the clear pins of its registers, and it is released while tck is stopped"
 
 [[crossing]]
-scheme = "static"
+scheme = "synchroniser"
 from = ["u_tap.mask_q"]
-reason = "the BIST mask is written over the TAP while BIST is off and holds through a run"
+reason = "the BIST mask, which the controller takes from its synchronizers when a run starts, a clk cycle after the synchronized enable, when every bit written with the enable has passed its synchronizer"
 
 [[crossing]]
-scheme = "static"
+scheme = "qualified"
 from = ["u_bist.fail_flags", "u_bist.first_address", "u_bist.first_macro"]
-reason = "BIST results hold from done until the next start, and the TAP reads them after done is seen through its synchronizer"
+to = ["u_tap.dr_shift", "u_tap.tdo_q"]
+reason = "BIST results are written in the clk cycle that sets done and hold until the next start, which only an Update-DR of BIST_CTRL causes, an instruction scan away from any capture of BIST_STATUS; a core reset clears done and leaves them; Capture-DR takes them only while the synchronized done is set"
 
 [[crossing]]
 scheme = "other"
