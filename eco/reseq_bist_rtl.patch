@@ -249,7 +249,7 @@
    logic [FLOWS-1:0]      drain_grant;
    logic                  drain_any;
    logic [2:0]            drain_op [FLOWS];
-@@ -290,7 +327,13 @@
+@@ -290,7 +327,14 @@
    logic [7:0]            pick_entry;
    logic [3:0]            pick_flow;
    logic                  pick_same;
@@ -260,10 +260,11 @@
 +  logic                  drain_pick;
 +  logic                  arrival_due;
 +  logic                  arrival_stale;
++  logic                  arrival_stale_followed;
    logic                  arrival_open;
    logic [OPERATIONS-1:0] arrival_op;
    logic                  arrival_releases;
-@@ -301,11 +344,16 @@
+@@ -301,11 +345,16 @@
  
    assign execute_releases = execute_valid & (execute_op[DUE] | execute_op[EXPIRE] | execute_op[SKIP_HELD] | execute_op[UNSEQUENCED]
                                               | execute_op[SYNC] | execute_op[IN_ORDER] | execute_op[SKIP_ARRIVAL]);
@@ -281,7 +282,7 @@
    always_comb begin
      for (int flow = 0; flow < FLOWS; flow++) begin
        logic stale;
-@@ -313,7 +361,7 @@
+@@ -313,7 +362,7 @@
  
        stale = list_stale[2*flow] | list_stale[2*flow+1];
        due = flag_due[2*flow] | flag_due[2*flow+1];
@@ -290,7 +291,7 @@
        drain_op[flow] = stale ? 3'b010 : (due ? 3'b001 : 3'b100);
        if (stale) begin
          drain_channel[flow] = ~list_stale[2*flow];
-@@ -329,17 +377,18 @@
+@@ -329,17 +378,21 @@
    assign drain_any = |drain_candidate;
  
    // Arrival
@@ -299,8 +300,11 @@
 -                      & ~flag_due[{arrival_flow, 1'b0}] & ~flag_due[{arrival_flow, 1'b1}];
 +  // The arrival goes ahead of every drain, so that the FIFO moves at the flow's own rate. A copy of a due
 +  // head is dropped as late, and a skip waits for a stale copy, whose number the lowest head would give.
++  // An in-order arrival waits for a stale copy with entries behind it, since one of those may be E.
 +  assign arrival_due = flag_due[{arrival_flow, 1'b0}] | flag_due[{arrival_flow, 1'b1}];
 +  assign arrival_stale = list_stale[{arrival_flow, 1'b0}] | list_stale[{arrival_flow, 1'b1}];
++  assign arrival_stale_followed = (list_stale[{arrival_flow, 1'b0}] & (list_head[{arrival_flow, 1'b0}] != list_tail[{arrival_flow, 1'b0}]))
++                                | (list_stale[{arrival_flow, 1'b1}] & (list_head[{arrival_flow, 1'b1}] != list_tail[{arrival_flow, 1'b1}]));
  
    always_comb begin
      arrival_op = '0;
@@ -314,12 +318,13 @@
        arrival_op[LATE] = 1'b1;
      end else if (pool_space) begin
        arrival_op[STORE] = 1'b1;
-@@ -350,11 +399,20 @@
+@@ -350,11 +403,21 @@
      end
    end
  
 +  assign arrival_open = arrival_valid & arrival_ready & arrival_sequenced & ~|(lock & arrival_hot) & flag_known[arrival_flow]
-+                      & ~(arrival_stale & (arrival_op[SKIP_ARRIVAL] | arrival_op[SKIP_HELD]));
++                      & ~(arrival_stale & (arrival_op[SKIP_ARRIVAL] | arrival_op[SKIP_HELD]))
++                      & ~(arrival_stale_followed & arrival_op[IN_ORDER]);
    assign arrival_releases = arrival_op[SYNC] | arrival_op[IN_ORDER] | arrival_op[SKIP_ARRIVAL] | arrival_op[SKIP_HELD];
 -  assign arrival_pick = ~drain_any & arrival_open & (~arrival_releases | out_space);
 -  assign unsequenced_pick = ~drain_any & arrival_valid & ~arrival_sequenced & out_space;
@@ -339,7 +344,7 @@
  
    always_comb begin
      logic [2:0] op;
-@@ -370,7 +428,8 @@
+@@ -370,7 +433,8 @@
        entry = entry | (list_head[{4'(flow), drain_channel[flow]}] & {8{drain_grant[flow]}});
      end
  
@@ -349,7 +354,7 @@
        pick_op = '0;
        pick_op[DUE] = op[0];
        pick_op[BEHIND] = op[1];
-@@ -392,6 +451,9 @@
+@@ -392,6 +456,9 @@
        pick_channel = arrival_op[SKIP_HELD] ? flag_low[arrival_flow] : arrival_channel;
        pick_entry = arrival_op[SKIP_HELD] ? arrival_head[flag_low[arrival_flow]] : arrival_tail;
        pick_same = flag_same[arrival_flow];
@@ -359,7 +364,7 @@
      end
    end
  
-@@ -406,7 +468,7 @@
+@@ -406,7 +473,7 @@
        written_last <= '0;
      end else begin
        execute_valid <= pick_valid;
@@ -368,7 +373,7 @@
        last_hot <= execute_hot;
        written_last <= cfg_flow_written;
      end
-@@ -417,7 +479,10 @@
+@@ -417,7 +484,10 @@
      execute_flow <= pick_flow;
      execute_channel <= pick_channel;
      execute_entry <= pick_entry;
@@ -380,7 +385,7 @@
      execute_same <= pick_same;
    end
  
-@@ -433,55 +498,70 @@
+@@ -433,55 +503,70 @@
    end
  
    // EXECUTE
@@ -462,7 +467,7 @@
        end
      end
    end
-@@ -491,11 +571,11 @@
+@@ -491,11 +576,11 @@
        free_head <= 8'd0;
        free_next <= 8'd1;
        free_count <= 9'(ENTRIES);
@@ -476,7 +481,7 @@
        free_head <= free_next;
        free_next <= link_read;
        free_count <= free_count - 9'd1;
-@@ -504,9 +584,19 @@
+@@ -504,9 +589,19 @@
  
    // Reorder RAM
    // A pop reads the next entry of its list, which lands in the head register a cycle later.
@@ -499,7 +504,7 @@
  
    sram_256x64 u_ram (
      .clk            (clk),
-@@ -557,7 +647,7 @@
+@@ -557,7 +652,7 @@
      assign here = execute_list == 5'(list);
      assign other = execute_list == 5'(list ^ 1);
      assign here_pop = pop & here;
@@ -508,7 +513,7 @@
      assign here_first = here_store & ~execute_append;
      assign here_refill = refill_valid & (refill_list == 5'(list));
  
-@@ -576,10 +666,10 @@
+@@ -576,10 +671,10 @@
      always_ff @(posedge clk) begin
        if (rst) begin
          head <= 8'd0;
@@ -521,7 +526,7 @@
        end
      end
  
-@@ -591,7 +681,7 @@
+@@ -591,7 +686,7 @@
      );
  
      always_ff @(posedge tail_clock) begin
@@ -530,7 +535,7 @@
        tail_seq <= execute_word.seq;
      end
  
-@@ -606,6 +696,7 @@
+@@ -606,6 +701,7 @@
        word <= here_refill ? ram_rdata[53:0] : execute_word;
      end
  
