@@ -60,3 +60,8 @@ set bump_alignment shift_xy
 # M9 keeps release 2.0's straps, because they are the supply pins of the abstract, which must stay
 # release 2.0's. M8 carries no signal, so routing keeps every track.
 set mesh_layer_sizes {M8 {1.8 6.0}}   ;# width and pitch per net, um, below M8's 1.805 um two-cut width
+
+# TIMING
+# Detailed routing and extraction took 14 ps of hold at FF from the path of scan_in[10] to the first flop
+# of its chain, whose clock comes late through a clock gate, and left it 1.8 ps short (run r34).
+set hold_margin 18                    ;# ps
