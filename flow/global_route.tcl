@@ -47,6 +47,16 @@ repair_timing -setup -setup_margin $setup_margin
 scan_hold_only
 repair_timing -hold -hold_margin $hold_margin
 
+# HOLD BUFFERS
+# A level may name register pins whose hold the repair leaves short once the routes are extracted. Each
+# gets a buffer of its own in front of it, which detailed placement then legalizes.
+if {[info exists hold_buffer_pins]} {
+    foreach pattern $hold_buffer_pins {
+        insert_buffer -buffer_cell $hold_buffer_cell -load_pins [get_pins $pattern] -buffer_name hold_buffer \
+            -net_name hold_net
+    }
+}
+
 # Setup and hold repair add drivers of their own, so slew and load are checked once more, with
 # the wider margin that the routed extraction calls for.
 repair_design_rules $routed_slew_margin

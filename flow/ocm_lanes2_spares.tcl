@@ -61,7 +61,9 @@ set bump_alignment shift_xy
 # release 2.0's. M8 carries no signal, so routing keeps every track.
 set mesh_layer_sizes {M8 {1.8 6.0}}   ;# width and pitch per net, um, below M8's 1.805 um two-cut width
 
-# TIMING
-# Detailed routing and extraction took 14 ps of hold at FF from the path of scan_in[10] to the first flop
-# of its chain, whose clock comes late through a clock gate, and left it 1.8 ps short (run r34).
-set hold_margin 18                    ;# ps
+# HOLD BUFFERS
+# The path from scan_in[10] to the first flop of its chain, whose clock comes late through a clock gate,
+# lost 14 ps of hold from global routing to extraction. It missed by 1.8 ps at FF with the repair's margin
+# of 12 ps, and by 1.4 and 0.6 ps with 14 and 16 ps (run r34), so it gets a buffer of its own.
+set hold_buffer_pins {u_reseq.g_list\[14\].word\[27\]$_DFF_P_/SI}
+set hold_buffer_cell BUFx2_ASAP7_75t_R
