@@ -15,9 +15,12 @@ type
   depth_t: 0..POOL;
   slot_t: 0..POOL-1;
 
+  outcome_t: enum { PASS, SYNC, IN_ORDER, LATE, STORE, SKIP_ARRIVAL, SKIP_HELD };
+
   list_t: record
     count: depth_t;
     seq: array [slot_t] of seq_t;    -- arrival order, slot 0 is the head
+    stale: boolean;                  -- the head is a copy of a released number
   end;
 
   flow_state_t: record
@@ -69,58 +72,106 @@ begin
   return total;
 end;
 
+-- A stale head is never due.
 function has_due(f: flow_t): boolean;
 begin
   for c: channel_t do
-    if flows[f].lists[c].count > 0 & flows[f].lists[c].seq[0] = flows[f].expected then
+    if flows[f].lists[c].count > 0 & !flows[f].lists[c].stale
+       & flows[f].lists[c].seq[0] = flows[f].expected then
       return true;
     endif;
   endfor;
   return false;
 end;
 
-function has_behind(f: flow_t): boolean;
+function has_stale(f: flow_t): boolean;
+begin
+  return flows[f].lists[0].stale | flows[f].lists[1].stale;
+end;
+
+function stale_followed(f: flow_t): boolean;
+begin
+  return (flows[f].lists[0].stale & flows[f].lists[0].count > 1)
+         | (flows[f].lists[1].stale & flows[f].lists[1].count > 1);
+end;
+
+-- The arrival equals a head of its flow.
+function ties(f: flow_t; s: seq_t): boolean;
 begin
   for c: channel_t do
-    if flows[f].lists[c].count > 0 & behind(flows[f].lists[c].seq[0], flows[f].expected) then
+    if flows[f].lists[c].count > 0 & flows[f].lists[c].seq[0] = s then
       return true;
     endif;
   endfor;
   return false;
 end;
 
--- A flow takes its next arrival only once its due entries and stale copies are gone.
-function accepts(k: class_t): boolean;
+-- Lower of the two heads of a flow, by the sign of their difference.
+function lowest_channel(f: flow_t): channel_t;
+begin
+  assert flow_held(f) > 0 "lowest entry of an empty flow";
+  if flows[f].lists[0].count = 0 then
+    return 1;
+  endif;
+  if flows[f].lists[1].count > 0 & behind(flows[f].lists[1].seq[0], flows[f].lists[0].seq[0]) then
+    return 1;
+  endif;
+  return 0;
+end;
+
+-- Outcome of the head descriptor, with its flow as it is now.
+function classify(k: class_t; c: channel_t; s: seq_t): outcome_t;
+var f: flow_t;
+var lowest: boolean;
 begin
   if k = FLOWS then
-    return true;
+    return PASS;
   endif;
-  return !flows[k].enabled | (!has_due(k) & !has_behind(k));
-end;
-
--- Lowest held entry of a flow, measured from its expected number.
-function lowest_channel(f: flow_t): channel_t;
-var best: channel_t;
-var found: boolean;
-begin
-  found := false;
-  best := 0;
-  for c: channel_t do
-    if flows[f].lists[c].count > 0 then
-      if !found | distance(flows[f].lists[c].seq[0], flows[f].expected)
-                  < distance(flows[f].lists[best].seq[0], flows[f].expected) then
-        best := c;
-        found := true;
+  if !flows[k].enabled then
+    return PASS;
+  endif;
+  f := k;
+  if !flows[f].synced then
+    return SYNC;
+  elsif s = flows[f].expected & !has_due(f) then
+    return IN_ORDER;
+  elsif s = flows[f].expected | behind(s, flows[f].expected) then
+    return LATE;
+  elsif flows[f].lists[c].count > 0 & !(flows[f].lists[c].stale & flows[f].lists[c].count = 1)
+        & !ahead(s, flows[f].lists[c].seq[flows[f].lists[c].count - 1]) then
+    -- A list holding only a stale copy does not bound the arrival.
+    return LATE;
+  elsif pool_used() < POOL then
+    return STORE;
+  endif;
+  lowest := true;
+  for d: channel_t do
+    if flows[f].lists[d].count > 0 then
+      if !behind(s, flows[f].lists[d].seq[0]) then
+        lowest := false;
       endif;
     endif;
   endfor;
-  assert found "lowest entry of an empty flow";
-  return best;
+  if flow_held(f) = 0 | lowest then
+    return SKIP_ARRIVAL;
+  endif;
+  return SKIP_HELD;
+end;
+
+-- An arrival goes ahead of its flow's due entries. A skip waits for a stale copy, and an in-order
+-- arrival for a stale copy with entries behind it.
+function accepts(k: class_t; c: channel_t; s: seq_t): boolean;
+var o: outcome_t;
+begin
+  o := classify(k, c, s);
+  return !((o = SKIP_ARRIVAL | o = SKIP_HELD) & has_stale(k))
+         & !(o = IN_ORDER & stale_followed(k));
 end;
 
 procedure clear_list(f: flow_t; c: channel_t);
 begin
   flows[f].lists[c].count := 0;
+  flows[f].lists[c].stale := false;
   for i: slot_t do
     undefine flows[f].lists[c].seq[i];
   endfor;
@@ -138,6 +189,7 @@ begin
   endfor;
   undefine flows[f].lists[c].seq[n - 1];
   flows[f].lists[c].count := n - 1;
+  flows[f].lists[c].stale := false;
 end;
 
 procedure push(f: flow_t; c: channel_t; s: seq_t);
@@ -168,6 +220,63 @@ begin
   flows[f].has_released := true;
 end;
 
+-- A release from a head leaves the other list's head, if it has the same number, as a stale copy.
+procedure release_head(f: flow_t; c: channel_t; lost: seq_t);
+var s: seq_t;
+begin
+  s := flows[f].lists[c].seq[0];
+  release(f, s, lost);
+  if flows[f].lists[1 - c].count > 0 then
+    if flows[f].lists[1 - c].seq[0] = s then
+      flows[f].lists[1 - c].stale := true;
+    endif;
+  endif;
+  pop(f, c);
+end;
+
+function shifted(x: seq_t; d: seq_t): seq_t;
+begin
+  return (x + SEQ_MOD - d) % SEQ_MOD;
+end;
+
+-- Every rule compares sequence numbers only by their difference, so each synchronized flow is
+-- turned round until its expected number is 0. The number and channel of a head descriptor that
+-- will synchronize its flow or pass are never looked at, so they are set to 0.
+procedure normalize();
+var d: seq_t;
+begin
+  for f: flow_t do
+    if flows[f].synced then
+      d := flows[f].expected;
+      flows[f].expected := 0;
+      if flows[f].has_released then
+        flows[f].last_released := shifted(flows[f].last_released, d);
+      endif;
+      for c: channel_t do
+        for i: slot_t do
+          if i < flows[f].lists[c].count then
+            flows[f].lists[c].seq[i] := shifted(flows[f].lists[c].seq[i], d);
+          endif;
+        endfor;
+      endfor;
+      if head.valid then
+        if head.class = f then
+          head.seq := shifted(head.seq, d);
+        endif;
+      endif;
+    endif;
+  endfor;
+  if head.valid then
+    if head.class = FLOWS then
+      head.seq := 0;
+      head.channel := 0;
+    elsif !flows[head.class].synced then
+      head.seq := 0;
+      head.channel := 0;
+    endif;
+  endif;
+end;
+
 -- ARRIVALS
 ruleset k: class_t; c: channel_t; s: seq_t do
   rule "frame arrives"
@@ -178,87 +287,77 @@ ruleset k: class_t; c: channel_t; s: seq_t do
     head.class := k;
     head.channel := c;
     head.seq := s;
+    normalize();
   end;
 endruleset;
 
 rule "head descriptor looked at"
-  head.valid & accepts(head.class)
+  head.valid & accepts(head.class, head.channel, head.seq)
 ==>
 var f: flow_t;
 var c: channel_t;
 var s: seq_t;
 var before: 0..FLOWS*POOL;
 var low: channel_t;
-var low_seq: seq_t;
-var outcome: 0..3;                   -- released, dropped, held, still waiting
+var o: outcome_t;
+var keep: boolean;
 begin
   c := head.channel;
   s := head.seq;
   before := pool_used();
-  if head.class = FLOWS then
-    outcome := 0;
-  elsif !flows[head.class].enabled then
-    outcome := 0;
-  else
+  o := classify(head.class, c, s);
+  keep := false;
+  if o != PASS then
     f := head.class;
-    if !flows[f].synced then
-      if flow_held(f) > 0 then
-        error "unsynchronized flow holds entries";
-      endif;
-      flows[f].has_released := false;
-      release(f, s, 0);
-      outcome := 0;
-    elsif s = flows[f].expected then
-      release(f, s, 0);
-      outcome := 0;
-    elsif behind(s, flows[f].expected) then
-      outcome := 1;
-    elsif flows[f].lists[c].count > 0
-          & !ahead(s, flows[f].lists[c].seq[flows[f].lists[c].count - 1]) then
-      outcome := 1;
-    elsif pool_used() < POOL then
-      push(f, c, s);
-      outcome := 2;
-    elsif flow_held(f) = 0 then
-      -- Pool full and nothing of this flow to skip to: the arrival itself goes.
-      release(f, s, distance(s, flows[f].expected));
-      outcome := 0;
-    else
-      -- Pool full: skip to the lowest of the arrival and the flow's entries.
-      -- A held entry wins a tie, and the arrival waits to be looked at again.
-      low := lowest_channel(f);
-      low_seq := flows[f].lists[low].seq[0];
-      if distance(s, flows[f].expected) < distance(low_seq, flows[f].expected) then
-        release(f, s, distance(s, flows[f].expected));
-        outcome := 0;
-      else
-        release(f, low_seq, distance(low_seq, flows[f].expected));
-        pop(f, low);
-        outcome := 3;
-      endif;
-    endif;
   endif;
+  switch o
+  case PASS:
+  case SYNC:
+    if flow_held(f) > 0 then
+      error "unsynchronized flow holds entries";
+    endif;
+    flows[f].has_released := false;
+    release(f, s, 0);
+  case IN_ORDER:
+    release(f, s, 0);
+  case LATE:
+  case STORE:
+    push(f, c, s);
+  case SKIP_ARRIVAL:
+    -- Pool full, and the arrival is below every held entry of its flow or the flow holds nothing.
+    release(f, s, distance(s, flows[f].expected));
+  case SKIP_HELD:
+    -- Pool full: skip to the lowest held entry and store the arrival in its place. An arrival
+    -- equal to a head is not stored, and is looked at again.
+    keep := ties(f, s);
+    low := lowest_channel(f);
+    release_head(f, low, distance(flows[f].lists[low].seq[0], flows[f].expected));
+    if !keep then
+      push(f, c, s);
+    endif;
+  endswitch;
 
   -- one descriptor in, exactly one outcome
-  if outcome = 2 then
+  if o = STORE then
     assert pool_used() = before + 1 "held count wrong after store";
-  elsif outcome = 3 then
+  elsif keep then
     assert pool_used() + 1 = before "skip released no held entry";
   else
     assert pool_used() = before "held count changed without a store";
   endif;
-  if outcome != 3 then
+  if !keep then
     head.valid := false;
     undefine head.class;
     undefine head.channel;
     undefine head.seq;
   endif;
+  normalize();
 end;
 
 -- DRAIN
 ruleset f: flow_t do
   rule "release due entry"
-    flows[f].synced & has_due(f) & !has_behind(f)
+    flows[f].synced & has_due(f) & !has_stale(f)
   ==>
   var c: channel_t;
   begin
@@ -267,25 +366,23 @@ ruleset f: flow_t do
     else
       c := 1;
     endif;
-    release(f, flows[f].lists[c].seq[0], 0);
-    pop(f, c);
+    release_head(f, c, 0);
+    normalize();
   end;
 
-  -- The copy of a released number on the other channel.
+  -- The copy of a released number on the other channel. In-order arrivals can pass it while it
+  -- is alone in its list, so its number is not checked.
   ruleset c: channel_t do
-    rule "drop behind entry"
-      flows[f].lists[c].count > 0 & behind(flows[f].lists[c].seq[0], flows[f].expected)
+    rule "drop stale copy"
+      flows[f].lists[c].stale
     ==>
     begin
-      if flows[f].lists[c].seq[0] != (flows[f].expected + SEQ_MOD - 1) % SEQ_MOD then
-        error "held entry more than one behind";
-      endif;
       pop(f, c);
     end;
   endruleset;
 
   rule "gap timer expiry"
-    flow_held(f) > 0 & !has_due(f) & !has_behind(f)
+    flow_held(f) > 0 & !has_due(f) & !has_stale(f)
   ==>
   var low: channel_t;
   var low_seq: seq_t;
@@ -300,8 +397,8 @@ ruleset f: flow_t do
     endfor;
     low := lowest_channel(f);
     low_seq := flows[f].lists[low].seq[0];
-    release(f, low_seq, distance(low_seq, flows[f].expected));
-    pop(f, low);
+    release_head(f, low, distance(low_seq, flows[f].expected));
+    normalize();
   end;
 
   -- A write while the flow holds entries is refused, so only an idle flow is written.
@@ -314,6 +411,7 @@ ruleset f: flow_t do
     undefine flows[f].expected;
     undefine flows[f].last_released;
     flows[f].has_released := false;
+    normalize();
   end;
 endruleset;
 
@@ -343,13 +441,15 @@ invariant "pool never over capacity"
 invariant "only synchronized flows hold entries"
   forall f: flow_t do flow_held(f) > 0 -> flows[f].synced endforall;
 
+-- A stale head is left out, because in-order arrivals can pass it.
 invariant "lists sorted and ahead of the expected number"
   forall f: flow_t do forall c: channel_t do forall i: slot_t do
-    (i < flows[f].lists[c].count ->
+    (i < flows[f].lists[c].count & !(i = 0 & flows[f].lists[c].stale) ->
        (ahead(flows[f].lists[c].seq[i], flows[f].expected)
-        | flows[f].lists[c].seq[i] = flows[f].expected
-        | (i = 0 & flows[f].lists[c].seq[i] = (flows[f].expected + SEQ_MOD - 1) % SEQ_MOD)))
-    & (i > 0 & i < flows[f].lists[c].count ->
+        | flows[f].lists[c].seq[i] = flows[f].expected))
+    & (i > 1 & i < flows[f].lists[c].count ->
+       ahead(flows[f].lists[c].seq[i], flows[f].lists[c].seq[i - 1]))
+    & (i = 1 & i < flows[f].lists[c].count & !flows[f].lists[c].stale ->
        ahead(flows[f].lists[c].seq[i], flows[f].lists[c].seq[i - 1]))
   endforall endforall endforall;
 
@@ -360,3 +460,15 @@ invariant "expected number follows the last release"
 
 liveness "the pool can always drain"
   pool_used() = 0;
+
+-- REACH
+cover "tied arrival left for another look"
+  head.valid & head.class != FLOWS & accepts(head.class, head.channel, head.seq)
+  & classify(head.class, head.channel, head.seq) = SKIP_HELD & ties(head.class, head.seq);
+
+cover "in-order arrival passes a stale copy"
+  head.valid & head.class != FLOWS & accepts(head.class, head.channel, head.seq)
+  & classify(head.class, head.channel, head.seq) = IN_ORDER & has_stale(head.class);
+
+cover "stale copy with an entry behind it"
+  exists f: flow_t do stale_followed(f) endexists;

@@ -3,7 +3,7 @@
 const
   FLOWS: 2;
   CHANNELS: 2;
-  POOL: 3;
+  POOL: 2;                           -- fills within the search bound
   SEQ_MOD: 8;
   HALF: 4;
   FIFO_DEPTH: 1;
@@ -42,6 +42,7 @@ type
   list_t: record
     nonempty: boolean;
     known: boolean;                  -- head register loaded
+    stale: boolean;                  -- head is a copy of a released number
     head: entry_t;
     tail: entry_t;
     head_word: word_t;
@@ -59,9 +60,10 @@ type
 
   flags_t: record                    -- registered copy, one cycle old
     due: array [channel_t] of boolean;
-    behind: array [channel_t] of boolean;
     known: boolean;                  -- every nonempty list has its head loaded
     expire: boolean;
+    low: channel_t;                  -- list of the lower head
+    same: boolean;                   -- both heads hold the same number
   end;
 
   state_t: record
@@ -69,9 +71,11 @@ type
     fifo_count: fifo_count_t;
 
     arrival_valid: boolean;          -- classified FIFO head
+    arrival_ready: boolean;          -- arrival flags belong to this arrival
     arrival: descriptor_t;
     arrival_sequenced: boolean;
     arrival_flow: flow_t;
+    head_hot: 0..FLOWS;              -- flow of the FIFO head a cycle ago, FLOWS for none
 
     flags: array [flow_t] of flags_t;
 
@@ -80,6 +84,9 @@ type
     execute_flow: flow_t;
     execute_channel: channel_t;
     execute_arrival: descriptor_t;
+    execute_same: boolean;
+    execute_append: boolean;
+    execute_keep: boolean;           -- a skip that leaves the arrival for another look
     last_valid: boolean;             -- flow executed in the previous cycle
     last_flow: flow_t;
 
@@ -87,6 +94,11 @@ type
     refill_flow: flow_t;
     refill_channel: channel_t;
     refill_word: word_t;
+
+    late_valid: boolean;             -- RAM write of an entry appended by a skip of a held entry
+    late_flow: flow_t;
+    late_entry: entry_t;
+    late_word: word_t;
 
     flows: array [flow_t] of flow_state_t;
     next: array [entry_t] of entry_t;
@@ -120,12 +132,12 @@ begin
   return distance(a, b) >= HALF;
 end;
 
-function holds(st: state_t; f: flow_t): boolean;
+function holds(var st: state_t; f: flow_t): boolean;
 begin
   return st.flows[f].lists[0].nonempty | st.flows[f].lists[1].nonempty;
 end;
 
-function held_total(st: state_t): 0..POOL;
+function held_total(var st: state_t): 0..POOL;
 begin
   return POOL - st.free_count;
 end;
@@ -136,13 +148,20 @@ begin
          | op = SKIP_ARRIVAL | op = SKIP_HELD;
 end;
 
-function pops(op: operation_t): boolean;
+-- A skip of a held entry gives the popped entry to the arrival, so it frees nothing, unless the
+-- arrival ties with a head and stays in its register.
+function execute_frees(var st: state_t): boolean;
+var op: operation_t;
 begin
-  return op = DUE | op = BEHIND | op = EXPIRE | op = SKIP_HELD;
+  if !st.execute_valid then
+    return false;
+  endif;
+  op := st.execute_op;
+  return op = DUE | op = BEHIND | op = EXPIRE | (op = SKIP_HELD & st.execute_keep);
 end;
 
 -- The operation restarts the gap timer of its flow.
-function restarts(st: state_t; f: flow_t): boolean;
+function restarts(var st: state_t; f: flow_t): boolean;
 var op: operation_t;
 begin
   op := st.execute_op;
@@ -151,21 +170,26 @@ begin
 end;
 
 -- The operation takes the descriptor out of the arrival register.
-function consumes(op: operation_t): boolean;
+function consumes(op: operation_t; keep: boolean): boolean;
 begin
-  return op = UNSEQUENCED | op = SYNC | op = IN_ORDER | op = LATE | op = STORE | op = SKIP_ARRIVAL;
+  return op = UNSEQUENCED | op = SYNC | op = IN_ORDER | op = LATE | op = STORE | op = SKIP_ARRIVAL
+         | (op = SKIP_HELD & !keep);
 end;
 
-function busy(st: state_t; f: flow_t): boolean;
+function execute_takes(var st: state_t): boolean;
+begin
+  return st.execute_valid & consumes(st.execute_op, st.execute_op = SKIP_HELD & st.execute_keep);
+end;
+
+function busy(var st: state_t; f: flow_t): boolean;
 begin
   return holds(st, f)
          | (st.arrival_valid & st.arrival_sequenced & st.arrival_flow = f)
-         | (st.execute_valid & st.execute_flow = f & consumes(st.execute_op)
-            & st.execute_op != UNSEQUENCED);
+         | (execute_takes(st) & st.execute_flow = f & st.execute_op != UNSEQUENCED);
 end;
 
--- Lowest held head of a flow, from its expected number.
-function lowest_channel(st: state_t; f: flow_t): channel_t;
+-- Lower of the two heads of a flow, by the sign of their difference.
+function lowest_channel(var st: state_t; f: flow_t): channel_t;
 begin
   if !st.flows[f].lists[0].nonempty then
     return 1;
@@ -173,27 +197,61 @@ begin
   if !st.flows[f].lists[1].nonempty then
     return 0;
   endif;
-  if distance(st.flows[f].lists[1].head_word.seq, st.flows[f].expected)
-     < distance(st.flows[f].lists[0].head_word.seq, st.flows[f].expected) then
+  if behind(st.flows[f].lists[1].head_word.seq, st.flows[f].lists[0].head_word.seq) then
     return 1;
   endif;
   return 0;
 end;
 
-function flags_of(st: state_t; f: flow_t): flags_t;
+function stale_any(var st: state_t; f: flow_t): boolean;
+begin
+  return st.flows[f].lists[0].stale | st.flows[f].lists[1].stale;
+end;
+
+-- The list holds a stale copy and nothing else.
+function stale_only(var st: state_t; f: flow_t; c: channel_t): boolean;
+begin
+  return st.flows[f].lists[c].stale & st.flows[f].lists[c].head = st.flows[f].lists[c].tail;
+end;
+
+function stale_followed(var st: state_t; f: flow_t): boolean;
+begin
+  return (st.flows[f].lists[0].stale & !stale_only(st, f, 0))
+         | (st.flows[f].lists[1].stale & !stale_only(st, f, 1));
+end;
+
+-- A head refilled in this cycle is taken from the RAM output.
+function flags_of(var st: state_t; f: flow_t): flags_t;
 var r: flags_t;
-var l: list_t;
+var nonempty: array [channel_t] of boolean;
+var known: array [channel_t] of boolean;
+var seq: array [channel_t] of seq_t;
 begin
   r.known := true;
   for c: channel_t do
-    l := st.flows[f].lists[c];
-    r.due[c] := l.nonempty & l.known & l.head_word.seq = st.flows[f].expected;
-    r.behind[c] := l.nonempty & l.known & behind(l.head_word.seq, st.flows[f].expected);
-    if l.nonempty & !l.known then
+    nonempty[c] := st.flows[f].lists[c].nonempty;
+    known[c] := st.flows[f].lists[c].known;
+    if known[c] then
+      seq[c] := st.flows[f].lists[c].head_word.seq;
+    endif;
+    if st.refill_valid then
+      if st.refill_flow = f & st.refill_channel = c then
+        known[c] := true;
+        seq[c] := st.refill_word.seq;
+      endif;
+    endif;
+    r.due[c] := nonempty[c] & known[c] & !st.flows[f].lists[c].stale & seq[c] = st.flows[f].expected;
+    if nonempty[c] & !known[c] then
       r.known := false;
     endif;
   endfor;
   r.expire := holds(st, f) & st.flows[f].expired;
+  r.low := 0;
+  r.same := false;
+  if r.known then
+    r.low := (nonempty[1] & (!nonempty[0] | behind(seq[1], seq[0]))) ? 1 : 0;
+    r.same := nonempty[0] & nonempty[1] & seq[0] = seq[1];
+  endif;
   return r;
 end;
 
@@ -213,8 +271,9 @@ begin
   s.has_released[f] := true;
 end;
 
--- Take the head of a list: free its entry and start the read of the next one.
-procedure pop(f: flow_t; c: channel_t; var freed: 0..1);
+-- Take the head of a list and start the read of the next one. The entry goes to the free list,
+-- or stays out of it when a skip of a held entry stores the arrival in it.
+procedure pop(f: flow_t; c: channel_t; reuse: boolean);
 var h: entry_t;
 var n: entry_t;
 begin
@@ -227,6 +286,7 @@ begin
     s.flows[f].lists[c].known := false;
     undefine s.flows[f].lists[c].head_word;
     assert !s.refill_valid "two reads in one cycle";
+    assert !isundefined(s.ram[n].seq) "read of an entry not yet written";
     s.refill_valid := true;
     s.refill_flow := f;
     s.refill_channel := c;
@@ -239,16 +299,63 @@ begin
     undefine s.flows[f].lists[c].head_word;
     undefine s.flows[f].lists[c].tail_seq;
   endif;
-  if s.free_count > 0 then
-    s.next[h] := s.free_head;
-  else
+  s.flows[f].lists[c].stale := false;
+  if reuse then
     undefine s.next[h];
+  else
+    if s.free_count > 0 then
+      s.next[h] := s.free_head;
+    else
+      undefine s.next[h];
+    endif;
+    s.free_head := h;
+    s.free_count := s.free_count + 1;
   endif;
-  s.free_head := h;
-  s.free_count := s.free_count + 1;
   undefine s.ram[h];
   undefine s.owner_seq[h];
-  freed := 1;
+end;
+
+-- Put an arrival in entry e, as the head of an empty list or behind the tail. The RAM write of
+-- an appended entry waits a cycle when late is set.
+procedure place(f: flow_t; a: descriptor_t; e: entry_t; append: boolean; late: boolean);
+begin
+  assert isundefined(s.owner_seq[e]) "store into an occupied entry";
+  assert append = s.flows[f].lists[a.channel].nonempty "append flag does not match the list";
+  s.owner_seq[e] := a.seq;
+  if !append then
+    s.flows[f].lists[a.channel].nonempty := true;
+    s.flows[f].lists[a.channel].known := true;
+    s.flows[f].lists[a.channel].head := e;
+    s.flows[f].lists[a.channel].head_word.channel := a.channel;
+    s.flows[f].lists[a.channel].head_word.seq := a.seq;
+  else
+    -- A lone stale copy may lie any distance behind, because in-order arrivals pass it.
+    assert stale_only(s, f, a.channel) | ahead(a.seq, s.flows[f].lists[a.channel].tail_seq)
+           "list out of order";
+    s.next[s.flows[f].lists[a.channel].tail] := e;
+    if late then
+      s.late_valid := true;
+      s.late_flow := f;
+      s.late_entry := e;
+      s.late_word.channel := a.channel;
+      s.late_word.seq := a.seq;
+    else
+      s.ram[e].channel := a.channel;
+      s.ram[e].seq := a.seq;
+    endif;
+  endif;
+  s.flows[f].lists[a.channel].tail := e;
+  s.flows[f].lists[a.channel].tail_seq := a.seq;
+end;
+
+-- A release from a head leaves the other list's head, if it has the same number, as a copy.
+procedure mark_copy(f: flow_t; c: channel_t; seq: seq_t; same: boolean);
+begin
+  if same then
+    assert s.flows[f].lists[1 - c].nonempty & s.flows[f].lists[1 - c].known
+           & s.flows[f].lists[1 - c].head_word.seq = seq "copy flag on another number";
+    s.flows[f].lists[1 - c].stale := true;
+  endif;
 end;
 
 procedure restart_timer(f: flow_t);
@@ -258,7 +365,7 @@ begin
 end;
 
 -- Every entry is on exactly one list or on the free list.
-function ownership_ok(st: state_t): boolean;
+function ownership_ok(var st: state_t): boolean;
 var seen: array [entry_t] of 0..2;
 var e: entry_t;
 var steps: 0..POOL+1;
@@ -310,6 +417,54 @@ begin
   return true;
 end;
 
+-- Every held number but a stale head is the expected number or ahead of it, and each list rises
+-- from the entry after a stale head to its tail.
+function order_ok(var st: state_t): boolean;
+var e: entry_t;
+var done: boolean;
+var checked: boolean;                -- previous entry is not a stale head
+var previous: seq_t;
+begin
+  for f: flow_t do
+    for c: channel_t do
+      if st.flows[f].lists[c].nonempty then
+        e := st.flows[f].lists[c].head;
+        done := false;
+        checked := false;
+        if st.flows[f].lists[c].stale then
+          previous := st.owner_seq[e];
+          done := e = st.flows[f].lists[c].tail;
+          if !done then
+            e := st.next[e];
+          endif;
+        endif;
+        for k: 1..POOL do
+          if !done then
+            if !ahead(st.owner_seq[e], st.flows[f].expected)
+               & st.owner_seq[e] != st.flows[f].expected then
+              return false;
+            endif;
+            if checked & !ahead(st.owner_seq[e], previous) then
+              return false;
+            endif;
+            checked := true;
+            previous := st.owner_seq[e];
+            if e = st.flows[f].lists[c].tail then
+              done := true;
+            else
+              e := st.next[e];
+            endif;
+          endif;
+        endfor;
+        if previous != st.flows[f].lists[c].tail_seq then
+          return false;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  return true;
+end;
+
 function shifted(x: seq_t; d: seq_t): seq_t;
 begin
   return (x + SEQ_MOD - d) % SEQ_MOD;
@@ -357,6 +512,11 @@ begin
       s.refill_word.seq := shifted(s.refill_word.seq, d);
     endif;
   endif;
+  if s.late_valid then
+    if s.late_flow = f then
+      s.late_word.seq := shifted(s.late_word.seq, d);
+    endif;
+  endif;
   for c: channel_t do
     if s.flows[f].lists[c].nonempty then
       if s.flows[f].lists[c].known then
@@ -380,39 +540,62 @@ begin
   endfor;
 end;
 
-function drained(st: state_t): boolean;
+function locked(var st: state_t; f: flow_t): boolean;
+begin
+  return (st.execute_valid & st.execute_flow = f & st.execute_op != UNSEQUENCED)
+         | (st.last_valid & st.last_flow = f);
+end;
+
+-- The flow can be picked for a drain in the cycle that starts with this state.
+function may_drain(var st: state_t; f: flow_t): boolean;
+begin
+  return !locked(st, f) & st.flags[f].known
+         & (stale_any(st, f) | st.flags[f].due[0] | st.flags[f].due[1] | st.flags[f].expire);
+end;
+
+function drained(var st: state_t): boolean;
 begin
   return st.fifo_count = 0 & !st.arrival_valid & !st.execute_valid & st.free_count = POOL;
 end;
 
 -- CLOCK
--- arrive: 0 none, 1 frame; write: FLOWS none, else the flow the register block writes.
+-- arrive: 0 none, 1 frame; write: FLOWS none, else the flow the register block writes; old_head:
+-- flow of the word left in the head slot of an empty FIFO, FLOWS for none.
 -- Prescaler ticks and table writes come only in cycles without an arrival, which they do not
--- interact with, to keep the number of rules down. Arrivals carry the expected number, one or
--- two ahead of it or one behind it (the model turns each flow so that the expected number is 0).
--- Flow 1 arrives on channel 0 only and never behind. It shares the pool and the
--- pipeline with flow 0, which carries the duplicates and skips between channels.
+-- interact with, to keep the number of rules down. Arrivals carry the expected number, one to
+-- three ahead of it or one behind it (the model turns each flow so that the expected number is 0).
+-- Three ahead lets the arrival after a skip be ahead of the new expected number.
+-- Flow 1 arrives on channel 0 only, never behind and at most two ahead. It shares the pool and
+-- the pipeline with flow 0, which carries the duplicates and skips between channels.
 procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
-                ready: boolean; tick: boolean; write: 0..FLOWS);
+                ready: boolean; tick: boolean; write: 0..FLOWS; old_head: 0..FLOWS);
   var p: state_t;
   var lock: array [flow_t] of boolean;
   var execute_release: 0..1;
-  var execute_frees: 0..1;
+  var frees: 0..1;
   var execute_allocates: 0..1;
   var out_space: boolean;
   var pool_space: boolean;
+  var load: boolean;
+  var blocked: array [flow_t] of boolean;
+  var hold: boolean;
   var picked: boolean;
+  var taken: boolean;
   var op: operation_t;
   var op_flow: flow_t;
   var op_channel: channel_t;
+  var op_same: boolean;
+  var op_append: boolean;
+  var op_keep: boolean;
   var fl: flags_t;
   var f: flow_t;
   var c: channel_t;
   var a: descriptor_t;
   var low: channel_t;
+  var lowest: boolean;
   var e: entry_t;
   var w: word_t;
-  var freed: 0..1;
+  var ram_uses: 0..3;
   var tokens_before: 0..FIFO_DEPTH+2+POOL;
   var tokens_after: 0..FIFO_DEPTH+2+POOL;
   var accepted: 0..1;
@@ -424,54 +607,44 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
     undefine s.refill_flow;
     undefine s.refill_channel;
     undefine s.refill_word;
+    s.late_valid := false;
+    undefine s.late_flow;
+    undefine s.late_entry;
+    undefine s.late_word;
     accepted := 0;
     gone := 0;
-    freed := 0;
+    ram_uses := 0;
     tokens_before := p.fifo_count + (p.arrival_valid ? 1 : 0) + held_total(p)
-                     + ((p.execute_valid & consumes(p.execute_op)) ? 1 : 0);
+                     + (execute_takes(p) ? 1 : 0);
 
     -- PICK (from the flags and the arrival register, for the next cycle)
     for g: flow_t do
-      lock[g] := (p.execute_valid & p.execute_flow = g & p.execute_op != UNSEQUENCED)
-                 | (p.last_valid & p.last_flow = g);
+      lock[g] := locked(p, g);
     endfor;
     execute_release := (p.execute_valid & releases(p.execute_op)) ? 1 : 0;
-    execute_frees := (p.execute_valid & pops(p.execute_op)) ? 1 : 0;
+    frees := execute_frees(p) ? 1 : 0;
     execute_allocates := (p.execute_valid & p.execute_op = STORE) ? 1 : 0;
     out_space := p.out_count + execute_release < OUT_DEPTH;
-    pool_space := p.free_count + execute_frees > execute_allocates;
+    pool_space := p.free_count + frees > execute_allocates;
 
-    picked := false;
+    -- A drain would lock the flow of the arrival being loaded, or loaded a cycle ago. The flow
+    -- of the arrival being loaded is that of the FIFO head a cycle ago.
+    load := !p.arrival_valid & p.fifo_count > 0;
     for g: flow_t do
-      fl := p.flags[g];
-      if !picked & !lock[g] then
-        for k: channel_t do
-          if !picked & fl.behind[k] then
-            picked := true;
-            op := BEHIND;
-            op_flow := g;
-            op_channel := k;
-          endif;
-        endfor;
-        for k: channel_t do
-          if !picked & !fl.behind[0] & !fl.behind[1] & fl.due[k] & out_space then
-            picked := true;
-            op := DUE;
-            op_flow := g;
-            op_channel := k;
-          endif;
-        endfor;
-        if !picked & fl.expire & fl.known & !fl.behind[0] & !fl.behind[1] & !fl.due[0] & !fl.due[1]
-           & out_space then
-          picked := true;
-          op := EXPIRE;
-          op_flow := g;
-          op_channel := lowest_channel(p, g);
-        endif;
-      endif;
+      blocked[g] := (p.arrival_valid & !p.arrival_ready & p.arrival_sequenced & p.arrival_flow = g)
+                    | (load & p.head_hot = g);
     endfor;
 
-    if !picked & p.arrival_valid then
+    -- Nothing is picked while a skip of a held entry that appends executes, so its RAM write
+    -- has the next cycle to itself.
+    hold := p.execute_valid & p.execute_op = SKIP_HELD & !p.execute_keep & p.execute_append;
+
+    -- arrival first
+    picked := false;
+    op_same := false;
+    op_append := false;
+    op_keep := false;
+    if !hold & p.arrival_valid then
       a := p.arrival;
       if !p.arrival_sequenced then
         if out_space then
@@ -482,37 +655,91 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
       else
         f := p.arrival_flow;
         fl := p.flags[f];
-        if !lock[f] & fl.known & !fl.behind[0] & !fl.behind[1] & !fl.due[0] & !fl.due[1] then
+        -- The arrival flags are registered a cycle after the load, so an arrival takes three cycles.
+        if p.arrival_ready & !lock[f] & fl.known then
           op_flow := f;
+          op_same := fl.same;
           if p.flows[f].unsync then
             op := SYNC;
-          elsif a.seq = p.flows[f].expected then
+          elsif a.seq = p.flows[f].expected & !fl.due[0] & !fl.due[1] then
             op := IN_ORDER;
-          elsif behind(a.seq, p.flows[f].expected) then
+          elsif a.seq = p.flows[f].expected | behind(a.seq, p.flows[f].expected) then
             op := LATE;
-          elsif p.flows[f].lists[a.channel].nonempty
+          elsif p.flows[f].lists[a.channel].nonempty & !stale_only(p, f, a.channel)
                 & !ahead(a.seq, p.flows[f].lists[a.channel].tail_seq) then
             op := LATE;
           elsif pool_space then
             op := STORE;
-          elsif !holds(p, f) then
-            op := SKIP_ARRIVAL;
+            op_append := p.flows[f].lists[a.channel].nonempty;
           else
-            low := lowest_channel(p, f);
-            if distance(a.seq, p.flows[f].expected)
-               < distance(p.flows[f].lists[low].head_word.seq, p.flows[f].expected) then
+            lowest := true;
+            for k: channel_t do
+              if p.flows[f].lists[k].nonempty then
+                if !behind(a.seq, p.flows[f].lists[k].head_word.seq) then
+                  lowest := false;
+                endif;
+                if a.seq = p.flows[f].lists[k].head_word.seq then
+                  op_keep := true;
+                endif;
+              endif;
+            endfor;
+            if !holds(p, f) | lowest then
               op := SKIP_ARRIVAL;
+              op_keep := false;
             else
               op := SKIP_HELD;
-              op_channel := low;
+              op_channel := fl.low;
+              op_append := p.flows[f].lists[a.channel].nonempty
+                           & !(fl.low = a.channel
+                               & p.flows[f].lists[a.channel].head = p.flows[f].lists[a.channel].tail);
             endif;
           endif;
-          picked := !releases(op) | out_space;
+          -- A skip waits for a stale copy, which would count as the lowest head, and an in-order
+          -- arrival for a stale copy with entries behind it, one of which may be the expected number.
+          if !(stale_any(p, f) & (op = SKIP_ARRIVAL | op = SKIP_HELD))
+             & !(stale_followed(p, f) & op = IN_ORDER) then
+            picked := !releases(op) | out_space;
+          endif;
         endif;
       endif;
     endif;
+    if !picked then
+      op_keep := false;
+    endif;
+
+    -- then the drains, a stale copy first
+    for g: flow_t do
+      fl := p.flags[g];
+      if !hold & !picked & !lock[g] & !blocked[g] & fl.known then
+        if stale_any(p, g) then
+          picked := true;
+          op := BEHIND;
+          op_flow := g;
+          op_channel := p.flows[g].lists[0].stale ? 0 : 1;
+        elsif (fl.due[0] | fl.due[1]) & out_space then
+          picked := true;
+          op := DUE;
+          op_flow := g;
+          op_channel := fl.due[0] ? 0 : 1;
+        elsif fl.expire & out_space then
+          picked := true;
+          op := EXPIRE;
+          op_flow := g;
+          op_channel := fl.low;
+        endif;
+        if picked then
+          op_same := fl.same;
+        endif;
+      endif;
+    endfor;
+    taken := picked & consumes(op, op_keep);
 
     -- EXECUTE
+    if p.late_valid then
+      assert s.owner_seq[p.late_entry] = p.late_word.seq "late write to another entry";
+      s.ram[p.late_entry] := p.late_word;
+      ram_uses := ram_uses + 1;
+    endif;
     if p.execute_valid then
       f := p.execute_flow;
       switch p.execute_op
@@ -523,23 +750,46 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
         assert w.channel = c "head register from the wrong channel";
         check_release(f, w.seq, 0, false);
         s.flows[f].expected := (w.seq + 1) % SEQ_MOD;
-        pop(f, c, freed);
+        mark_copy(f, c, w.seq, p.execute_same);
+        pop(f, c, false);
         restart_timer(f);
         gone := gone + 1;
       case BEHIND:
         c := p.execute_channel;
+        assert s.flows[f].lists[c].stale "dropped head is not a copy";
         assert behind(s.flows[f].lists[c].head_word.seq, s.flows[f].expected) "dropped head is not behind";
-        pop(f, c, freed);
+        pop(f, c, false);
         gone := gone + 1;
       case EXPIRE, SKIP_HELD:
         low := lowest_channel(s, f);
         assert low = p.execute_channel "lowest head moved after the pick";
         w := s.flows[f].lists[low].head_word;
         assert w.channel = low "head register from the wrong channel";
-        assert ahead(w.seq, s.flows[f].expected) "skip to an entry that is not ahead";
+        if p.execute_op = EXPIRE then
+          assert ahead(w.seq, s.flows[f].expected) "skip to an entry that is not ahead";
+        else
+          -- A due head can be the lowest, for a skip of nothing.
+          assert !behind(w.seq, s.flows[f].expected) "skip to an entry that is behind";
+        endif;
+        if p.execute_op = SKIP_HELD & p.execute_keep then
+          assert p.arrival_valid & p.arrival_flow = f
+                 & exists k: channel_t do
+                     s.flows[f].lists[k].nonempty & s.flows[f].lists[k].head_word.seq = p.arrival.seq
+                   endexists "kept arrival equals no head";
+        endif;
         check_release(f, w.seq, distance(w.seq, s.flows[f].expected), false);
         s.flows[f].expected := (w.seq + 1) % SEQ_MOD;
-        pop(f, low, freed);
+        mark_copy(f, low, w.seq, p.execute_same);
+        if p.execute_op = EXPIRE | p.execute_keep then
+          pop(f, low, false);
+        else
+          e := s.flows[f].lists[low].head;
+          pop(f, low, true);
+          a := p.execute_arrival;
+          -- The arrival can be the new expected number, a due head.
+          assert !behind(a.seq, s.flows[f].expected) "stored entry is behind";
+          place(f, a, e, p.execute_append, true);
+        endif;
         restart_timer(f);
         gone := gone + 1;
       case UNSEQUENCED:
@@ -573,7 +823,6 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
         assert s.free_count > 0 "store into a full pool";
         assert ahead(a.seq, s.flows[f].expected) "stored entry is not ahead";
         e := s.free_head;
-        assert isundefined(s.owner_seq[e]) "store into an occupied entry";
         if s.free_count > 1 then
           s.free_head := s.next[e];
         else
@@ -581,26 +830,24 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
         endif;
         s.free_count := s.free_count - 1;
         undefine s.next[e];
-        s.owner_seq[e] := a.seq;
         if !holds(s, f) then
           restart_timer(f);
         endif;
-        if !s.flows[f].lists[a.channel].nonempty then
-          s.flows[f].lists[a.channel].nonempty := true;
-          s.flows[f].lists[a.channel].known := true;
-          s.flows[f].lists[a.channel].head := e;
-          s.flows[f].lists[a.channel].head_word.channel := a.channel;
-          s.flows[f].lists[a.channel].head_word.seq := a.seq;
-        else
-          assert ahead(a.seq, s.flows[f].lists[a.channel].tail_seq) "list out of order";
-          s.next[s.flows[f].lists[a.channel].tail] := e;
-          s.ram[e].channel := a.channel;
-          s.ram[e].seq := a.seq;
+        place(f, a, e, p.execute_append, false);
+        if p.execute_append then
+          ram_uses := ram_uses + 1;
         endif;
-        s.flows[f].lists[a.channel].tail := e;
-        s.flows[f].lists[a.channel].tail_seq := a.seq;
       endswitch;
+
+      -- Checked here too, because the drain check rule runs cycles without the invariants.
+      if releases(p.execute_op) & p.execute_op != UNSEQUENCED then
+        assert order_ok(s) "release moves E past a held entry";
+      endif;
     endif;
+    if s.refill_valid then
+      ram_uses := ram_uses + 1;
+    endif;
+    assert ram_uses <= 1 "two RAM accesses in one cycle";
 
     -- REFILL (read data of the previous cycle into the head register)
     if p.refill_valid then
@@ -627,7 +874,8 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
     endfor;
 
     -- PIPELINE REGISTERS
-    if picked & consumes(op) then
+    s.arrival_ready := p.arrival_valid & !taken;
+    if taken then
       s.arrival_valid := false;
       undefine s.arrival;
       undefine s.arrival_sequenced;
@@ -648,21 +896,45 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
       else
         undefine s.execute_channel;
       endif;
-      if consumes(op) then
+      if taken then
         s.execute_arrival := p.arrival;
       else
         undefine s.execute_arrival;
+      endif;
+      if op = DUE | op = SKIP_HELD | op = EXPIRE then
+        s.execute_same := op_same;
+      else
+        undefine s.execute_same;
+      endif;
+      if op = STORE | (op = SKIP_HELD & !op_keep) then
+        s.execute_append := op_append;
+      else
+        undefine s.execute_append;
+      endif;
+      if op = SKIP_HELD then
+        s.execute_keep := op_keep;
+      else
+        undefine s.execute_keep;
       endif;
     else
       undefine s.execute_op;
       undefine s.execute_flow;
       undefine s.execute_channel;
       undefine s.execute_arrival;
+      undefine s.execute_same;
+      undefine s.execute_append;
+      undefine s.execute_keep;
+    endif;
+
+    -- The RAM write of a skip of a held entry takes the execute word a cycle later.
+    if hold then
+      assert !taken "arrival taken over a word still to be written";
     endif;
 
     -- FIFO head to the arrival register through the flow table
-    if !p.arrival_valid & p.fifo_count > 0 then
+    if load then
       s.arrival_valid := true;
+      s.arrival_ready := false;
       s.arrival := p.fifo[0];
       if p.flows[p.fifo[0].sid].enabled then
         s.arrival_sequenced := true;
@@ -690,6 +962,18 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
       accepted := 1;
     endif;
 
+    -- FIFO head flow, kept only for a load in the next cycle. The head slot of an empty FIFO
+    -- holds an old word, whose flow is any one or none.
+    if !s.arrival_valid & s.fifo_count > 0 then
+      if p.fifo_count > 0 then
+        s.head_hot := p.flows[p.fifo[0].sid].enabled ? p.fifo[0].sid : FLOWS;
+      else
+        s.head_hot := old_head;
+      endif;
+    else
+      undefine s.head_hot;
+    endif;
+
     -- OUTPUT
     if ready & p.out_count > 0 then
       s.out_count := s.out_count - 1;
@@ -713,19 +997,45 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
     endif;
 
     -- FLAGS
+    -- The flags of a flow locked in the next cycle are not looked at, and the RAM word of a
+    -- loaded head is not read again, so both are cleared to merge states.
     for g: flow_t do
-      s.flags[g] := flags_of(p, g);
+      if locked(s, g) then
+        s.flags[g].due[0] := false;
+        s.flags[g].due[1] := false;
+        s.flags[g].known := true;
+        s.flags[g].expire := false;
+        s.flags[g].low := 0;
+        s.flags[g].same := false;
+      else
+        s.flags[g] := flags_of(p, g);
+      endif;
+      for c: channel_t do
+        if s.flows[g].lists[c].nonempty & s.flows[g].lists[c].known then
+          undefine s.ram[s.flows[g].lists[c].head];
+        endif;
+      endfor;
     endfor;
 
     for g: flow_t do
       normalize(g);
     endfor;
 
+    -- The FIFO head flow only holds back a drain.
+    if !isundefined(s.head_hot) then
+      if s.head_hot != FLOWS then
+        if !may_drain(s, s.head_hot) then
+          s.head_hot := FLOWS;
+        endif;
+      endif;
+    endif;
+
     -- Nothing looks at the number or channel of an unsequenced descriptor once it is classified.
     if s.arrival_valid then
       if !s.arrival_sequenced then
         s.arrival.seq := 0;
         s.arrival.channel := 0;
+        s.arrival_ready := false;
       endif;
     endif;
     if s.execute_valid then
@@ -737,18 +1047,31 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
 
     -- every descriptor accounted for
     tokens_after := s.fifo_count + (s.arrival_valid ? 1 : 0) + held_total(s)
-                    + ((s.execute_valid & consumes(s.execute_op)) ? 1 : 0);
+                    + (execute_takes(s) ? 1 : 0);
     assert tokens_after + gone = tokens_before + accepted "descriptor lost or made up";
 end;
 
-ruleset arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
-        ready: boolean; tick: boolean; write: 0..FLOWS do
-  rule "cycle"
-    (arrive = 1 & !tick & write = FLOWS & (seq <= 2 | seq = 7) & (sid = 0 | (channel = 0 & seq <= 2)))
-    | (arrive = 0 & sid = 0 & channel = 0 & seq = 0)
+-- A frame arrives. An old head word is left in an empty FIFO, and only the flow of one that holds
+-- entries can have a drain to hold back.
+ruleset sid: sid_t; channel: channel_t; seq: seq_t; ready: boolean; old_head: 0..FLOWS do
+  rule "frame arrives"
+    (seq <= 3 | seq = 7) & (sid = 0 | (channel = 0 & seq <= 2))
+    & s.fifo_count < FIFO_DEPTH & (!ready | s.out_count > 0)
+    & (old_head = FLOWS | (s.fifo_count = 0 & holds(s, old_head)))
   ==>
   begin
-    cycle(arrive, sid, channel, seq, ready, tick, write);
+    cycle(1, sid, channel, seq, ready, false, FLOWS, old_head);
+  end;
+endruleset;
+
+-- A cycle without a frame. Inputs that cannot change the state are left out.
+ruleset ready: boolean; tick: boolean; write: 0..FLOWS do
+  rule "no frame"
+    (!ready | s.out_count > 0) & (!tick | exists f: flow_t do holds(s, f) endexists)
+    & (write = FLOWS | !busy(s, write))
+  ==>
+  begin
+    cycle(0, 0, 0, 0, ready, tick, write, FLOWS);
   end;
 endruleset;
 
@@ -759,7 +1082,9 @@ var saved: state_t;
 begin
   saved := s;
   for k: 1..DRAIN_CYCLES do
-    cycle(0, 0, 0, 0, true, true, FLOWS);
+    if !drained(s) then
+      cycle(0, 0, 0, 0, true, true, FLOWS, FLOWS);
+    endif;
   endfor;
   assert drained(s) "held entries do not drain";
   s := saved;
@@ -773,9 +1098,11 @@ begin
   undefine s;
   s.fifo_count := 0;
   s.arrival_valid := false;
+  s.arrival_ready := false;
   s.execute_valid := false;
   s.last_valid := false;
   s.refill_valid := false;
+  s.late_valid := false;
   for f: flow_t do
     s.flows[f].enabled := true;
     s.flows[f].unsync := true;
@@ -783,13 +1110,14 @@ begin
     for c: channel_t do
       s.flows[f].lists[c].nonempty := false;
       s.flows[f].lists[c].known := false;
+      s.flows[f].lists[c].stale := false;
     endfor;
     s.flags[f].due[0] := false;
     s.flags[f].due[1] := false;
-    s.flags[f].behind[0] := false;
-    s.flags[f].behind[1] := false;
     s.flags[f].known := true;
     s.flags[f].expire := false;
+    s.flags[f].low := 0;
+    s.flags[f].same := false;
     s.has_released[f] := false;
   endfor;
   first := true;
@@ -810,13 +1138,57 @@ end;
 invariant "entries owned once"
   ownership_ok(s);
 
+invariant "held lists in order"
+  order_ok(s);
+
 invariant "only synchronized flows hold entries"
   forall f: flow_t do holds(s, f) -> !s.flows[f].unsync endforall;
 
+-- An in-order arrival can pass a lone stale copy, so the copy can be more than one behind.
 invariant "held entries ahead of the expected number"
   forall f: flow_t do forall c: channel_t do
     (s.flows[f].lists[c].nonempty & s.flows[f].lists[c].known) ->
-      (ahead(s.flows[f].lists[c].head_word.seq, s.flows[f].expected)
-       | s.flows[f].lists[c].head_word.seq = s.flows[f].expected
-       | s.flows[f].lists[c].head_word.seq = (s.flows[f].expected + SEQ_MOD - 1) % SEQ_MOD)
+      (s.flows[f].lists[c].stale
+         -> behind(s.flows[f].lists[c].head_word.seq, s.flows[f].expected))
+      & (!s.flows[f].lists[c].stale
+         -> (ahead(s.flows[f].lists[c].head_word.seq, s.flows[f].expected)
+             | s.flows[f].lists[c].head_word.seq = s.flows[f].expected))
   endforall endforall;
+
+-- REACH
+cover "skip of a held entry"
+  s.execute_valid & s.execute_op = SKIP_HELD;
+
+cover "appended entry written a cycle late"
+  s.late_valid;
+
+cover "copy of a due head dropped"
+  s.execute_valid & s.execute_op = LATE
+  & s.execute_arrival.seq = s.flows[s.execute_flow].expected;
+
+cover "stale copy held"
+  exists f: flow_t do stale_any(s, f) endexists;
+
+cover "tied arrival left for another look"
+  s.execute_valid & s.execute_op = SKIP_HELD & s.execute_keep;
+
+cover "in-order arrival passes a stale copy"
+  s.execute_valid & s.execute_op = IN_ORDER & stale_any(s, s.execute_flow);
+
+cover "in-order arrival waits for a stale copy with an entry behind it"
+  s.arrival_valid & s.arrival_ready & s.arrival_sequenced & !locked(s, s.arrival_flow)
+  & s.flags[s.arrival_flow].known & !s.flows[s.arrival_flow].unsync
+  & s.arrival.seq = s.flows[s.arrival_flow].expected
+  & !s.flags[s.arrival_flow].due[0] & !s.flags[s.arrival_flow].due[1]
+  & stale_followed(s, s.arrival_flow);
+
+cover "arrival appended to a lone stale copy"
+  s.execute_valid & s.execute_op = STORE & s.execute_append
+  & stale_only(s, s.execute_flow, s.execute_arrival.channel);
+
+cover "drain of a loading arrival's flow held back"
+  exists f: flow_t do
+    ((s.arrival_valid & !s.arrival_ready & s.arrival_sequenced & s.arrival_flow = f)
+     | (!s.arrival_valid & s.fifo_count > 0 & s.head_hot = f))
+    & stale_any(s, f) & may_drain(s, f)
+  endexists;
