@@ -13,7 +13,9 @@ and release 1.0's specification and run records, D4 from the derivative's first 
 its routing, closure and own checks (run record "Two-lane derivative: routing and closure"). S1 to S5 came from a
 review of the plan for release 2.1 (spare cells, the revision field and the metal-only rehearsal), with the register
 block and resequencer RTL, the floorplan and settings scripts, the chain report and the ECO and release run records,
-and S6 from release 2.1's first layout, S7 to S9 from the rehearsal's own checks and sign-off. The testbench runs
+and S6 from release 2.1's first layout, S7 to S9 from the rehearsal's own checks and sign-off. S10 to S13 came from a
+review of release 2.1's first layout against the interface, the crossing entries and the IR method, S14 from the new
+bench cases of S10, and S15 from the review of the interface's sentences on the cross constellations. The testbench runs
 named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 and later). Sign-off figures that close a finding are in the runs table.
 
 .. list-table::
@@ -333,3 +335,48 @@ named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 an
      - Open: a kept build folder must make the copy again by hand after such a change. A clean build, as in CI and
        the release run, is not affected.
      - Run record r30 (the first whole sign-off under make).
+   * - S10
+     - With a flow's held entries made due by one late number, or a full pool, arrivals waited for every drain of any
+       flow and for their own flow's due heads. The input FIFO then dropped 23 of 131 frames of 24 bytes in a chain of
+       29 releases, and 41 of 100 frames in a burst on a full pool, against a stated rate of one arrival every three
+       cycles.
+     - high
+     - The arrival goes ahead of every drain. A copy of a held E is dropped as late instead of waiting, a stale copy no
+       longer holds arrivals, a skip on a full pool stores the arrival in the popped entry in one step, and the flags
+       take a refilled head from the RAM output.
+     - The bench's reseq_drops run (chains at 24, 32 and 64 bytes, two interleaved flows, full pool at 24 and
+       32 bytes), and ``make LEVEL=ocm_lanes2_spares reseq_compare`` (run record r34).
+   * - S11
+     - A core reset cleared BIST done and the results in one ``clk`` cycle, while done reached ``tck`` two cycles later,
+       so a capture 12 ns after ``rst_n`` fell read done with the fail fields cleared, a passing run.
+     - medium
+     - The results hold through a core reset and the TAP captures them only with its synchronized done.
+     - The bench's bist_fault run, captures at 2 to 70 ns after ``rst_n`` falls at ``tck`` periods of 20 and 28 ns.
+   * - S12
+     - The BIST mask crossing was waived as static, but the mask acted at once during a run without a synchronizer.
+     - medium
+     - The mask crosses through synchronizers of its own and is taken a cycle after the synchronized enable starts a
+       run. The crossing entry is scheme synchroniser.
+     - The sign-off's crossings check, and the bench's bist_fault run (mask widened and narrowed during a run).
+   * - S13
+     - Static IR was checked only with the bump array centred on the die, its most favourable place, with 18 VDD bumps.
+       Shifted by half a pitch in both directions it has 12 a rail, and full load read 2.94% against 3%.
+     - medium
+     - Both IR checks run at four alignments and the sign-off at the worst. Release 2.1's M8 straps are closer and
+       wider.
+     - The sign-off's IR check at the shift in both, and the own checks ``shift_ir`` and ``full_load_ir`` at all four
+       (run record r34).
+   * - S14
+     - With the fix of S10 but drains still free to lock the flow of an arrival being loaded, two interleaved flows at
+       one frame every three cycles dropped 12 frames, since each drain of the first flow delayed its next arrival by a
+       cycle.
+     - high
+     - A drain is not picked for the flow of an arrival that is being loaded or was loaded a cycle ago.
+     - The bench's reseq_drops run, two-flow chain.
+   * - S15
+     - The interface said that the limited cross fold gives no wrong sign. In a cut corner a received point nearer a
+       body point than the arm still takes the arm point's signs in I\ :sub:`2` and above and in Q\ :sub:`1`
+       (hand check at 128-QAM, (9Δ, 8.5Δ)).
+     - low
+     - Open: the specification's "Constellations" says where the signs differ. The RTL is unchanged.
+     - None beyond the hand check and a model of the interface's arithmetic outside the repository.

@@ -142,9 +142,11 @@ Memory BIST:
 
 1. Release ``rst_n`` and run ``clk`` at 1.0 GHz. Traffic must be idle.
 2. Shift instruction 0011 (BIST_CTRL) and write 14 bits with enable (bit 13) clear and the macro mask, then the same
-   mask with enable set. The second Update-DR starts the run. An Update-DR that finds enable already set starts nothing.
+   mask with enable set. The rising ``tck`` edge that leaves the second Update-DR starts the run. An Update-DR that
+   finds enable already set starts nothing.
 3. Shift instruction 0100 (BIST_STATUS) and read 27 bits until done (bit 25) is set. Done is set 2,568 or 2,569 ``clk``
-   cycles after the Update-DR (2.57 us at 1.0 GHz) and is seen at ``tck`` two ``tck`` cycles later.
+   cycles after that ``tck`` edge on releases 1.0 to 2.0, and 2,569 or 2,570 on release 2.1 (2.57 us at 1.0 GHz). It is
+   seen at ``tck`` two ``tck`` cycles later.
 4. Read the per-macro fail bits, the lowest-numbered failing macro and its first failing address. The macro table in
    "Interface of ocm", "Memory BIST" gives each macro's instance and place on the die.
 5. Write BIST_CTRL with enable clear to return the SRAMs to traffic.
@@ -181,7 +183,8 @@ measured on the RTL in the testbench.
    * - registers behind a clock gate
      - 12,083 of 16,391 flip-flops (73.7%)
    * - BIST run
-     - 2,566 ``clk`` cycles with running set, done 2,568 or 2,569 cycles after the Update-DR
+     - 2,566 ``clk`` cycles with running set, done 2,568 or 2,569 cycles after the rising ``tck`` edge that leaves the
+       Update-DR (2,569 or 2,570 on release 2.1)
 
 The counts are those of the chain report that ``make handoff`` writes (``scan/chains.rpt``), which follows each chain
 link by link through the scan-in pins of the netlist and fails where an element is not driven by the one before it.
@@ -290,8 +293,9 @@ That makes 18 VDD and 17 VSS bumps. The outer sites lie 6.33 um from the west an
 south and north edges, so their pads reach past the die. Each bump is taken as a 20 um pad that feeds the M9 straps of
 its own net under it, at the pad's centre line and at its two edges. The power grid stage writes these feed points,
 104 for VDD and 103 for VSS, and both IR checks use them, the sign-off's through its copy in
-``signoff/power_sources.toml``. Our IR figures hold only for that source model. If the chip's bumps sit otherwise over
-the block, the IR check must be run again with the chip's sources.
+``signoff/power_sources.toml``. The IR figures of releases 1.0 to 2.0 hold only for that source model. If the chip's
+bumps sit otherwise over the block, the IR check must be run again with the chip's sources. Release 2.1's checks run
+at four alignments of the array (section "Release 2.1, spare cells and a metal revision").
 
 The block takes 3% of 0.70 V (21 mV) of static drop per rail at 1.25 times the higher of full load and scan shift.
 Static drop is linear in current, so the sign-off checks full load at 1.0 times against 2.4%.
@@ -444,7 +448,8 @@ Release 2.1, spare cells and a metal revision
 
 Release 2.1 is release 2.0's function and outline laid out again at level ``ocm_lanes2_spares``, with spare cells for
 metal-only fixes and a read-only ``REVISION`` register. It drops into release 2.0's place: the abstract is release
-2.0's in size, pins and blockages (own check ``handoff_lef_base``), and ports, constraints and bump sites are unchanged.
+2.0's in size, pins and blockages (own check ``handoff_lef_base``), and ports, constraints and the bump pitch are
+unchanged. Its IR figures hold at each of four alignments of the bump array, and the sign-off's run uses the worst.
 
 .. list-table::
    :header-rows: 1
@@ -460,20 +465,37 @@ metal-only fixes and a read-only ``REVISION`` register. It drops into release 2.
      - bits 7:0 the metal revision, 0 on release 2.1
    * - spare cells
      - none
-     - 660 in 33 clusters of 20, no register farther than 30 um from one (29.25 um at most), three clusters beside
+     - 680 in 34 clusters of 20, no register farther than 30 um from one (28.74 um at most), three clusters beside
        the register block
+   * - resequencer input
+     - an arrival waits for every drain, so a chain of releases or a burst on a full pool can drop frames of 24 bytes
+       and more
+     - an arrival every three cycles whatever the flows hold; while one flow's arrivals come every three cycles its due
+       entries stay held until the arrivals pause or the pool is full
+   * - BIST
+     - the mask acts at once; a status capture just after a core reset can read done with the fail fields cleared;
+       done 2,568 or 2,569 ``clk`` cycles after the ``tck`` edge
+     - the mask is taken through synchronizers when a run starts; a capture reads the whole status or 0; done 2,569 or
+       2,570 cycles after the ``tck`` edge
+   * - bump sites of the IR checks (50 um array, from the lower-left corner)
+     - 7 x 5 centred, x = 8.36 + 50\ *i*, y = 5.57 + 50\ *j* um
+     - four alignments. The sign-off's, the worst, is 6 x 4 at x = 33.35 + 50\ *i* (*i* = 0 to 5), y = 30.57 +
+       50\ *j* (*j* = 0 to 3), VDD where *i* + *j* is even, 12 VDD and 12 VSS bumps, 90 and 90 feed points
+   * - power mesh
+     - M8 and M9 straps 1.6 um wide, one of each net every 8 um
+     - M8 straps 1.8 um wide every 6 um; M9 as in release 2.0
    * - abstract (LEF)
      - 316.71 x 211.14 um, 1,354 signal pins
      - identical in size, pins and blockages
    * - power at full load, typical corner (estimate)
      - 97.8 mW
-     - 97.5 mW (run r29)
+     - 97.6 mW (run r34)
    * - static IR, full load at 1.0 times (limit 2.4%)
-     - VDD 1.84%, VSS 1.76%
-     - VDD 2.02%, VSS 1.66%
+     - VDD 1.84%, VSS 1.76%, centred only
+     - VDD 1.78%, VSS 1.37% at the worst alignment (the shift in both)
    * - static IR, scan shift at 1.25 times (limit 3%)
-     - VDD 0.76%, VSS 0.87%
-     - VDD 0.82%, VSS 0.88%
+     - VDD 0.76%, VSS 0.87%, centred only
+     - VDD 0.91%, VSS 1.19% at 77.5 mW, at the worst alignment (the shift in both)
    * - scan chains
      - 16 of 1,075 or 1,076 flops
      - the same lengths; the 66 spare flops are on no chain while unused
@@ -496,6 +518,12 @@ database that makes the event counters clear on a read. Its release run r17, fro
 PASS under the release bars with its ``frozen`` check passing. Release 2.0 is commit 534a4c7, the two-lane
 derivative at level ``ocm_lanes2``, whose release run r28, from a clean clone, ended in SIGNOFF PASS under the release
 bars. Open in all three releases are:
+
+* The resequencer's input FIFO drops frames of 24 bytes and more when one late number makes a chain of held entries
+  due, or in a burst on a full pool (design review item S10).
+* A BIST_STATUS capture within two ``tck`` cycles after a core reset can read done with the fail fields cleared (S11).
+* The BIST mask acts at once during a run, without a synchronizer (S12), and IR was judged at the centred bump
+  alignment only (S13).
 
 * Power and IR rest on the typical-only fakeram views and stay estimates, as do the timing models' SRAM arcs.
 * The DRC check judges a draw of windows. Nine draws judged 369 of the 672 windows of release 1.0's die (runs r13

@@ -27,7 +27,7 @@ Clocks and resets
    * - ``pclk``
      - in
      - 1
-     - APB clock, 250 MHz, asynchronous to ``clk``
+     - APB clock, 250 MHz or less, asynchronous to ``clk``
    * - ``presetn``
      - in
      - 1
@@ -45,10 +45,12 @@ At power-up, ``rst_n`` and ``presetn`` must be low together for at least four ``
 so that both sides of the APB handshake start from a known state. After that, each reset acts alone:
 
 * ``rst_n`` low returns the whole ``clk`` domain to its reset state, configuration included.
+  The tables keep their contents through a core reset.
   From the first rising edge of ``clk`` with ``rst_n`` low, and combinationally from the falling edge of ``rst_n``,
   every ready output (``eq0_ready``, ``eq0_ncp_ready``, ``eq1_ready``, ``eq1_ncp_ready``, ``ldpc_rd_ready``,
   ``ldpc_pl_ready``, ``ldpc_release_ready``) and every valid output (``ldpc_cw_valid``, ``ldpc_rd_data_valid``, ``desc_valid``) is low.
-  They stay low for at least two ``clk`` cycles after ``rst_n`` rises.
+  They stay low for at least two ``clk`` cycles after ``rst_n`` rises. In test mode, where ``rst_n`` acts directly, one cycle.
+  ``ldpc_rd_ready``, ``ldpc_release_ready`` and ``ldpc_pl_ready`` are high again from the fifth ``clk`` edge after ``rst_n`` rises.
   APB accesses made while the core is in reset complete with no wait state, ``apb_pslverr`` high and no effect
   (see `APB access during a core reset`_).
   The pass-through has no reset and keeps passing data.
@@ -129,7 +131,7 @@ Equalizer ports, one set per channel
      - the symbol has no codeword start; ``start`` and ``profile`` are ignored. Sent alone, with ``last`` high
 
 Beats of a symbol come in increasing index order, and the descriptors of a symbol in increasing ``start`` order,
-with the symbols in the same order on both interfaces.
+with the symbols in the same order on both interfaces. Consecutive symbols carry consecutive counts.
 Indices that carry no data (excluded subcarriers, pilots) are still sent; their loading is 0.
 
 Descriptor matching
@@ -161,7 +163,8 @@ A match starts a codeword at that subcarrier, on the descriptor's profile. The p
 * The profile's enable (``PROFILE_ENABLE``) is sampled at the start. A codeword that names a disabled profile reads no table,
   takes no buffer half and makes no LLRs. It is counted in ``DISABLED_CW``.
 * Two starts in one beat make a codeword of one subcarrier (lane 0's), which is dropped and counted in ``SHORT_CW``.
-  It takes no half and makes no LLRs. Lane 1's codeword starts normally.
+  It takes no half and makes no LLRs. It counts in ``SHORT_CW`` only, whatever its profile's enable, and reads no table,
+  so a reserved loading there counts nowhere. Lane 1's codeword starts normally.
 * A codeword that takes a half takes the channel's next half. The halves alternate, 0 first after reset;
   a dropped codeword does not move the alternation. A beat that would start a codeword waits until that half is free.
 * LLRs before the first start after the core reset are dropped without being counted.
@@ -292,7 +295,7 @@ All on ``clk``. A half is named by ``channel`` and ``half`` (0 or 1).
    * - ``ldpc_pl_first``, ``ldpc_pl_last``
      - in
      - 1, 1
-     - first and last word of a codeword's payload (both set for a one-word payload)
+     - first and last word of a codeword's payload (both set for a one-word payload). A codeword's payload may have any number of words.
    * - ``ldpc_pl_bytes``
      - in
      - 3
@@ -305,9 +308,11 @@ All on ``clk``. A half is named by ``channel`` and ``half`` (0 or 1).
 A half moves from free to filling when a codeword starts in it, to offered when the codeword ends,
 to owned when its offer is taken, and back to free on a release.
 A read request of a half that is not owned returns zeros with ``ldpc_rd_error`` and reads no SRAM; it counts in ``RD_UNOWNED``.
+A read accepted in the cycle in which the offer of its half is taken gets the error response.
 A release of a half that is not owned is ignored and counts in ``RELEASE_UNOWNED``.
 A read accepted in the same cycle as the release of its half, or before it, returns the row.
 A released half can be filled again; requests accepted after the release get the error response.
+A beat that waits for a half is taken on the second ``clk`` edge after that half's release.
 
 The decoder must return the payload of one channel's codewords of one profile in the order they were offered.
 Frames continue only across codewords of the same channel and profile.
@@ -339,7 +344,7 @@ each header directly after the previous frame's last byte. An invalid header whe
 ``HEADER_ERROR`` and puts the context back to hunting, which starts at the byte after the invalid header's first byte.
 Each frame whose last byte arrives gives one descriptor to the resequencer.
 A codeword with ``failed`` set gives no bytes: the frame in progress in its context, if any, is dropped and counts in ``FRAME_FAILED``,
-and the context hunts from the next codeword's first byte.
+and the context hunts from the next codeword's first byte. A partial header counts as a frame in progress.
 
 Descriptor output
 -----------------
@@ -391,21 +396,25 @@ Resequencing
 
 Descriptors from the delineator enter an input FIFO of 16. When it is full an arrival is dropped and counts in ``FIFO_DROP``.
 The resequencer takes at least one arrival every three cycles, so only a sustained run of frames shorter than 24 bytes
-can fill the FIFO.
+can fill the FIFO. Arrivals go ahead of the release of held entries. While one flow's arrivals come every three cycles,
+its due entries stay held until the arrivals pause or the pool is full.
 The FIFO head is classified by the flow table: the lowest flow whose entry is enabled and holds the service ID, else unsequenced.
-Unsequenced descriptors are released at once. For a sequenced one, with E the flow's expected sequence number and all
-differences taken modulo 2\ :sup:`16`:
+Unsequenced descriptors are released at once. They leave in arrival order.
+For a sequenced one, with E the flow's expected sequence number and all differences taken modulo 2\ :sup:`16`:
 
 * The flow is unsynchronized after reset and after its table entry is written. The first descriptor then sets E
   to its sequence number plus one and is released.
 * seq = E: released, and E advances.
 * seq - E in 1 to 32,767: held, in a pool of 256 entries shared by all flows. A flow's entries of each channel are kept in arrival order.
 * seq - E in 32,768 to 65,535 (behind), or seq not after the last held entry of its flow and channel: dropped, counted in ``LATE_DROP``.
+  seq = E is released even where its channel's list holds later numbers. Where E itself is held, the arrival is a copy
+  and is dropped, counted in ``LATE_DROP``.
 * Held entries that become due (seq = E) are released in sequence order. If both channels hold the same sequence number,
   the other copy falls behind and is dropped and counted in ``LATE_DROP``.
 * Gap timer: while a flow holds entries and E is missing, its timer runs. It restarts when the flow releases a descriptor.
   After ``RESEQ_WAIT`` units of 256 cycles (the gap is skipped between W·256 and (W + 1)·256 + 32 cycles after the last release or the first hold)
   E moves to the lowest held sequence number, the sequence numbers passed count in ``LOST``, and that entry is released.
+  A new ``RESEQ_WAIT`` applies from each flow's next timer start, and a running timer keeps its value.
 * When the pool is full and an arrival must be held, its flow skips at once: E moves to the lowest of the arrival and the flow's held entries,
   counted as above.
 
@@ -549,7 +558,7 @@ An access to an unmapped address completes with ``apb_pslverr``.
    * - 0x8000 to 0xFFFC
      - tables
      - RW
-     - unknown
+     - unknown at power-up
      - see below
 
 RC counters are 16 bits, read as bits 15:0 and saturate at 65,535. A read clears the counter. It returns the count as it
@@ -558,8 +567,9 @@ rather than from 0. An event is therefore never lost between two reads, and the 
 as long as the counter does not saturate between reads. Note that an increment can be larger than one, because ``LOST``
 adds the sequence numbers skipped in the cycle and ``LOADING_ERROR`` can count two subcarriers in a cycle.
 A write to a counter completes without ``apb_pslverr`` and has no effect.
-A write to ``FLOW`` F while F holds entries completes with ``apb_pslverr`` and no effect.
-Reserved bits read 0 and are ignored on writes.
+A write to ``FLOW`` F completes with ``apb_pslverr`` and no effect while F holds entries, or while a frame classified to F
+has left the input FIFO and is not yet released, held or dropped. A frame still in the input FIFO has no flow yet.
+Reserved bits read 0 and are ignored on writes. A write to a read-only register completes without ``apb_pslverr`` and has no effect.
 
 Bit-loading tables
 ~~~~~~~~~~~~~~~~~~
@@ -574,8 +584,9 @@ A table access of either kind is performed only while the profile is disabled an
 APB access during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The front end follows the core's reset through a synchronizer. An access started while the core is in reset, or pending when it
-enters reset, completes with ``apb_pslverr``; it has either taken full effect or none.
+The front end follows the core's reset through a synchronizer. An access started while the core is in reset completes with
+``apb_pslverr`` and no effect. An access pending when the core enters reset either completes normally, having been performed
+before the reset, or completes with ``apb_pslverr`` and no effect.
 An access started four or more ``pclk`` cycles after ``rst_n`` rises is performed normally; one started earlier may still get the
 error response, with no effect. No access is performed twice or lost across a reset of either side.
 
@@ -614,10 +625,22 @@ turn to the other value. It reads 0 on release 2.1 and on every metal revision c
 A driver tells the releases apart by ``ID`` and reads ``REVISION`` only where bits 3:0 of ``ID``, the register map's
 version, are 3 or more. On releases 1.0 to 2.0, 0x0018 is unmapped and an access to it completes with ``apb_pslverr``.
 
+Releases 1.0 to 2.0 also differ from this note in four points:
+
+* Their resequencer takes an arrival only when no flow has a drain to do, and waits while its flow has a due head or a
+  stale copy. A chain of releases, or skips on a full pool, can then fill the input FIFO and drop frames of 24 bytes and
+  more.
+* Their BIST results are cleared by a core reset in the same cycle as done, so a capture within two ``tck`` cycles of the
+  reset can read done with the fail fields cleared.
+* Their BIST mask acts at once, also during a run, without a synchronizer, so the mask is written with enable clear and
+  then again with enable set.
+* Their BIST starts a ``clk`` cycle earlier: done is set 2,568 or 2,569 ``clk`` cycles after the ``tck`` edge.
+
 Metal revision 1 (rehearsal)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The metal-only rehearsal on release 2.1 reads 1 in ``REVISION`` and adds one read-only register. Nothing else differs.
+The metal-only rehearsal on release 2.1's first layout, built at commit b7be1b3, reads 1 in ``REVISION`` and adds one
+read-only register. Nothing else differs from that layout.
 
 .. list-table::
    :header-rows: 1
@@ -654,6 +677,8 @@ Every shift register takes ``tdi`` into its most significant bit and shifts towa
 ``tdo`` is driven from a register on the rising edge of ``tck``, not the falling edge the standard calls for,
 so that the output keeps half a ``tck`` period of budget. The outside samples each bit on the next rising edge,
 which is the same bit as under the standard. ``tdo`` is low outside Shift-IR and Shift-DR and is not tri-stated.
+Update-IR and Update-DR take effect on the rising ``tck`` edge that leaves the state, half a period after the falling edge
+the standard uses.
 
 .. list-table::
    :header-rows: 1
@@ -734,7 +759,7 @@ BIST_STATUS, reset by the core reset (``rst_n``) and not by ``trst_n``:
    * - 25
      - done
      - 0
-     - the last run finished; cleared by the next start
+     - the last run finished; cleared by the next start and by a core reset
    * - 24:12
      - fail
      - 0
@@ -750,7 +775,9 @@ BIST_STATUS, reset by the core reset (``rst_n``) and not by ``trst_n``:
 
 The status lives in the ``clk`` domain. Running and done reach ``tck`` through two-flop synchronizers, so a capture
 shows them up to two ``tck`` cycles late. The other fields are captured without a synchronizer. They are written
-in the same ``clk`` cycle that sets done and then hold, so they are stable in every capture that shows done.
+in the same ``clk`` cycle that sets done and hold until the next start, also through a core reset, and a capture
+shows them only when it shows done and reads them as 0 otherwise. A capture therefore reads either a run's whole
+status or none of it, also just after a core reset.
 A failure is read from the fail field, because first macro and first address are 0 both for macro 0 at
 address 0 and for a run without a miscompare.
 
@@ -799,22 +826,23 @@ one operation a cycle, with all-zero and all-one words:
 ⇑(w0) ⇑(r0, w1) ⇑(r1, w0) ⇓(r0, w1) ⇓(r1, w0) ⇑(r0), where ⇑ runs from address 0 to 255 and ⇓ from 255 to 0.
 A run leaves every word of the tested macros at zero.
 
-A run starts when BIST enable rises, that is on the Update-DR of BIST_CTRL that changes enable from 0 to 1.
-The enable reaches the controller through a two-flop synchronizer and an edge detector, and running is set on the
-second ``clk`` edge after the first one that samples it. Running lasts 2,566 cycles, which are 10 operations on each of
-256 addresses and six cycles for the last compare to reach the fail flags. Done is therefore set 2,568 or 2,569 ``clk``
-cycles after the Update-DR (measured on the RTL in the testbench's tap and bist_fault runs with a probe of the controller's flags, equal for every mask).
+A run starts when BIST enable rises, that is on the rising ``tck`` edge that leaves the Update-DR of BIST_CTRL that
+changes enable from 0 to 1. The enable reaches the controller through a two-flop synchronizer and an edge detector,
+and running is set on the third ``clk`` edge after the first one that samples it, the fourth after that ``tck`` edge.
+Running lasts 2,566 cycles, which are 10 operations on each of 256 addresses and six cycles for the last compare to
+reach the fail flags. Done is therefore set 2,569 or 2,570 ``clk`` cycles after that ``tck`` edge (measured on the RTL in the testbench's tap and bist_fault runs with a probe of the controller's flags, equal for every mask, run r34).
 
-* An Update-DR that leaves enable at 1 starts nothing. Its mask acts at once, also during a run, and crosses to
-  ``clk`` without a synchronizer, so the mask is written with enable clear and then again with enable set.
+* An Update-DR that leaves enable at 1 starts nothing. The controller takes the mask when a run starts, so a run tests
+  the mask written with the enable or before it, and a mask written during a run applies to the next run.
 * Clearing enable, by BIST_CTRL, Test-Logic-Reset or ``trst_n``, stops a run at once. Running falls, done stays 0
   and the fail fields read 0.
 * An enable that rises while the core is in reset starts no run, and none starts when the reset ends.
   Enable is cleared and set again.
-* A core reset stops a run and clears the status.
+* A core reset stops a run and clears running and done. A capture then reads BIST_STATUS as 0, up to two ``tck``
+  cycles late as for done.
 
 When the run ends, done is set and the fail field takes the flag of every masked macro. A collar sets its flag on
-its first miscompare and keeps that address. Results hold until the next start or core reset.
+its first miscompare and keeps that address. Results hold until the next start.
 
 The table places each macro on the die, so that a macro named by BIST_STATUS can be found. Positions are the
 lower-left corner of the placed macro, from the block's lower-left corner, in the final layout of commit 3bbac91

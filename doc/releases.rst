@@ -72,6 +72,12 @@ to their edges.
 The DRC check judges a draw of windows. Nine draws covered 369 of the die's 672 windows (54.9%), with no marker in
 a judged class (runs r13, r14 and r15).
 
+Defect of this release: the resequencer's input FIFO drops frames of 24 bytes and more when one late number makes a chain
+of held entries due, or in a burst on a full pool (design review item S10, mended in release 2.1).
+
+Defect of this release: a BIST_STATUS capture within two ``tck`` cycles after a core reset can read done with the fail
+fields cleared, which reads as a passing run (item S11, mended in release 2.1).
+
 Design review item R22 stayed open in release 1.0. The event counters can lose events between a read and the
 clearing write. Release 1.1 fixes it.
 
@@ -146,6 +152,12 @@ The kill of mutant 21 (flow 3's timer restart) rests on the cycle alignment of t
 gap-timer tick, and the same fault on flow 5 survives the patched testbench. The patched testbench checks a read in
 the cycle of an event on one counter only, and writes on two. Run record "Release 1.1 ECO on release 1.0's routed
 database" lists its other limits.
+
+Defect of this release: the resequencer's input FIFO drops frames of 24 bytes and more when one late number makes a chain
+of held entries due, or in a burst on a full pool (design review item S10, mended in release 2.1).
+
+Defect of this release: a BIST_STATUS capture within two ``tck`` cycles after a core reset can read done with the fail
+fields cleared, which reads as a passing run (item S11, mended in release 2.1).
 
 Release 1.1 has no pending item.
 
@@ -229,6 +241,12 @@ against 3,960 and 990, with 0 ingress stall cycles.
 Nine DRC draws judged 382 of the die's 704 windows (54.3%), with no marker in a judged class (runs r26 and r27). The
 322 windows never judged lie mostly in the east quarter and the top rows.
 
+Defect of this release: the resequencer's input FIFO drops frames of 24 bytes and more when one late number makes a chain
+of held entries due, or in a burst on a full pool (design review item S10, mended in release 2.1).
+
+Defect of this release: a BIST_STATUS capture within two ``tck`` cycles after a core reset can read done with the fail
+fields cleared, which reads as a passing run (item S11, mended in release 2.1).
+
 Release 2.0 has no pending item. At commit 534a4c7 all three levels of the time reached SIGNOFF PASS in separate
 calls, and the own checks of ``ocm_eco1`` there are not recorded (run r28). The one call over every level, tried at
 release 2.1's commit, reached SIGNOFF PASS at ``ocm_eco1``, ``ocm`` and ``ocm_lanes2`` with every own check passing
@@ -237,27 +255,36 @@ release 2.1's commit, reached SIGNOFF PASS at ``ocm_eco1``, ``ocm`` and ``ocm_la
 Release 2.1
 -----------
 
-Release 2.1 is release 2.0's function and outline laid out again at level ``ocm_lanes2_spares``, with 660 spare cells
-in 33 clusters and a read-only ``REVISION`` register whose bits come from tie cells that metal alone can restrap
-(run record "Release 2.1: spare cells and the revision field"). Its RTL is release 2.0's patched copy with
-``eco/revision_rtl.patch``, frozen at commit 22f66dd after the sign-off's bench, coverage and mutants checks. The die,
-core and pins are release 2.0's, and the hand-off abstract matches release 2.0's in size, pins and blockages.
+Release 2.1 is release 2.0's function and outline laid out again at level ``ocm_lanes2_spares``, with spare cells in
+clusters and a read-only ``REVISION`` register whose bits come from tie cells that metal alone can restrap (run record
+"Release 2.1: spare cells and the revision field"). It also mends four faults of the earlier releases (run record
+"Release 2.1 laid out again: input rate, BIST status and mask, IR alignment"):
 
-In the working build (run r29 B, commit e661fbe) the level's whole sign-off with ``--record`` ended in SIGNOFF PASS,
-28 checks, and every own check passed with its bad case failing: the release 2.0 set, the lockstep of the surviving
-mutants on release 2.1's copy, and the spare, revision trace, revision force and abstract checks. Nine DRC draws
-judged 389 of the die's 704 windows and 49 of the 52 that hold spare cells, none with a marker in a judged rule
-(run record "Release 2.1: DRC over several draws").
+* The resequencer takes an arrival every three cycles whatever the flows hold (design review items S10 and S14).
+* A BIST_STATUS capture reads a run's whole status or none of it, also just after a core reset (S11).
+* The BIST mask crosses to ``clk`` through synchronizers and is taken when a run starts (S12).
+* Both IR checks run at four alignments of the bump array and the sign-off at the worst, with closer M8 straps (S13).
 
-A metal-only rehearsal at level ``ocm_lanes2_meco`` proves that the spares serve (run record "Release 2.1: the
-metal-only rehearsal"). It moves ``REVISION`` to 1 and adds ``FIFO_HIGH_WATER`` with a 54-cell gate-level patch on
-five spare flops and 49 spare gates from six clusters, routed on M1 to M5 with every other net held. Its sign-off
-holds base layers, ports, pins, outline and the masks above M5 against release 2.1's final DEF.
+Its RTL is release 2.0's patched copy with ``eco/revision_rtl.patch`` and ``eco/reseq_bist_rtl.patch``, and its bench
+has the matching two patches. The die, core and pins are release 2.0's, and the hand-off abstract matches release
+2.0's in size, pins and blockages.
 
-Release 2.1 has not had a complete release run. Run r33 cloned commit 7b21bf8 into an empty folder with an empty
-HOME and ran ``make ci`` ("23 passed, 0 failed") and then one ``make release`` over every level. It built all five
-layouts, with release 1.0's, 1.1's and 2.0's final DEFs byte for byte as before and release 2.1's as in run r29 B,
-and reached SIGNOFF PASS at ``ocm_eco1`` (``frozen`` passing), ``ocm`` and ``ocm_lanes2``, every own check passing.
-Each whole sign-off took 76 to 101 minutes on the machine of that run, so the call needs about 8.5 hours there, and
-it was stopped during release 2.1's own sign-off. Release 2.1 and the rehearsal therefore have no release verdict
-yet (run record "Release 2.1 from a clean clone: every level in one call").
+In the working build (run r34, commit 638a855) the level was laid out again from synthesis, and its whole sign-off with
+``--record`` ended in SIGNOFF PASS, 28 checks, with setup +41.4 ps and hold +6.1 ps. Every own check passed with its bad case failing: the release 2.0 set (scan shift through all 16 chains, BIST on the final netlist, the four-state reset, SLVT share, utilization, clock skew, static IR in shift at four alignments, the hand-off set), the lockstep of the surviving mutants, the spare, revision trace, revision force and abstract checks, the full-load IR at four alignments and the resequencer comparison, each with its bad case failing. The new layout's DRC has judged the sign-off's draw of 141 windows only.
+
+The first layout of release 2.1, without the four mends, had SIGNOFF PASS in the working build (run r29 B) and was
+rebuilt in the release run r33, which was stopped during its sign-off (run record "Release 2.1 from a clean clone:
+every level in one call"). A metal-only rehearsal on that layout
+(``ocm_lanes2_meco``, run record "Release 2.1: the metal-only rehearsal") showed that the spares serve. The new layout
+replaces the first, so the rehearsal is no level of the build; its scripts and patches stay in the tree and run at
+commit b7be1b3.
+
+.. figure:: ../runs/ocm_lanes2_spares_layout.png
+   :width: 480px
+   :alt: routed layout of release 2.1
+
+   Release 2.1 as routed at commit 638a855 (run r34), drawn as release 2.0's picture with the supply grid and fill
+   hidden.
+
+Release 2.1 has no release verdict yet. It needs one ``make release`` over every level in a clean clone of the new
+layout's commit.

@@ -279,14 +279,14 @@ It differs from the exact minimum-distance value in these places:
   (scaled by 1/(4Δ)) while the received coordinate is within 2Δ of the bit's nearest decision boundary, and is smaller beyond.
 * Cross, arm-to-body boundary (\|y\| near HΔ, \|x\| ≤ HΔ). The fold decides arm or body correctly, but the bits in which
   an arm point and the body point next to it differ get full-size magnitudes where the exact value is near zero.
-* Cross, cut corners (\|x\| > HΔ and \|y\| > HΔ). The fold gives y the wrong sign, so Q\ :sub:`0` is inverted,
-  with a magnitude that grows with \|x\| - HΔ. A body point at \|I\| = (H + 1)Δ in the top row reaches this region
-  with 1Δ of noise.
-* Cross, beyond the body (\|x\| > 1.5·HΔ with \|y\| ≤ HΔ). The point is taken as the empty outer column,
-  so I\ :sub:`2` has the wrong sign, with a magnitude of \|x\| - 1.5·HΔ.
+* Cross, cut corners (\|x\| > HΔ and \|y\| > HΔ). The fold takes the point as on the nearest arm column,
+  \|x\| = (H - 1)Δ, so y keeps its sign and Q\ :sub:`0` is right. Where a body point is the nearest, the bits in which
+  it differs from the nearest point of that arm column take the arm point's signs.
+* Cross, beyond the body (\|x\| > 1.5·HΔ with \|y\| ≤ HΔ). The fold takes the point as on the outermost body column,
+  \|x\| = (3H/2 - 1)Δ, which holds the nearest point, so every sign is right.
 
-The 4-bit saturation hides most of the magnitude differences. The sign errors occur only for received points
-at least 1Δ beyond the outer points next to them.
+The 4-bit saturation hides most of the magnitude differences. Signs differ from the exact value only in the cut corners,
+for received points more than 1Δ beyond the body's top row, and never in I\ :sub:`0` or Q\ :sub:`0`.
 
 Packer
 ~~~~~~
@@ -342,28 +342,55 @@ them with these structures:
 * Per flow: the synchronized flag, the expected number E and the gap timer, counted in ticks of a shared 256-cycle prescaler.
 
 The pipeline has six stages: FIFO, classification, registered flags, pick, execute (at most one RAM access) and the
-output. A flow's operations are picked in this order: the drop of a copy that has fallen behind, the release of a due head,
-a timer skip, and last the flow's next arrival, which waits until the flow has no due head and all its head registers are
-loaded. A flow is locked for two cycles after it executes, so the resequencer takes at least one arrival every three
-cycles, and one of a flow every three cycles.
+output. The arrival is picked first, whatever other flows and its own flow hold. A flow's other operations follow in this
+order: the drop of a copy that has fallen behind, the release of a due head, and a timer skip. A flow is locked for two
+cycles after it executes. The flags take a head refilled from the RAM in the cycle it is read, so the lock is enough
+after a pop too. The arrival register is loaded in the cycle after its arrival is taken, and its flags a cycle later,
+so the resequencer takes an arrival every three cycles while the FIFO holds one, and a flow's arrivals can use each of
+its free cycles. A drain is not picked for the flow of an arrival that is being loaded or was loaded a cycle ago,
+because its lock would delay that arrival. While one flow's arrivals come every three cycles its due entries stay held,
+and once the pool is full each arrival releases the lowest held entry, which is then the due one.
+
+An arrival equal to E while E is held is dropped as a copy. A copy marked stale after its twin's release is never due
+and does not bound later arrivals on its list. An in-order arrival waits for its drop only where entries lie behind it
+in its list, because one of those may be E, and skips always wait for it. A skip on a full pool pops the flow's lowest
+head and stores the arrival in the freed entry in one step. When the pop reads the RAM for the next head, the arrival is
+written to the RAM a cycle later, and nothing is picked in that cycle. An arrival equal to a head is not stored: the
+skip frees the entry, and the arrival is looked at again and falls behind.
 
 Within a list the sequence numbers increase, because a descriptor not after its list's tail is dropped as late.
 The flow's next due entry is therefore the lower of its two list heads, and the lowest held sequence number on a skip
 is found the same way. A store takes a free entry, so a held entry is never overwritten.
 
-The pipeline was model-checked before the RTL was written, in two Murphi models (``make model``): one of the rules as
-messages, and one of the pipeline cycle by cycle, both with 2 flows, 2 channels, a pool of 3 entries and sequence numbers
-modulo 8. They check that every entry is on exactly one list or the free list, that a released descriptor is the one stored,
-that each release of a flow is 1 to 4 after the previous one with the skipped numbers counted, that arrivals equal
-releases, drops and held entries in every step, and that the pool drains with the output ready. To stay under five minutes
-the pipeline model has a FIFO of one entry, a wait of one tick, and flow 1 arriving on channel 0 only, in order or one or two
-ahead, while flow 0 carries the duplicate, late and skip cases. What the models found is now the design:
+The pipeline was model-checked in two Murphi models (``make model``, outside CI). The message model takes each rule
+as one atomic step, in any order, with 2 flows, 2 channels, a pool of 3 entries and sequence numbers modulo 8. Any
+descriptor can arrive, of either flow or of none, on either channel and with any number, and a FLOW write can reach a flow
+that holds nothing. Its whole state space is searched. The cycle model follows the RTL one clock at a time, with 2 flows,
+2 channels, a pool of 2 entries, sequence numbers modulo 8, a FIFO of one entry, an output queue of 3 and a wait of one
+tick. Flow 0 arrives on both channels with numbers from E - 1 to E + 3, and flow 1 on channel 0 only with E to E + 2.
+Prescaler ticks and FLOW writes come in cycles without an arrival, and the output can stall in any cycle. The word left
+in the head slot of an empty FIFO can name any flow or none, so it can hold back a drain of any flow for a cycle. The
+search is breadth-first on one thread and stops 17 cycles after reset. An arrival takes three cycles, so the search
+reaches five arrivals, enough for an in-order arrival to meet a stale copy with an entry behind it.
 
-* An arrival taken while its flow held a due entry could leave that entry two behind, to be released out of order once
-  the 16-bit difference wrapped. Hence the order of operations above.
-* After a release the other channel's copy of the same number must be dropped before anything else in the flow moves E.
-* A skip on a full pool releases the lowest held entry and looks at the arrival again afterwards; on a tie the held entry wins
-  and the arrival falls behind.
+Both models check that each release of a flow is 1 to 4 after the previous one with the skipped numbers counted, that
+every held number other than a stale head is E or ahead of it, that each list rises from its first entry that is not a
+stale copy, and that arrivals equal releases, drops and held entries in every step. The cycle model also checks that
+every entry is on exactly one list or the free list, that a released descriptor is the one stored, that a cycle makes at
+most one RAM access, and that the pool drains within 24 cycles with the output ready and no arrivals. The message model
+checks that the pool can always drain. In-order arrivals can pass a stale copy alone in its list any number of times,
+so the message model does not check its number. The models found these rules, which the design follows:
+
+* An arrival is taken ahead of its flow's due entries. One equal to E while E is held is dropped as a copy, so an
+  arrival moves E past no held entry other than a stale copy.
+* A release from a head marks the other channel's head stale when it holds the same number. A stale copy is never due,
+  it is dropped before the flow's other drains, and a skip waits for it, because it would count as the lowest head.
+* An in-order arrival waits while a stale copy has an entry behind it in its list, because that entry can be E and
+  would be released a second time after the arrival. A stale copy alone in its list holds back no in-order arrival
+  and does not bound the late test.
+* A skip on a full pool releases the lowest held entry and stores the arrival in the freed entry. An arrival equal to a
+  head of its flow is not stored, because it can be a copy of the number the skip releases. The entry returns to the free
+  list, and the arrival is looked at again, to fall behind or to be stored as a copy of the other head.
 * When the arriving flow holds nothing and the pool is full of other flows, the flow skips to the arrival itself.
 * A skip can be 32,767 numbers, so a release is 1 to 32,768 after the previous one of its flow.
 * ``flow_busy`` covers held entries and an arrival of the flow in the pipeline, so a FLOW write is refused then.
@@ -389,7 +416,8 @@ APB and registers
 
 The front end on ``pclk`` holds the access and toggles a request to the register file on ``clk``, which answers with a toggle.
 Both cross through two-flop synchronizers. A table row is written from a 96-bit staging register when its fourth word arrives.
-The register file refuses table accesses to a profile that is enabled or in use, and FLOW writes to a flow that holds entries.
+The register file refuses table accesses to a profile that is enabled or in use, and FLOW writes to a flow that holds entries
+or has an arrival in the resequencer's pipeline.
 The 17 event counters take their increments from registered event flags. A counter read returns the count of the cycle
 in which the register file takes it and, on the same edge, loads the counter with that cycle's increment in place of 0,
 so no event falls between two reads. A write to a counter is ignored without an error. In release 1.0 a write of any
@@ -673,7 +701,8 @@ flops of the three reset synchronizers (asynchronous reset, bypassed in test mod
 Power and IR
 ------------
 
-Power rails are followpins on M1 and M2, and the mesh is on M8 and M9 (1.6 um straps, one of each net every 8 um).
+Power rails are followpins on M1 and M2, and the mesh is on M8 and M9 (1.6 um straps, one of each net every 8 um;
+release 2.1's M8 straps are 1.8 um wide, one of each net every 6 um).
 Narrow M7 straps (0.16 um, one of each net every 8 um) join the two: via stacks rise from the rails and from the macros'
 M4 supply pins to M7, and M7 meets M8 at every crossing. A stack from M2 straight to M9 is blocked wherever an M8 strap
 lies over the rail, which left two thirds of the rail stacks out of the first layout. The V6 cuts stand at 78 nm and
@@ -685,9 +714,16 @@ about 20 uA per um of rail, which is 20e-6 x 28 x 8^2 / 8 = 4.5 mV in the middle
 spot read 26 mV, over the limit.
 
 The bumps form a 50 um array with VDD and VSS on alternate sites, a checkerboard, so each rail has a bump every 70.7 um on
-the diagonal. On the 300 x 200 um core that is 24 sites, 12 per rail. Each bump is modelled as a 20 um landing pad with feed
-points on the M9 straps under it. A rail's bumps carry twice the current of a grid with a bump of each rail every 50 um,
-and the mesh is sized for that.
+the diagonal. Where the array sits over the block is the chip's choice, so release 2.1's IR checks run at four alignments:
+centred on the die, and shifted from there by half a pitch in x, in y and in both. On the die of 316.71 x 211.14 um these
+give 35, 30, 28 and 24 sites. The shift in both is the worst: 24 sites, 12 per rail, whose outer rows and columns lie
+25 um further in. The sign-off's full-load run takes its feed points. Each bump is modelled as a 20 um landing pad with
+feed points on the M9 straps under it. A rail's bumps carry twice the current of a grid with a bump of each rail every
+50 um, and the mesh is sized for that. At the shift in both the worst pin, a port buffer of the pass-through on the
+south edge, lies 29 um below the first bump row, and with release 2.0's mesh it read 2.94% at 1.25 times full load.
+Release 2.1's M8 straps are therefore closer and wider, which gives the M7 straps more crossings with the mesh. M9 keeps
+release 2.0's straps, which are the supply pins of the abstract. Releases 1.0 to 2.0 were checked at the centred
+alignment only.
 
 The limit is 3% static drop per rail at 1.25 times the higher of full load (both channels bursting) and scan shift.
 Static drop is linear in current, so the check runs the full-load workload at 1.0 times against 2.4%.
@@ -724,7 +760,8 @@ A design without bubbles gives 4,000 and 1,000 with two lanes, and 2,000 and 1,0
 The derivative's testbench also prints ``FIGURE ingress_stall_cycles``: the pairs of channel and cycle in the same window
 in which the channel holds a valid beat and has a free or filling buffer half for it (the half of the open codeword for
 a beat that continues it, the next half for a beat that opens one), but ``eqC_ready`` is low. A half is the decoder's
-from its offer to its release, as seen at the ports. The derivative's limits hold the figure at 0, since a stall at
+from its offer to its release, as seen at the ports, and a released half counts as free from the second ``clk`` edge
+after its release. The derivative's limits hold the figure at 0, since a stall at
 every profile switch can still pass both throughput goals. Releases 1.0 and 1.1 have no stall figure.
 The testbench takes the lane count from the design and not from a plusarg, because it may not read the
 parameter (the same bench runs on flat netlists). A channel's peak rate over any 64 cycles, rounded, is its

@@ -369,3 +369,14 @@ area with taps and macros.
      - 0 (default draws); one more draw of the rehearsal, seed 13
      - 
      - 
+   * - r34 release 2.1 laid out again: input rate, BIST status and mask, IR alignment
+     - 638a855
+     - layout from synthesis, whole sign-off with --record SIGNOFF PASS, own checks; earlier layouts at ec6d559
+       (record failed), f7eb957 (hold -1.8 ps) and ff2972e (overflow at a hold margin of 18 ps)
+     - +41.4
+     - 0
+     - +6.1
+     - 0
+     - 0 (default draw, 141 of 704 windows)
+     - 13,287
+     - 87,297

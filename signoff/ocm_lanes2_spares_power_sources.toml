@@ -1,221 +1,186 @@
-# Bump feed points of the power grid stage, copied from build/ocm_lanes2_spares/power_sources.toml by make.
+# Bump feed points of the power grid stage at the level's bump alignment, copied from build/ocm_lanes2_spares/power_sources.toml by make.
 [power.sources]
 VDD = [
-    ["M9", 15.620, 5.570],
-    ["M9", 15.620, 15.570],
-    ["M9", 7.620, 5.570],
-    ["M9", 7.620, 15.570],
-    ["M9", 15.620, 95.570],
-    ["M9", 15.620, 105.570],
-    ["M9", 15.620, 115.570],
-    ["M9", 7.620, 95.570],
-    ["M9", 7.620, 105.570],
-    ["M9", 7.620, 115.570],
-    ["M9", 15.620, 195.570],
-    ["M9", 15.620, 205.570],
-    ["M9", 7.620, 195.570],
-    ["M9", 7.620, 205.570],
-    ["M9", 63.620, 45.570],
-    ["M9", 63.620, 55.570],
-    ["M9", 63.620, 65.570],
-    ["M9", 55.620, 45.570],
-    ["M9", 55.620, 55.570],
-    ["M9", 55.620, 65.570],
-    ["M9", 63.620, 145.570],
-    ["M9", 63.620, 155.570],
-    ["M9", 63.620, 165.570],
-    ["M9", 55.620, 145.570],
-    ["M9", 55.620, 155.570],
-    ["M9", 55.620, 165.570],
-    ["M9", 111.620, 5.570],
-    ["M9", 111.620, 15.570],
-    ["M9", 103.620, 5.570],
-    ["M9", 103.620, 15.570],
-    ["M9", 111.620, 95.570],
-    ["M9", 111.620, 105.570],
-    ["M9", 111.620, 115.570],
-    ["M9", 103.620, 95.570],
-    ["M9", 103.620, 105.570],
-    ["M9", 103.620, 115.570],
-    ["M9", 111.620, 195.570],
-    ["M9", 111.620, 205.570],
-    ["M9", 103.620, 195.570],
-    ["M9", 103.620, 205.570],
-    ["M9", 167.620, 45.570],
-    ["M9", 167.620, 55.570],
-    ["M9", 167.620, 65.570],
-    ["M9", 159.620, 45.570],
-    ["M9", 159.620, 55.570],
-    ["M9", 159.620, 65.570],
-    ["M9", 151.620, 45.570],
-    ["M9", 151.620, 55.570],
-    ["M9", 151.620, 65.570],
-    ["M9", 167.620, 145.570],
-    ["M9", 167.620, 155.570],
-    ["M9", 167.620, 165.570],
-    ["M9", 159.620, 145.570],
-    ["M9", 159.620, 155.570],
-    ["M9", 159.620, 165.570],
-    ["M9", 151.620, 145.570],
-    ["M9", 151.620, 155.570],
-    ["M9", 151.620, 165.570],
-    ["M9", 215.620, 5.570],
-    ["M9", 215.620, 15.570],
-    ["M9", 207.620, 5.570],
-    ["M9", 207.620, 15.570],
-    ["M9", 199.620, 5.570],
-    ["M9", 199.620, 15.570],
-    ["M9", 215.620, 95.570],
-    ["M9", 215.620, 105.570],
-    ["M9", 215.620, 115.570],
-    ["M9", 207.620, 95.570],
-    ["M9", 207.620, 105.570],
-    ["M9", 207.620, 115.570],
-    ["M9", 199.620, 95.570],
-    ["M9", 199.620, 105.570],
-    ["M9", 199.620, 115.570],
-    ["M9", 215.620, 195.570],
-    ["M9", 215.620, 205.570],
-    ["M9", 207.620, 195.570],
-    ["M9", 207.620, 205.570],
-    ["M9", 199.620, 195.570],
-    ["M9", 199.620, 205.570],
-    ["M9", 263.620, 45.570],
-    ["M9", 263.620, 55.570],
-    ["M9", 263.620, 65.570],
-    ["M9", 255.620, 45.570],
-    ["M9", 255.620, 55.570],
-    ["M9", 255.620, 65.570],
-    ["M9", 263.620, 145.570],
-    ["M9", 263.620, 155.570],
-    ["M9", 263.620, 165.570],
-    ["M9", 255.620, 145.570],
-    ["M9", 255.620, 155.570],
-    ["M9", 255.620, 165.570],
-    ["M9", 311.620, 5.570],
-    ["M9", 311.620, 15.570],
-    ["M9", 303.620, 5.570],
-    ["M9", 303.620, 15.570],
-    ["M9", 311.620, 95.570],
-    ["M9", 311.620, 105.570],
-    ["M9", 311.620, 115.570],
-    ["M9", 303.620, 95.570],
-    ["M9", 303.620, 105.570],
-    ["M9", 303.620, 115.570],
-    ["M9", 311.620, 195.570],
-    ["M9", 311.620, 205.570],
-    ["M9", 303.620, 195.570],
-    ["M9", 303.620, 205.570],
+    ["M9", 39.620, 20.570],
+    ["M9", 39.620, 30.570],
+    ["M9", 39.620, 40.570],
+    ["M9", 31.620, 20.570],
+    ["M9", 31.620, 30.570],
+    ["M9", 31.620, 40.570],
+    ["M9", 23.620, 20.570],
+    ["M9", 23.620, 30.570],
+    ["M9", 23.620, 40.570],
+    ["M9", 39.620, 120.570],
+    ["M9", 39.620, 130.570],
+    ["M9", 39.620, 140.570],
+    ["M9", 31.620, 120.570],
+    ["M9", 31.620, 130.570],
+    ["M9", 31.620, 140.570],
+    ["M9", 23.620, 120.570],
+    ["M9", 23.620, 130.570],
+    ["M9", 23.620, 140.570],
+    ["M9", 87.620, 70.570],
+    ["M9", 87.620, 80.570],
+    ["M9", 87.620, 90.570],
+    ["M9", 79.620, 70.570],
+    ["M9", 79.620, 80.570],
+    ["M9", 79.620, 90.570],
+    ["M9", 87.620, 170.570],
+    ["M9", 87.620, 180.570],
+    ["M9", 87.620, 190.570],
+    ["M9", 79.620, 170.570],
+    ["M9", 79.620, 180.570],
+    ["M9", 79.620, 190.570],
+    ["M9", 135.620, 20.570],
+    ["M9", 135.620, 30.570],
+    ["M9", 135.620, 40.570],
+    ["M9", 127.620, 20.570],
+    ["M9", 127.620, 30.570],
+    ["M9", 127.620, 40.570],
+    ["M9", 135.620, 120.570],
+    ["M9", 135.620, 130.570],
+    ["M9", 135.620, 140.570],
+    ["M9", 127.620, 120.570],
+    ["M9", 127.620, 130.570],
+    ["M9", 127.620, 140.570],
+    ["M9", 191.620, 70.570],
+    ["M9", 191.620, 80.570],
+    ["M9", 191.620, 90.570],
+    ["M9", 183.620, 70.570],
+    ["M9", 183.620, 80.570],
+    ["M9", 183.620, 90.570],
+    ["M9", 175.620, 70.570],
+    ["M9", 175.620, 80.570],
+    ["M9", 175.620, 90.570],
+    ["M9", 191.620, 170.570],
+    ["M9", 191.620, 180.570],
+    ["M9", 191.620, 190.570],
+    ["M9", 183.620, 170.570],
+    ["M9", 183.620, 180.570],
+    ["M9", 183.620, 190.570],
+    ["M9", 175.620, 170.570],
+    ["M9", 175.620, 180.570],
+    ["M9", 175.620, 190.570],
+    ["M9", 239.620, 20.570],
+    ["M9", 239.620, 30.570],
+    ["M9", 239.620, 40.570],
+    ["M9", 231.620, 20.570],
+    ["M9", 231.620, 30.570],
+    ["M9", 231.620, 40.570],
+    ["M9", 223.620, 20.570],
+    ["M9", 223.620, 30.570],
+    ["M9", 223.620, 40.570],
+    ["M9", 239.620, 120.570],
+    ["M9", 239.620, 130.570],
+    ["M9", 239.620, 140.570],
+    ["M9", 231.620, 120.570],
+    ["M9", 231.620, 130.570],
+    ["M9", 231.620, 140.570],
+    ["M9", 223.620, 120.570],
+    ["M9", 223.620, 130.570],
+    ["M9", 223.620, 140.570],
+    ["M9", 287.620, 70.570],
+    ["M9", 287.620, 80.570],
+    ["M9", 287.620, 90.570],
+    ["M9", 279.620, 70.570],
+    ["M9", 279.620, 80.570],
+    ["M9", 279.620, 90.570],
+    ["M9", 287.620, 170.570],
+    ["M9", 287.620, 180.570],
+    ["M9", 287.620, 190.570],
+    ["M9", 279.620, 170.570],
+    ["M9", 279.620, 180.570],
+    ["M9", 279.620, 190.570],
 ]
 VSS = [
-    ["M9", 11.620, 45.570],
-    ["M9", 11.620, 55.570],
-    ["M9", 11.620, 65.570],
-    ["M9", 3.620, 45.570],
-    ["M9", 3.620, 55.570],
-    ["M9", 3.620, 65.570],
-    ["M9", 11.620, 145.570],
-    ["M9", 11.620, 155.570],
-    ["M9", 11.620, 165.570],
-    ["M9", 3.620, 145.570],
-    ["M9", 3.620, 155.570],
-    ["M9", 3.620, 165.570],
-    ["M9", 67.620, 5.570],
-    ["M9", 67.620, 15.570],
-    ["M9", 59.620, 5.570],
-    ["M9", 59.620, 15.570],
-    ["M9", 51.620, 5.570],
-    ["M9", 51.620, 15.570],
-    ["M9", 67.620, 95.570],
-    ["M9", 67.620, 105.570],
-    ["M9", 67.620, 115.570],
-    ["M9", 59.620, 95.570],
-    ["M9", 59.620, 105.570],
-    ["M9", 59.620, 115.570],
-    ["M9", 51.620, 95.570],
-    ["M9", 51.620, 105.570],
-    ["M9", 51.620, 115.570],
-    ["M9", 67.620, 195.570],
-    ["M9", 67.620, 205.570],
-    ["M9", 59.620, 195.570],
-    ["M9", 59.620, 205.570],
-    ["M9", 51.620, 195.570],
-    ["M9", 51.620, 205.570],
-    ["M9", 115.620, 45.570],
-    ["M9", 115.620, 55.570],
-    ["M9", 115.620, 65.570],
-    ["M9", 107.620, 45.570],
-    ["M9", 107.620, 55.570],
-    ["M9", 107.620, 65.570],
-    ["M9", 99.620, 45.570],
-    ["M9", 99.620, 55.570],
-    ["M9", 99.620, 65.570],
-    ["M9", 115.620, 145.570],
-    ["M9", 115.620, 155.570],
-    ["M9", 115.620, 165.570],
-    ["M9", 107.620, 145.570],
-    ["M9", 107.620, 155.570],
-    ["M9", 107.620, 165.570],
-    ["M9", 99.620, 145.570],
-    ["M9", 99.620, 155.570],
-    ["M9", 99.620, 165.570],
-    ["M9", 163.620, 5.570],
-    ["M9", 163.620, 15.570],
-    ["M9", 155.620, 5.570],
-    ["M9", 155.620, 15.570],
-    ["M9", 163.620, 95.570],
-    ["M9", 163.620, 105.570],
-    ["M9", 163.620, 115.570],
-    ["M9", 155.620, 95.570],
-    ["M9", 155.620, 105.570],
-    ["M9", 155.620, 115.570],
-    ["M9", 163.620, 195.570],
-    ["M9", 163.620, 205.570],
-    ["M9", 155.620, 195.570],
-    ["M9", 155.620, 205.570],
-    ["M9", 211.620, 45.570],
-    ["M9", 211.620, 55.570],
-    ["M9", 211.620, 65.570],
-    ["M9", 203.620, 45.570],
-    ["M9", 203.620, 55.570],
-    ["M9", 203.620, 65.570],
-    ["M9", 211.620, 145.570],
-    ["M9", 211.620, 155.570],
-    ["M9", 211.620, 165.570],
-    ["M9", 203.620, 145.570],
-    ["M9", 203.620, 155.570],
-    ["M9", 203.620, 165.570],
-    ["M9", 267.620, 5.570],
-    ["M9", 267.620, 15.570],
-    ["M9", 259.620, 5.570],
-    ["M9", 259.620, 15.570],
-    ["M9", 251.620, 5.570],
-    ["M9", 251.620, 15.570],
-    ["M9", 267.620, 95.570],
-    ["M9", 267.620, 105.570],
-    ["M9", 267.620, 115.570],
-    ["M9", 259.620, 95.570],
-    ["M9", 259.620, 105.570],
-    ["M9", 259.620, 115.570],
-    ["M9", 251.620, 95.570],
-    ["M9", 251.620, 105.570],
-    ["M9", 251.620, 115.570],
-    ["M9", 267.620, 195.570],
-    ["M9", 267.620, 205.570],
-    ["M9", 259.620, 195.570],
-    ["M9", 259.620, 205.570],
-    ["M9", 251.620, 195.570],
-    ["M9", 251.620, 205.570],
-    ["M9", 307.620, 45.570],
-    ["M9", 307.620, 55.570],
-    ["M9", 307.620, 65.570],
-    ["M9", 299.620, 45.570],
-    ["M9", 299.620, 55.570],
-    ["M9", 299.620, 65.570],
-    ["M9", 307.620, 145.570],
-    ["M9", 307.620, 155.570],
-    ["M9", 307.620, 165.570],
-    ["M9", 299.620, 145.570],
-    ["M9", 299.620, 155.570],
-    ["M9", 299.620, 165.570],
+    ["M9", 35.620, 70.570],
+    ["M9", 35.620, 80.570],
+    ["M9", 35.620, 90.570],
+    ["M9", 27.620, 70.570],
+    ["M9", 27.620, 80.570],
+    ["M9", 27.620, 90.570],
+    ["M9", 35.620, 170.570],
+    ["M9", 35.620, 180.570],
+    ["M9", 35.620, 190.570],
+    ["M9", 27.620, 170.570],
+    ["M9", 27.620, 180.570],
+    ["M9", 27.620, 190.570],
+    ["M9", 91.620, 20.570],
+    ["M9", 91.620, 30.570],
+    ["M9", 91.620, 40.570],
+    ["M9", 83.620, 20.570],
+    ["M9", 83.620, 30.570],
+    ["M9", 83.620, 40.570],
+    ["M9", 75.620, 20.570],
+    ["M9", 75.620, 30.570],
+    ["M9", 75.620, 40.570],
+    ["M9", 91.620, 120.570],
+    ["M9", 91.620, 130.570],
+    ["M9", 91.620, 140.570],
+    ["M9", 83.620, 120.570],
+    ["M9", 83.620, 130.570],
+    ["M9", 83.620, 140.570],
+    ["M9", 75.620, 120.570],
+    ["M9", 75.620, 130.570],
+    ["M9", 75.620, 140.570],
+    ["M9", 139.620, 70.570],
+    ["M9", 139.620, 80.570],
+    ["M9", 139.620, 90.570],
+    ["M9", 131.620, 70.570],
+    ["M9", 131.620, 80.570],
+    ["M9", 131.620, 90.570],
+    ["M9", 123.620, 70.570],
+    ["M9", 123.620, 80.570],
+    ["M9", 123.620, 90.570],
+    ["M9", 139.620, 170.570],
+    ["M9", 139.620, 180.570],
+    ["M9", 139.620, 190.570],
+    ["M9", 131.620, 170.570],
+    ["M9", 131.620, 180.570],
+    ["M9", 131.620, 190.570],
+    ["M9", 123.620, 170.570],
+    ["M9", 123.620, 180.570],
+    ["M9", 123.620, 190.570],
+    ["M9", 187.620, 20.570],
+    ["M9", 187.620, 30.570],
+    ["M9", 187.620, 40.570],
+    ["M9", 179.620, 20.570],
+    ["M9", 179.620, 30.570],
+    ["M9", 179.620, 40.570],
+    ["M9", 187.620, 120.570],
+    ["M9", 187.620, 130.570],
+    ["M9", 187.620, 140.570],
+    ["M9", 179.620, 120.570],
+    ["M9", 179.620, 130.570],
+    ["M9", 179.620, 140.570],
+    ["M9", 235.620, 70.570],
+    ["M9", 235.620, 80.570],
+    ["M9", 235.620, 90.570],
+    ["M9", 227.620, 70.570],
+    ["M9", 227.620, 80.570],
+    ["M9", 227.620, 90.570],
+    ["M9", 235.620, 170.570],
+    ["M9", 235.620, 180.570],
+    ["M9", 235.620, 190.570],
+    ["M9", 227.620, 170.570],
+    ["M9", 227.620, 180.570],
+    ["M9", 227.620, 190.570],
+    ["M9", 291.620, 20.570],
+    ["M9", 291.620, 30.570],
+    ["M9", 291.620, 40.570],
+    ["M9", 283.620, 20.570],
+    ["M9", 283.620, 30.570],
+    ["M9", 283.620, 40.570],
+    ["M9", 275.620, 20.570],
+    ["M9", 275.620, 30.570],
+    ["M9", 275.620, 40.570],
+    ["M9", 291.620, 120.570],
+    ["M9", 291.620, 130.570],
+    ["M9", 291.620, 140.570],
+    ["M9", 283.620, 120.570],
+    ["M9", 283.620, 130.570],
+    ["M9", 283.620, 140.570],
+    ["M9", 275.620, 120.570],
+    ["M9", 275.620, 130.570],
+    ["M9", 275.620, 140.570],
 ]

@@ -17,29 +17,28 @@ Each column holds the figures of its release run, own checks included, unless a 
 run r14 on commit 38d5654 (RTL frozen at 27673b8), release 1.1 run r17 on commit 9064423, and release 2.0 run r28 on
 commit 534a4c7 (RTL frozen at d5f3994). Release 2.0's figures equal those of run r26 in the working build on the same
 final DEF (sha256 d781c147f08b...), and its DRC over several draws is run r27. Release 2.1 is not released yet: its
-column holds the working build's run r29 B on commit e661fbe (RTL frozen at 22f66dd), SIGNOFF PASS with every own
-check passing, with DRC over several draws in run r31. Its release run r33 on commit 7b21bf8 gave the same final DEF
-(sha256 105d85f7a889...) and was stopped before release 2.1's sign-off ended.
+column holds the working build's run r34 on commit 638a855, release 2.1 laid out again with the mends of design review
+items S10 to S14 (final DEF sha256 71645f4498f6...), whose whole sign-off with `--record` ended in SIGNOFF PASS, 28 checks, with every own check passing.
 
 | target | specification | release 1.0 | release 1.1 | release 2.0 | release 2.1 |
 |---|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met in func, capture, bist; 250 MHz in shift | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +38.1 ps, worst hold +5.3 ps, no failing end point; by mode and corner in run record r11 | met in every mode and corner; worst setup +38.3 ps, worst hold +4.4 ps, no failing end point; by mode in run record r17 | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +48.5 ps, worst hold +9.3 ps, no failing end point; by mode and corner in run record r28 | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +39.6 ps, worst hold +9.3 ps, no failing end point; by mode and corner in run record r29 |
-| APB and TAP clocks | 250 MHz and 50 MHz, asynchronous | met; crossings bounded and listed by scheme | met; crossings as in 1.0 | met; crossings as in 1.0, the pclk chain's last flop listed by its unit | met; crossings as in 2.0 |
+| core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met in func, capture, bist; 250 MHz in shift | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +38.1 ps, worst hold +5.3 ps, no failing end point; by mode and corner in run record r11 | met in every mode and corner; worst setup +38.3 ps, worst hold +4.4 ps, no failing end point; by mode in run record r17 | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +48.5 ps, worst hold +9.3 ps, no failing end point; by mode and corner in run record r28 | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +41.4 ps, worst hold +6.1 ps, no failing end point (run r34) |
+| APB and TAP clocks | 250 MHz and 50 MHz, asynchronous | met; crossings bounded and listed by scheme | met; crossings as in 1.0 | met; crossings as in 1.0, the pclk chain's last flop listed by its unit | met; crossings as in 2.0, but the BIST mask passes synchronizers (scheme synchroniser) and the BIST results are qualified by the synchronized done |
 | uncertainty | 30 ps setup, 10 ps hold | in the constraints of all four modes | the same constraints | the same constraints | the same constraints |
 | port budgets | 400 / 450 / 500 / 550 ps, APB and TAP half their period | at the mean clock arrival; port registers within 18.1 ps of the mean | the same constraints, met | the same constraints, met; port registers within 17.3 ps of the mean | the same constraints, met |
-| scan chains | 16, lengths within 2% | 16 chains of 1,020 or 1,021 (0.10%), every chain shifts on the final netlist | the same chains, every chain shifts on the ECO's final netlist | 16 chains of 1,075 or 1,076 (0.09%), every chain shifts on the final netlist | 16 chains of 1,075 or 1,076, every chain shifts on the final netlist; 66 unused spare flops off the chains, clock tied low |
-| outline | 3:2, long edges north and south, 53% starting utilization; die at most 65,200 um2 | core 309.4 x 206.3 um, die 312.7 x 208.4 um (65,171 um2), 52.95%; 55.38% final | the same outline (frozen); 55.42% final | core 313.47 x 208.98 um, die 316.71 x 211.14 um (66,870 um2, goal at most 66,900), 52.95%; 55.63% final | release 2.0's core and die, taken from its floorplan; 52.97% start, 55.60% final; hand-off LEF identical to 2.0's in size, pins and blockages |
+| scan chains | 16, lengths within 2% | 16 chains of 1,020 or 1,021 (0.10%), every chain shifts on the final netlist | the same chains, every chain shifts on the ECO's final netlist | 16 chains of 1,075 or 1,076 (0.09%), every chain shifts on the final netlist | 16 chains of 1,080 or 1,081, every chain shifts on the final netlist; the spare flops off the chains, clock tied low |
+| outline | 3:2, long edges north and south, 53% starting utilization; die at most 65,200 um2 | core 309.4 x 206.3 um, die 312.7 x 208.4 um (65,171 um2), 52.95%; 55.38% final | the same outline (frozen); 55.42% final | core 313.47 x 208.98 um, die 316.71 x 211.14 um (66,870 um2, goal at most 66,900), 52.95%; 55.63% final | release 2.0's core and die, taken from its floorplan; 53.30% start, 55.99% final; hand-off LEF identical to 2.0's in size, pins and blockages |
 | pin sides | equalizer west, LDPC and pass-through out north, pass-through in south, rest east | all 1,354 signal pins on their edges (CI target check) | the same pins (frozen); hand-off LEF identical to 1.0's in size, pins and blockages | release 1.0's sides, layers and order, each pin on a track (CI target check) | release 2.0's pins (CI target check, LEF comparison) |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 (cell pins on M1); mesh on M8 and M9, fed from the M1/M2 rails through M7 straps | the same | the same | the same |
-| SLVT share | at most 32% of cells | 3.79% | 4.01% | 3.74% | 3.30% |
-| static IR, full load | under 3% per rail at 1.25 times (2.4% at 1.0 times) | 1.88% VDD, 1.50% VSS at 1.0 times (estimate: SRAM views typical only) | 1.88% VDD, 1.50% VSS (estimate) | 1.84% VDD, 1.76% VSS at 1.0 times, 97.8 mW (estimate) | 2.02% VDD, 1.66% VSS at 1.0 times, 97.5 mW (estimate) |
-| static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | 0.81% VDD, 0.96% VSS (75.4 mW) | 0.76% VDD, 0.87% VSS (77.3 mW) | 0.82% VDD, 0.88% VSS (77.2 mW) |
-| clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | the same trees (frozen); clk 296 ps, 31.1 ps; pclk 196 ps, 4.1 ps; tck 129 ps, 0.9 ps | clk 315 ps insertion, 33.7 ps register skew (own check) | clk 332 ps insertion, 22.5 ps register skew (own check) |
+| SLVT share | at most 32% of cells | 3.79% | 4.01% | 3.74% | 2.97% |
+| static IR, full load | under 3% per rail at 1.25 times (2.4% at 1.0 times) | 1.88% VDD, 1.50% VSS at 1.0 times (estimate: SRAM views typical only) | 1.88% VDD, 1.50% VSS (estimate) | 1.84% VDD, 1.76% VSS at 1.0 times, 97.8 mW (estimate) | 1.78% VDD, 1.37% VSS at 1.0 times, 97.6 mW (estimate), with the bump array shifted by half a pitch in x and y, the worst of four alignments; own check at 1.25 times 2.36 to 2.45% VDD and 1.86 to 2.00% VSS over the four |
+| static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | 0.81% VDD, 0.96% VSS (75.4 mW) | 0.76% VDD, 0.87% VSS (77.3 mW) | worst of four bump alignments 0.91% VDD, 1.19% VSS, at the array shifted by half a pitch in x and y (77.5 mW at 1.25 times) |
+| clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | the same trees (frozen); clk 296 ps, 31.1 ps; pclk 196 ps, 4.1 ps; tck 129 ps, 0.9 ps | clk 315 ps insertion, 33.7 ps register skew (own check) | clk 324 ps insertion, 24.3 ps register skew; pclk 177 ps, 5.0 ps; tck 147 ps, 0.9 ps (own check) |
 | throughput | at least 1,980 subcarriers per 1,000 cycles, 990 per mille of the lanes | 2,000 and 1,000 (the bench counts the lanes from the design's peak rate) | 2,000 and 1,000 | 4,000 and 1,000 against 3,960 and 990; 0 ingress stall cycles against 0 | 4,000 and 1,000; 0 ingress stall cycles |
-| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) | none in the judged classes; 382 of the die's 704 windows judged over nine draws (54.3%) (r26, r27) | none in the judged classes; 389 of the die's 704 windows judged over nine draws (55.3%), 49 of the 52 that hold spare cells (r29 B, r31) |
+| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) | none in the judged classes; 382 of the die's 704 windows judged over nine draws (54.3%) (r26, r27) | none in the judged classes; the sign-off's draw judged 141 of the die's 704 windows (r34); the nine draws of r31 judged the first layout |
 | LVS, routing, antennas | clean | clean (the kit has no antenna rules) | clean | clean | clean |
-| cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | 63,372 at synthesis of the patched copy, 77,410 routed | 69,906 at synthesis, 85,654 routed | 69,920 at synthesis, 84,945 routed, of which 660 spare cells in 33 clusters (0.78%), no register farther than 29.25 um from one |
-| power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | 96.7 mW (estimate) | 97.8 mW at the two-lane rate (estimate) | 97.5 mW (estimate) |
+| cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | 63,372 at synthesis of the patched copy, 77,410 routed | 69,906 at synthesis, 85,654 routed | 71,663 at synthesis, 87,297 routed, of which 680 spare cells in 34 clusters (0.80%), no register farther than 28.74 um from one |
+| power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | 96.7 mW (estimate) | 97.8 mW at the two-lane rate (estimate) | 97.6 mW (estimate) |
 
 ## Status
 
@@ -50,25 +49,25 @@ review item R22, which was open in release 1.0 (counters that lose events betwee
 single RTL change, the patch `eco/read_clear_rtl.patch`. Release 1.0's RTL stays frozen at commit 27673b8. Releases 1.1
 and 2.0 have no pending item.
 
-Release 2.1 (`ocm_lanes2_spares`) and its metal rehearsal (`ocm_lanes2_meco`) are **not yet signed off as a release**.
-In the working build, release 2.1's whole sign-off ended in SIGNOFF PASS with its figures recorded and every own check
-passing (run r29 B), and the rehearsal's in SIGNOFF PASS with `frozen` passing (run r30). The release run r33, `make
-ci` and then one `make release` over all five levels in a clean clone of commit 7b21bf8, passed CI ("23 passed, 0
-failed", 20.7 minutes), built every layout (release 1.0's, 1.1's and 2.0's final DEFs byte for byte, sha256
-6fb15f69f87f..., a7c30ce054fe..., d781c147f08b..., and release 2.1's as in r29 B) and reached SIGNOFF PASS at
-`ocm_eco1` (`frozen` passing), `ocm` and `ocm_lanes2` with every own check passing. It was stopped by hand during
-release 2.1's whole sign-off, since each whole sign-off took 76 to 101 minutes there and the call needs about 8.5 hours
-at that pace.
+Each of them has two defects that release 2.1 mends: the resequencer's input FIFO drops frames of 24 bytes and more
+when one late number makes a chain of held entries due or in a burst on a full pool (design review item S10), and a
+BIST_STATUS capture within two `tck` cycles after a core reset can read done with the fail fields cleared (S11). Their
+BIST mask crossing is listed as static, which their interface contradicts (S12), and their static IR was judged with the
+bump array centred on the die only (S13).
+
+Release 2.1 (`ocm_lanes2_spares`) is **not yet signed off as a release**. It was laid out again with the mends of S10 to
+S14 at commit 638a855 (run r34): its whole sign-off with `--record` ended in SIGNOFF PASS, 28 checks, and every own check passed with its bad case
+failing, the new ones included (full-load IR at four alignments, the resequencer comparison). Its earlier layouts in the
+same run failed on the recorded figures and on a hold miss of 1.8 ps, as run record r34 tells. Release 2.1's first layout (runs r29 B and r33, final DEF sha256
+105d85f7a889...) is replaced. The metal-only rehearsal on that first layout (`ocm_lanes2_meco`, run r30) is no level of
+the build any more; its scripts, patches and configuration stay in the tree and run at commit b7be1b3.
 
 These limits stay open unless noted:
 
-* Release 2.1 and the rehearsal still need a complete release call over every level (run record r33). At r33's pace
-  it needs about 8.5 hours; in each whole sign-off the bist mode's timing audit waits for a free job and ends the run
-  24 to 36 minutes after the other modes' (run records r32 and r33).
-* Three of the 52 DRC windows that hold spare cells were not judged by the nine draws on release 2.1 (run r31), and
-  of the rehearsal's changed wire the windows that hold 15% were not judged by its three draws (run r30). A fourth
-  draw judged the windows with 43.6% of it (run r33); how much of the 15% it took is not known.
-* The spare check does not run on the rehearsal, whose used spares drive nets.
+* Release 2.1 needs one release call over every level, `make ci` and `make release` in a clean clone, on the new
+  layout. The last such call (run r33) was on the first layout and was stopped before release 2.1's sign-off ended.
+* DRC on release 2.1's new layout has judged only the sign-off's own draw, 141 of the die's 704 windows (run r34).
+  The nine draws of run r31 judged the first layout.
 * Power, IR and the timing models' SRAM arcs are estimates, because the fakeram views are typical only.
 * The DRC check judges a draw of windows. Nine draws covered 54.9% of release 1.0's die (runs r13 and r15). For release
   1.1 ten draws judged 33 of the 35 windows that hold new cells, and two with three new cells each stay unjudged (tiles
@@ -76,19 +75,30 @@ These limits stay open unless noted:
   never judged lie mostly in the east quarter and the top rows (run r27).
 * The equivalence of 357 of 52,422 compare points rests on random simulation (360 in release 1.1, 124 of 54,794 in 2.0).
 * The odd-order label map is not checked against the DOCSIS 3.1 Physical Layer Specification's constellation mapping.
+* In the cut corners of the cross constellations the limited fold gives some bits the arm point's sign where a body
+  point is nearest (design review item S15). No bench checks LLRs there against max-log.
 * Mutants 16 and 22 survive and are argued equivalent in zero-delay simulation (run r09). On release 2.0 the same two
   (15 and 22 there) ran in lockstep with the true RTL with no output differing (run r22), but the lockstep has no delays
-  and two states, so mutant 15's load at the falling edge is left to timing analysis.
+  and two states, so mutant 15's load at the falling edge is left to timing analysis. On release 2.1 mutant 12 also
+  survives: the start's clear of `first_address` is stuck off, which no port shows, because the TAP shows the results
+  only with done, which the start clears, and the run's end writes them again (run r34).
 * In release 1.1 the kill of mutant 21 (flow 3's timer restart) rests on the cycle alignment of the reseq run's timed
   events with the gap-timer tick, and the same fault on flow 5 survives. The patched testbench checks a read during an
   event on one counter only, and writes on two (run r16).
-* Release 2.0's stress case sends a frame on one flow every eight cycles. At one every four the resequencer's input FIFO
-  fills and drops a frame, as specified (`FIFO_DROP`), which the model does not follow.
-* The BIST run time (2,566 cycles) was measured on the RTL with a probe outside the committed testbench.
+* While one flow's arrivals come every three cycles, release 2.1 keeps that flow's due entries held until the arrivals
+  pause or the pool is full. No case measures that latency.
+* The Murphi models of the resequencer count modulo 8 with a pool of 2 and a FIFO of one entry, and the cycle model
+  stops 17 cycles after reset (run r34).
+* Release 2.0's bench counts a buffer half as free from its release edge in the ingress stall figure, a cycle earlier
+  than the specification's definition. The workload gives 0 stall cycles either way.
+* The BIST run time (2,566 cycles) and the start and done edges were measured on the RTL with a probe outside the
+  committed testbench.
 * Release 1.0 has no spare cells, so any later functional change is an all-layer ECO (run r16).
 * Releases 1.0 and 1.1 have no ingress stall figure, so a stall at every profile switch can pass their bench (design
   review item D3). Their ingress holds a symbol's `none` descriptor until the next symbol's first beat, a cycle per such
   symbol in the two-lane copy (item D4).
+* Design review item S9: a kept build folder must make release 2.1's patched copy again by hand after a change of the
+  make include that adds a file to it. A clean build is not affected.
 
 ## Building and testing
 
@@ -99,29 +109,28 @@ The test command, which CI runs, is
 It runs the reference model's self-test, then each level side by side with the sign-off command's lock, design and
 testbench checks and an early sign-off. Releases 1.0, 2.0 and 2.1 are also placed, with the target check and its bad
 cases, the equivalence proof of the placed netlist, coverage, and the placement and goal checks of the derivatives
-(mutation checks on releases 1.0 and 2.0). The ECO of release 1.1 and the metal rehearsal of release 2.1 get their early
-runs on their patched copies' netlists. CI leaves out everything after placement: clock trees, routing, the whole
-sign-off runs, the own checks on final netlists, the layouts of the ECO and the rehearsal, the mutation checks of
-release 1.1, 2.1 and the rehearsal, the lockstep of the surviving mutants, and the own bench runs in the team's
-simulator (`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`). A clean clone of commit 7b21bf8
-with an empty HOME took 20.7 minutes, "23 passed, 0 failed", with no other job beside it (run r33). A clean clone of
-03a64f5 had taken 12.5 minutes beside a whole sign-off run (run r30); the difference was not looked into.
+(mutation checks on releases 1.0 and 2.0). The ECO of release 1.1 gets its early run on its patched copy's netlist.
+CI leaves out everything after placement: clock trees, routing, the whole sign-off runs, the own checks on final
+netlists, the layout of the ECO, the mutation checks of releases 1.1 and 2.1, the lockstep of the surviving mutants,
+the resequencer's own comparison (`make LEVEL=ocm_lanes2_spares reseq_compare`), and the own bench runs in the team's
+simulator (`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`). A clean clone of commit ec6d559 with an empty HOME took 14.4 minutes, "21 passed, 0 failed", beside a whole sign-off
+run (run r34).
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis to `build/ocm/synth/ocm.v` |
 | `make place` | floorplan, power grid, scan replacement, global placement, chain stitching, detail placement |
 | `make layout` | clock trees, timing repair, global and detailed routing, fill, final netlist and parasitics, merged GDS |
-| `make signoff` | every level (`ocm`, `ocm_eco1`, `ocm_lanes2`, `ocm_lanes2_spares`, `ocm_lanes2_meco`): each layout to GDS one at a time, then each level's whole sign-off, one at a time, with its own checks and hand-off set beside the next level's sign-off; fails when any level fails. Peak memory and wall time of each stage, sign-off and set of own checks go to `build/*/memory/` and `build/memory/` |
+| `make signoff` | every level (`ocm`, `ocm_eco1`, `ocm_lanes2`, `ocm_lanes2_spares`): each layout to GDS one at a time, then each level's whole sign-off, one at a time, with its own checks and hand-off set beside the next level's sign-off; fails when any level fails. Peak memory and wall time of each stage, sign-off and set of own checks go to `build/*/memory/` and `build/memory/` |
 | `make release` | the same under the release bars, where nothing may stand open |
-| `make LEVEL=NAME signoff`, `release` | one level: `ocm`, `ocm_eco1`, `ocm_lanes2`, `ocm_lanes2_spares` or `ocm_lanes2_meco` |
+| `make LEVEL=NAME signoff`, `release` | one level: `ocm`, `ocm_eco1`, `ocm_lanes2` or `ocm_lanes2_spares` |
 | `SIGNOFF_JOBS=N` | bounds the parallel tools of a whole sign-off run (8 unless given in the every-level run, 29.6 GB at release 2.1's size) |
 | `make bench` | the twelve testbench runs in Verilator (release 1.0's locked runner) |
 | `make bench-sim` | the same runs built by the team's simulator (tools/) |
 | `make bench_lanes2` | the workload run on a copy of release 1.0's RTL with two demapper lanes per channel |
 | `make scan_shift bist_netlist reset_xcheck` | own netlist checks: every chain shifts, BIST on the netlist, four-state reset |
 | `make slvt_share final_utilization clock_skew` | own layout checks: SLVT share, start and final utilization, clock insertion and skew |
-| `make shift_ir` | own static IR check in scan shift at 1.25 times, on the shift simulation's activity |
+| `make shift_ir` | own static IR check in scan shift at 1.25 times, on the shift simulation's activity; at release 2.1 at each of four bump alignments, as is `full_load_ir` on the sign-off's full-load power |
 | `make layout_picture` | the pictures in `runs/` of the placed and the routed design |
 | `make handoff` | the hand-off set in `build/ocm/handoff/`: database and DEF, GDS, LEF, Liberty at SS and FF, SPEF, netlists, SDC and timing reports per mode and corner, IR reports with drop maps, chain report |
 | `make model` | the Murphi models of the resequencer (Debian package rumur; not run in CI) |
@@ -136,6 +145,7 @@ with an empty HOME took 20.7 minutes, "23 passed, 0 failed", with no other job b
 | `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case` | every testbench run on the derivative, and the stall case that its stall figure must catch |
 | `make LEVEL=ocm_lanes2_spares TARGET` | release 2.1's build in `build/ocm_lanes2_spares/`: `spares_synth`, `place`, `layout`, `check_targets`, `early`, `spares_equivalence`, any own check, `handoff` |
 | `make LEVEL=ocm_lanes2_spares spare_check revision_trace revision_force handoff_lef_base` | own checks of release 2.1 (each with `_bad`): the spare clusters, each revision tie traced to its read data bit on the synthesized and final netlists, `REVISION` over the APB with each tie forced on the final netlist, and the abstract against release 2.0's |
+| `make LEVEL=ocm_lanes2_spares reseq_compare` | release 2.1's resequencer alone at its frame input: the chain and full-pool rate cases with no FIFO drop, and random traffic whose releases at a low rate equal those of releases 1.0 to 2.0; `reseq_compare_bad` runs the same on the old resequencer, which must fail |
 
 `make signoff` rebuilds every result from the committed files, and `make LEVEL=NAME signoff` one level. `build/` may be
 a link to a scratch folder that outlives the checkout. Synthesis and each layout stage are redone when their sources'
