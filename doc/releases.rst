@@ -270,7 +270,7 @@ has the matching two patches. The die, core and pins are release 2.0's, and the 
 2.0's in size, pins and blockages.
 
 In the working build (run r34, commit 638a855) the level was laid out again from synthesis, and its whole sign-off with
-``--record`` ended in SIGNOFF PASS, 28 checks, with setup +41.4 ps and hold +6.1 ps. Every own check passed with its bad case failing: the release 2.0 set (scan shift through all 16 chains, BIST on the final netlist, the four-state reset, SLVT share, utilization, clock skew, static IR in shift at four alignments, the hand-off set), the lockstep of the surviving mutants, the spare, revision trace, revision force and abstract checks, the full-load IR at four alignments and the resequencer comparison, each with its bad case failing. The new layout's DRC has judged the sign-off's draw of 141 windows only.
+``--record`` ended in SIGNOFF PASS, 28 checks, with setup +41.4 ps and hold +6.1 ps. Every own check passed with its bad case failing: the release 2.0 set (scan shift through all 16 chains, BIST on the final netlist, the four-state reset, SLVT share, utilization, clock skew, static IR in shift at four alignments, the hand-off set), the lockstep of the surviving mutants, the spare, revision trace, revision force and abstract checks, the full-load IR at four alignments and the resequencer comparison, each with its bad case failing. Four DRC draws judged 313 of the new layout's 704 windows (44.5%), none with a marker in a judged rule.
 
 The first layout of release 2.1, without the four mends, had SIGNOFF PASS in the working build (run r29 B) and was
 rebuilt in the release run r33, which was stopped during its sign-off (run record "Release 2.1 from a clean clone:

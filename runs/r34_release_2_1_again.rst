@@ -248,8 +248,13 @@ an output queue of 3, and leave out the table-write lock and the timer's late re
 Not run or open
 ---------------
 
-* DRC on the new layout has only the sign-off's own draw; the several draws of run r31 were on the first layout.
+* DRC on the new layout: the sign-off's draw and three more (``--only drc --seed N -j 2``, N = 11 to 13, 38 to 40
+  minutes each, three at a time) passed, none with a marker in a judged rule, and ``runs/drc_windows.py --grid 32 22``
+  over the four folders counts 313 of the 704 windows judged (44.5%). The rest were not judged; the nine draws of run
+  r31 were on the first layout.
 * No release call over every level was made on the new layout.
 * The latency of due entries held while one flow's arrivals come every three cycles is not measured.
 * Mutant 12 (the start's clear of ``first_address`` stuck off) survives and shows at no port, since the TAP shows the
   results only with done and the run's end writes them again.
+* ``make ci`` in clean clones with an empty HOME passed at ec6d559 (14.4 minutes, beside a whole sign-off) and at
+  e5b96ec (12.0 minutes, beside the DRC draws), "21 passed, 0 failed".

@@ -265,7 +265,7 @@ area with taps and macros.
      - 0
      - +9.1
      - 0
-     - 0 (default draw, 141 of 704 windows)
+     - 0 (four draws, 313 of 704 windows)
      - 36,245 (cells 13,135 and macros 23,110)
      - 86,062
    * - r25 derivative, pins in release 1.0's order across layers
@@ -377,6 +377,6 @@ area with taps and macros.
      - 0
      - +6.1
      - 0
-     - 0 (default draw, 141 of 704 windows)
+     - 0 (four draws, 313 of 704 windows)
      - 13,287
      - 87,297

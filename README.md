@@ -35,7 +35,7 @@ items S10 to S14 (final DEF sha256 71645f4498f6...), whose whole sign-off with `
 | static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | 0.81% VDD, 0.96% VSS (75.4 mW) | 0.76% VDD, 0.87% VSS (77.3 mW) | worst of four bump alignments 0.91% VDD, 1.19% VSS, at the array shifted by half a pitch in x and y (77.5 mW at 1.25 times) |
 | clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | the same trees (frozen); clk 296 ps, 31.1 ps; pclk 196 ps, 4.1 ps; tck 129 ps, 0.9 ps | clk 315 ps insertion, 33.7 ps register skew (own check) | clk 324 ps insertion, 24.3 ps register skew; pclk 177 ps, 5.0 ps; tck 147 ps, 0.9 ps (own check) |
 | throughput | at least 1,980 subcarriers per 1,000 cycles, 990 per mille of the lanes | 2,000 and 1,000 (the bench counts the lanes from the design's peak rate) | 2,000 and 1,000 | 4,000 and 1,000 against 3,960 and 990; 0 ingress stall cycles against 0 | 4,000 and 1,000; 0 ingress stall cycles |
-| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) | none in the judged classes; 382 of the die's 704 windows judged over nine draws (54.3%) (r26, r27) | none in the judged classes; the sign-off's draw judged 141 of the die's 704 windows (r34); the nine draws of r31 judged the first layout |
+| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) | none in the judged classes; 382 of the die's 704 windows judged over nine draws (54.3%) (r26, r27) | none in the judged classes; four draws judged 313 of the die's 704 windows (44.5%) (r34); the nine draws of r31 judged the first layout |
 | LVS, routing, antennas | clean | clean (the kit has no antenna rules) | clean | clean | clean |
 | cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | 63,372 at synthesis of the patched copy, 77,410 routed | 69,906 at synthesis, 85,654 routed | 71,663 at synthesis, 87,297 routed, of which 680 spare cells in 34 clusters (0.80%), no register farther than 28.74 um from one |
 | power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | 96.7 mW (estimate) | 97.8 mW at the two-lane rate (estimate) | 97.6 mW (estimate) |
@@ -49,24 +49,25 @@ review item R22, which was open in release 1.0 (counters that lose events betwee
 single RTL change, the patch `eco/read_clear_rtl.patch`. Release 1.0's RTL stays frozen at commit 27673b8. Releases 1.1
 and 2.0 have no pending item.
 
-Each of them has two defects that release 2.1 mends: the resequencer's input FIFO drops frames of 24 bytes and more
-when one late number makes a chain of held entries due or in a burst on a full pool (design review item S10), and a
+Each of them has two defects that release 2.1 mends: the resequencer's input FIFO drops frames of 24 bytes and more when
+one late number makes a chain of held entries due or in a burst on a full pool (design review item S10), and a
 BIST_STATUS capture within two `tck` cycles after a core reset can read done with the fail fields cleared (S11). Their
-BIST mask crossing is listed as static, which their interface contradicts (S12), and their static IR was judged with the
+BIST mask crossing is listed as static, which their design contradicts (S12), and their static IR was judged with the
 bump array centred on the die only (S13).
 
 Release 2.1 (`ocm_lanes2_spares`) is **not yet signed off as a release**. It was laid out again with the mends of S10 to
-S14 at commit 638a855 (run r34): its whole sign-off with `--record` ended in SIGNOFF PASS, 28 checks, and every own check passed with its bad case
-failing, the new ones included (full-load IR at four alignments, the resequencer comparison). Its earlier layouts in the
-same run failed on the recorded figures and on a hold miss of 1.8 ps, as run record r34 tells. Release 2.1's first layout (runs r29 B and r33, final DEF sha256
-105d85f7a889...) is replaced. The metal-only rehearsal on that first layout (`ocm_lanes2_meco`, run r30) is no level of
-the build any more; its scripts, patches and configuration stay in the tree and run at commit b7be1b3.
+S14 at commit 638a855 (run r34): its whole sign-off with `--record` ended in SIGNOFF PASS, 28 checks, and every own
+check passed with its bad case failing, the new ones included (full-load IR at four alignments, the resequencer
+comparison). Its earlier layouts in the same run failed on the recorded figures and on a hold miss of 1.8 ps, as run
+record r34 tells. Release 2.1's first layout (runs r29 B and r33, final DEF sha256 105d85f7a889...) is replaced. The
+metal-only rehearsal on that first layout (`ocm_lanes2_meco`, run r30) is no level of the build any more; its scripts,
+patches and configuration stay in the tree and run at commit b7be1b3.
 
 These limits stay open unless noted:
 
 * Release 2.1 needs one release call over every level, `make ci` and `make release` in a clean clone, on the new
   layout. The last such call (run r33) was on the first layout and was stopped before release 2.1's sign-off ended.
-* DRC on release 2.1's new layout has judged only the sign-off's own draw, 141 of the die's 704 windows (run r34).
+* DRC on release 2.1's new layout: four draws judged 313 of the die's 704 windows (44.5%), the rest not (run r34).
   The nine draws of run r31 judged the first layout.
 * Power, IR and the timing models' SRAM arcs are estimates, because the fakeram views are typical only.
 * The DRC check judges a draw of windows. Nine draws covered 54.9% of release 1.0's die (runs r13 and r15). For release
@@ -109,12 +110,12 @@ The test command, which CI runs, is
 It runs the reference model's self-test, then each level side by side with the sign-off command's lock, design and
 testbench checks and an early sign-off. Releases 1.0, 2.0 and 2.1 are also placed, with the target check and its bad
 cases, the equivalence proof of the placed netlist, coverage, and the placement and goal checks of the derivatives
-(mutation checks on releases 1.0 and 2.0). The ECO of release 1.1 gets its early run on its patched copy's netlist.
-CI leaves out everything after placement: clock trees, routing, the whole sign-off runs, the own checks on final
-netlists, the layout of the ECO, the mutation checks of releases 1.1 and 2.1, the lockstep of the surviving mutants,
-the resequencer's own comparison (`make LEVEL=ocm_lanes2_spares reseq_compare`), and the own bench runs in the team's
-simulator (`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`). A clean clone of commit ec6d559 with an empty HOME took 14.4 minutes, "21 passed, 0 failed", beside a whole sign-off
-run (run r34).
+(mutation checks on releases 1.0 and 2.0). The ECO of release 1.1 gets its early run on its patched copy's netlist. CI
+leaves out everything after placement: clock trees, routing, the whole sign-off runs, the own checks on final netlists,
+the layout of the ECO, the mutation checks of releases 1.1 and 2.1, the lockstep of the surviving mutants, the
+resequencer's own comparison (`make LEVEL=ocm_lanes2_spares reseq_compare`), and the own bench runs in the team's
+simulator (`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`). A clean clone of commit e5b96ec
+with an empty HOME took 12.0 minutes, "21 passed, 0 failed", beside three DRC runs (run r34).
 
 | target | what it does |
 |---|---|
