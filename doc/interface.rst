@@ -190,7 +190,7 @@ With x and y the received I and Q and ``gain`` the beat's gain for the subcarrie
    x ← sign(x)·(\|y\| + HΔ/2) and y ← sign(y)·(HΔ - min(\|x\|, (H - 1)Δ)), both from the values before the fold;
    otherwise x ← sign(x)·min(\|x\|, (3H/2 - 1)Δ) and y is kept (sign(0) = +1).
    The two limits treat a point in a cut corner as on the nearest arm column, and a point past the outermost column
-   as on that column, so neither takes a wrong sign.
+   as on that column. The specification gives where the signs then differ from the nearest point's label.
 2. Axis folds: f\ :sub:`0` = x, f\ :sub:`k` = T\ :sub:`k` - \|f\ :sub:`k-1`\| for k = 1 to mI - 1, with T\ :sub:`k` = 2\ :sup:`11-k`.
    The same on y for k up to mQ - 1, with T\ :sub:`k` = 2\ :sup:`11-k` for even *b* and 2\ :sup:`10-k` for odd *b*.
 3. Scale: L = (f · gain) >> (5 + log2 Δ), an arithmetic shift (rounding towards minus infinity).

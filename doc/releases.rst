@@ -230,7 +230,7 @@ The two mutants that survive on release 1.0 (16 and 22) survive here too, number
 with the true RTL over every bench run and a 4,000-frame stress case with no output differing (``make
 lanes2_lockstep``, run r22). The lockstep has no delays and two states, so mutant 15's load at the falling edge is
 left to timing analysis. The stress case sends a frame on one flow every eight cycles. At one every four the
-resequencer's input FIFO fills and drops a frame, as specified (``FIFO_DROP``), which the model does not follow.
+resequencer's input FIFO fills and drops a frame (``FIFO_DROP``, the defect S10 below), which the model does not follow.
 
 Releases 1.0 and 1.1 have no ingress stall figure. Their bench prints only the throughput figures, which a stall at
 every profile switch can pass (design review item D3). Their ingress also keeps a symbol's ``none`` descriptor at
