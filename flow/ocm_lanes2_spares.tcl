@@ -52,9 +52,9 @@ set spare_revision_count 8
 
 # POWER GRID
 # The IR checks run at four alignments of the 50 um bump array, and the sign-off takes the feed points
-# of the worst, the array shifted by half a pitch in x and in y. There the worst pin, a port buffer of
-# the pass-through on the south edge, lies 29 um below the first bump row and 47 um along it from the
-# nearest VDD bump.
+# of the one with the fewest bumps, the array shifted by half a pitch in x and in y, which gave the
+# highest drop of the four. There the pin with the highest drop, a port buffer of the pass-through on
+# the south edge, lies 29 um below the first bump row and 47 um along it from the nearest VDD bump.
 set bump_alignment shift_xy
 # M8 straps every 6 um per net instead of 8, which gives the M7 straps more crossings with the mesh.
 # M9 keeps release 2.0's straps, because they are the supply pins of the abstract, which must stay

@@ -6,8 +6,8 @@
 # mask.
 SPARES_DIR := build/ocm_lanes2_spares
 SPARES_SOURCE_DIR := $(SPARES_DIR)/src
-SPARES_RTL_PATCHES := eco/read_clear_rtl.patch eco/lanes2_rtl.patch eco/revision_rtl.patch eco/reseq_bist_rtl.patch
-SPARES_BENCH_PATCHES := eco/read_clear_bench.patch eco/lanes2_bench.patch eco/revision_bench.patch eco/reseq_bist_bench.patch
+SPARES_RTL_PATCHES := eco/read_clear_rtl.patch eco/lanes2_rtl.patch eco/revision_rtl.patch eco/reseq_bist_rtl.patch eco/reseq_due_rtl.patch
+SPARES_BENCH_PATCHES := eco/read_clear_bench.patch eco/lanes2_bench.patch eco/revision_bench.patch eco/reseq_bist_bench.patch eco/reseq_due_bench.patch
 SPARES_NEW_RTL := rtl/revision_bit.sv
 SPARES_RTL_FILES := $(RTL_FILES:%=$(SPARES_SOURCE_DIR)/%) $(SPARES_NEW_RTL:%=$(SPARES_SOURCE_DIR)/%)
 SPARES_SYNTH_DIR := $(SPARES_DIR)/synth
@@ -50,7 +50,7 @@ spares_source: $(SPARES_SOURCE_DIR)/design.json
 spares_synth: $(LAYOUT_NETLIST)
 
 # The sign-off configuration takes the bump feed points of the level's own grid at its bump alignment
-# (bump_alignment in the level's settings), which is the worst of the four that the own IR checks run.
+# (bump_alignment in the level's settings), the one of the four that the own IR checks run with the highest drop.
 POWER_SOURCES := signoff/ocm_lanes2_spares_power_sources.toml
 $(POWER_SOURCES): $(LAYOUT_DIR)/power_grid.odb
 	{ echo "# Bump feed points of the power grid stage at the level's bump alignment, copied from $(LAYOUT_DIR)/power_sources.toml by make."; \

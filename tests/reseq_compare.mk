@@ -1,7 +1,8 @@
 # RESEQUENCER ALONE
 # Release 2.1's resequencer at its frame input: the rate cases (a chain of releases, a full pool) with no
 # FIFO drop, and random traffic, whose releases at a low rate equal those of the resequencer of releases
-# 1.0 to 2.0 (rtl/ocm_reseq.sv). The bad case runs the same checks on that resequencer, which drops frames
+# 1.0 to 2.0 (rtl/ocm_reseq.sv). Traffic that loses no number must also give the same releases at a frame
+# every 3 cycles as at a low rate. The bad case runs the same checks on that resequencer, which drops frames
 # in the rate cases and must fail. Include after flow/spares.mk.
 RESEQ_COMPARE_DIR := $(SPARES_DIR)/reseq_compare
 RESEQ_COMPARE_SUPPORT := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v rtl/ocm_pkg.sv rtl/clock_gate.sv \
