@@ -29,10 +29,13 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/equivalence.mk
 include tools/bench.mk
-# Release 2.1 repeats release 2.0's lockstep of the surviving mutants on its own patched copy.
+# Release 2.1 repeats release 2.0's lockstep of the surviving mutants on its own patched copy. Its
+# bench kills the mutant of the head-word clock gate, whose early load shows where an arrival takes the
+# entry of the due head that it releases, so only the request mutant runs there.
 ifeq ($(LEVEL),ocm_lanes2_spares)
 LANES2_SOURCE_DIR := build/ocm_lanes2_spares/src
 LOCKSTEP_DIR := build/ocm_lanes2_spares/lockstep
+LOCKSTEP_SURVIVORS := new_request
 endif
 -include tests/lanes2_bench.mk
 -include tests/lockstep.mk

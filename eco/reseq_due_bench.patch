@@ -61,7 +61,15 @@
      end else begin
        // loose: any unused arrival with the same frame fields
        bit found;
-@@ -1873,7 +1891,7 @@
+@@ -1842,6 +1860,7 @@
+   // at the resequencer is exact: one word a cycle on channel 0, profile 0.
+   localparam logic [19:0] FLOW0_SERVICE = 20'h3A5C1;
+   localparam logic [19:0] FLOW1_SERVICE = 20'h0C7E2;
++  localparam logic [19:0] FLOW5_SERVICE = 20'h61B94;
+   localparam int RATE_LENGTHS [3] = '{24, 32, 64};
+ 
+   function automatic logic [63:0] frame_header(input int length, input logic [19:0] service,
+@@ -1873,7 +1892,7 @@
    endtask
  
    task automatic directed_frame(input int length, input logic [19:0] service, input logic [15:0] seq_number,
@@ -70,7 +78,7 @@
      for (int word = 0; word < length / 8; word++) begin
        pl_total++;
        pl_mem[pl_total] = '0;
-@@ -1884,15 +1902,22 @@
+@@ -1884,15 +1903,22 @@
          pl_mem[pl_total][63:0] = {seq_number, 16'(word), 32'h0};
        end
        pl_mem[pl_total][89] = pl_total == 1;
@@ -95,7 +103,7 @@
                                    4'(skipped > 15 ? 15 : skipped)};
    endtask
  
-@@ -1923,7 +1948,7 @@
+@@ -1923,7 +1949,7 @@
      apb_read(LOST_ADDR, lost);
    endtask
  
@@ -104,7 +112,7 @@
    task automatic run_reseq_drops();
      run_plain("reseq_drops");
      foreach (RATE_LENGTHS[index]) begin
-@@ -1936,6 +1961,16 @@
+@@ -1936,6 +1962,18 @@
      run_reseq_pool(24);
      core_reset();
      run_reseq_pool(32);
@@ -118,10 +126,12 @@
 +    run_reseq_due_pool(257);
 +    core_reset();
 +    run_reseq_due_pool(300);
++    core_reset();
++    run_reseq_due_takeover();
    endtask
  
    task automatic core_reset();
-@@ -2057,6 +2092,127 @@
+@@ -2057,6 +2095,169 @@
        fail($sformatf("skipped fields add up to %0d, expected 100", lost_seen));
    endtask
  
@@ -242,6 +252,48 @@
 +    if (desc_wrong != 0 || desc_seen != desc_total)
 +      fail($sformatf("%s: %0d of %0d released, flow 1 released %s, expected every frame in order with none skipped (%s)",
 +                     label, desc_seen, desc_total, released_numbers(1), release_problem()));
++    if (fifo_drop != 32'h0 || late_drop != 32'h0 || lost != 32'h0)
++      fail($sformatf("%s: FIFO_DROP %0d, LATE_DROP %0d, LOST %0d, expected 0", label, fifo_drop, late_drop, lost));
++  endtask
++
++  // Flow 5 holds E+2 alone on its channel 0 list (list 10) when E+1 arrives on channel 1, and E+3 follows on
++  // channel 0 in the next payload cycle. E+3 takes the entry in the same step that releases E+2, so the
++  // head word of that list must not load before the release has left with E+2's fields.
++  task automatic run_reseq_due_takeover();
++    logic [15:0] first;
++    logic [31:0] fifo_drop, late_drop, lost;
++    int first_word;
++    string label;
++    first = 16'd7000;
++    label = "flow 5 due entry taken by the next number";
++    apb_write(RESEQ_WAIT_ADDR, 32'd4);
++    apb_write(FLOW_ADDR + 16'd20, {12'h800, FLOW5_SERVICE});
++
++    // E and E+2 on channel 0, E+1 on channel 1 100 cycles later, then E+3 on channel 0
++    directed_clear();
++    directed_frame(24, FLOW5_SERVICE, first);
++    directed_frame(24, FLOW5_SERVICE, first + 16'd2);
++    directed_codeword(1);
++    first_word = pl_total + 1;
++    directed_frame(24, FLOW5_SERVICE, first + 16'd1, 100, 1'b1);
++    directed_codeword(first_word);
++    first_word = pl_total + 1;
++    directed_frame(24, FLOW5_SERVICE, first + 16'd3);
++    directed_codeword(first_word);
++    for (int k = 0; k <= 3; k++)
++      directed_release(5, 24, FLOW5_SERVICE, first + 16'(k), 0, k == 1);
++
++    collect_start();
++    directed_start();
++    directed_wait(desc_total, 200);
++    traffic_on = 1'b0;
++    reseq_counters(fifo_drop, late_drop, lost);
++    desc_collect = 1'b0;
++    $display("%s: released %s, FIFO_DROP %0d, LATE_DROP %0d, LOST %0d", label, released_numbers(5), fifo_drop,
++             late_drop, lost);
++    if (desc_wrong != 0 || desc_seen != desc_total)
++      fail($sformatf("%s: released %s, expected %0d to %0d in order with none skipped (%s)", label,
++                     released_numbers(5), first, first + 16'd3, release_problem()));
 +    if (fifo_drop != 32'h0 || late_drop != 32'h0 || lost != 32'h0)
 +      fail($sformatf("%s: FIFO_DROP %0d, LATE_DROP %0d, LOST %0d, expected 0", label, fifo_drop, late_drop, lost));
 +  endtask

@@ -5,6 +5,7 @@
 LANES2_SOURCE_DIR ?= build/ocm_lanes2/src
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_LIMIT ?= 900
+LOCKSTEP_SURVIVORS ?= word_gate_clock new_request
 
 LOCKSTEP_PROBE_word_gate_clock := reseq_word
 LOCKSTEP_PROBE_new_request := request
@@ -19,6 +20,11 @@ define lockstep_build
 	$(call bench_build,$(LOCKSTEP_DIR)/$(1),$(LOCKSTEP_DIR)/$(1)/ocm_tb.f)
 endef
 
+define lockstep_newline
+
+
+endef
+
 LOCKSTEP_RUN := $(PYTHON) tests/lockstep.py run --runs tb/runs.txt --stress $(LOCKSTEP_DIR)/stress --limit $(LOCKSTEP_LIMIT)
 
 # STRESS CASE
@@ -28,14 +34,12 @@ $(LOCKSTEP_STRESS): tests/lockstep.py model/gen_cases.py model/ocm_model.py
 	rm -rf $(LOCKSTEP_DIR)/stress
 	$(PYTHON) tests/lockstep.py stress --folder $(LOCKSTEP_DIR)/stress --frames 4000 --flow 5
 
-# Both mutants are built before either runs, and both run whatever the other's verdict.
+# Every mutant is built before any runs, and each runs whatever the others' verdicts.
 .PHONY: lanes2_lockstep lanes2_lockstep_bad
 lanes2_lockstep: $(LANES2_SOURCE_DIR)/design.json $(LOCKSTEP_PATCHES) $(LOCKSTEP_STRESS)
-	$(call lockstep_build,word_gate_clock)
-	$(call lockstep_build,new_request)
+	$(foreach case,$(LOCKSTEP_SURVIVORS),$(call lockstep_build,$(case))$(lockstep_newline))
 	@status=0; \
-	$(LOCKSTEP_RUN) --folder $(LOCKSTEP_DIR)/word_gate_clock || status=1; \
-	$(LOCKSTEP_RUN) --folder $(LOCKSTEP_DIR)/new_request || status=1; \
+	$(foreach case,$(LOCKSTEP_SURVIVORS),$(LOCKSTEP_RUN) --folder $(LOCKSTEP_DIR)/$(case) || status=1;) \
 	exit $$status
 
 # BAD CASE
