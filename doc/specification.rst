@@ -348,15 +348,23 @@ cycles after it executes. The flags take a head refilled from the RAM in the cyc
 after a pop too. The arrival register is loaded in the cycle after its arrival is taken, and its flags a cycle later,
 so the resequencer takes an arrival every three cycles while the FIFO holds one, and a flow's arrivals can use each of
 its free cycles. A drain is not picked for the flow of an arrival that is being loaded or was loaded a cycle ago,
-because its lock would delay that arrival. While one flow's arrivals come every three cycles its due entries stay held,
-and once the pool is full each arrival releases the lowest held entry, which is then the due one.
+because its lock would delay that arrival.
+
+The arrival's flags compare it with E, which does not yet count the flow's due heads, so the pick judges it as if they
+had left. An arrival to be stored while its flow has a due head pops that head, releases it and is stored in its entry
+in the same step. A flow whose arrivals come every three cycles thus releases one due entry with each, and its share of
+the pool does not grow. An arrival ahead of E but not after its list's tail is not picked while its flow has a due head,
+so the flow's drains run first and the arrival is then judged against the new E. A skip on a full pool is not picked
+while any flow has a due head, because that head's drain frees an entry. Both waits cost the FIFO three cycles for each
+due entry drained, so a long chain of due entries in front of such an arrival can fill the FIFO.
 
 An arrival equal to E while E is held is dropped as a copy. A copy marked stale after its twin's release is never due
 and does not bound later arrivals on its list. An in-order arrival waits for its drop only where entries lie behind it
-in its list, because one of those may be E, and skips always wait for it. A skip on a full pool pops the flow's lowest
-head and stores the arrival in the freed entry in one step. When the pop reads the RAM for the next head, the arrival is
-written to the RAM a cycle later, and nothing is picked in that cycle. An arrival equal to a head is not stored: the
-skip frees the entry, and the arrival is looked at again and falls behind.
+in its list, because one of those may be E, and skips and the release of a due head by an arrival always wait for it.
+A skip on a full pool pops the flow's lowest head and stores the arrival in the freed entry in one step. In both steps
+that store in a popped entry, when the pop reads the RAM for the next head, the arrival is written to the RAM a cycle
+later, and nothing is picked in that cycle. An arrival equal to a head is not stored by a skip: the skip frees the
+entry, and the arrival is looked at again and falls behind.
 
 Within a list the sequence numbers increase, because a descriptor not after its list's tail is dropped as late.
 The flow's next due entry is therefore the lower of its two list heads, and the lowest held sequence number on a skip
@@ -370,19 +378,25 @@ that holds nothing. Its whole state space is searched. The cycle model follows t
 tick. Flow 0 arrives on both channels with numbers from E - 1 to E + 3, and flow 1 on channel 0 only with E to E + 2.
 Prescaler ticks and FLOW writes come in cycles without an arrival, and the output can stall in any cycle. The word left
 in the head slot of an empty FIFO can name any flow or none, so it can hold back a drain of any flow for a cycle. The
-search is breadth-first on one thread and stops 17 cycles after reset. An arrival takes three cycles, so the search
-reaches five arrivals, enough for an in-order arrival to meet a stale copy with an entry behind it.
+search is breadth-first on one thread and stops 19 cycles after reset. An arrival takes three cycles, so the search
+reaches six arrivals, enough for an in-order arrival to meet a stale copy with an entry behind it and for a skip to find
+the pool full while another flow has a due head. A pool of 2 cannot hold a stale copy with E behind it beside a later
+entry on the other channel, so the wait for such a hidden due entry is checked by the message model alone.
 
 Both models check that each release of a flow is 1 to 4 after the previous one with the skipped numbers counted, that
 every held number other than a stale head is E or ahead of it, that each list rises from its first entry that is not a
 stale copy, and that arrivals equal releases, drops and held entries in every step. The cycle model also checks that
 every entry is on exactly one list or the free list, that a released descriptor is the one stored, that a cycle makes at
 most one RAM access, and that the pool drains within 24 cycles with the output ready and no arrivals. The message model
-checks that the pool can always drain. In-order arrivals can pass a stale copy alone in its list any number of times,
+checks that the pool can always drain. Both check that an arrival dropped as late is behind E, held, or not after its
+list's tail and not the number that follows the flow's due entries, and that a skip on a full pool finds no due head. In-order arrivals can pass a stale copy alone in its list any number of times,
 so the message model does not check its number. The models found these rules, which the design follows:
 
-* An arrival is taken ahead of its flow's due entries. One equal to E while E is held is dropped as a copy, so an
-  arrival moves E past no held entry other than a stale copy.
+* An arrival is taken ahead of its flow's due entries and judged as if they had left. One equal to E while E is held
+  is dropped as a copy, so an arrival moves E past no held entry other than a stale copy. One to be held releases a due
+  head and takes its entry. One not after its list's tail waits while a head is due or a stale copy has entries behind
+  it, since the number that follows the due entries must not be dropped as late.
+* A skip on a full pool waits while any flow has a due head, whose drain frees an entry.
 * A release from a head marks the other channel's head stale when it holds the same number. A stale copy is never due,
   it is dropped before the flow's other drains, and a skip waits for it, because it would count as the lowest head.
 * An in-order arrival waits while a stale copy has an entry behind it in its list, because that entry can be E and
@@ -716,8 +730,12 @@ spot read 26 mV, over the limit.
 The bumps form a 50 um array with VDD and VSS on alternate sites, a checkerboard, so each rail has a bump every 70.7 um on
 the diagonal. Where the array sits over the block is the chip's choice, so release 2.1's IR checks run at four alignments:
 centred on the die, and shifted from there by half a pitch in x, in y and in both. On the die of 316.71 x 211.14 um these
-give 35, 30, 28 and 24 sites. The shift in both is the worst: 24 sites, 12 per rail, whose outer rows and columns lie
-25 um further in. The sign-off's full-load run takes its feed points. Each bump is modelled as a 20 um landing pad with
+give 35, 30, 28 and 24 sites. The shift in both has the fewest: 24 sites, 12 per rail, whose outer rows and columns
+lie 25 um further in. The sign-off's full-load run takes its feed points. The four alignments are symmetric about the
+die's centre lines, but the chip can place the array at any offset and either rail on the lowest-left site. A 6 x 4
+array can then have its first column 16.72 to 50 um from the west edge and its first row 11.14 to 50 um above the
+south edge, so an edge can lie almost 50 um from the nearest bumps. No run has computed the drop at such an alignment,
+so our IR figures hold at the four alignments checked and are not known elsewhere. Each bump is modelled as a 20 um landing pad with
 feed points on the M9 straps under it. A rail's bumps carry twice the current of a grid with a bump of each rail every
 50 um, and the mesh is sized for that. At the shift in both the worst pin, a port buffer of the pass-through on the
 south edge, lies 29 um below the first bump row, and with release 2.0's mesh it read 2.94% at 1.25 times full load.

@@ -15,7 +15,10 @@ type
   depth_t: 0..POOL;
   slot_t: 0..POOL-1;
 
-  outcome_t: enum { PASS, SYNC, IN_ORDER, LATE, STORE, SKIP_ARRIVAL, SKIP_HELD };
+  outcome_t: enum {
+    PASS, SYNC, IN_ORDER, LATE, STORE, SKIP_ARRIVAL, SKIP_HELD, DUE_STORE,
+    ARRIVAL_WAIT                     -- not taken while its flow has a due head or a hidden one
+  };
 
   list_t: record
     count: depth_t;
@@ -84,6 +87,56 @@ begin
   return false;
 end;
 
+function any_due(): boolean;
+begin
+  return exists f: flow_t do has_due(f) endexists;
+end;
+
+-- Channel of the due head that a store releases, channel 0 first.
+function due_channel(f: flow_t): channel_t;
+begin
+  if flows[f].lists[0].count > 0 & !flows[f].lists[0].stale
+     & flows[f].lists[0].seq[0] = flows[f].expected then
+    return 0;
+  endif;
+  return 1;
+end;
+
+-- The number is held by the flow, a stale head aside.
+function held(f: flow_t; s: seq_t): boolean;
+begin
+  for c: channel_t do
+    for i: slot_t do
+      if i < flows[f].lists[c].count & !(i = 0 & flows[f].lists[c].stale) then
+        if flows[f].lists[c].seq[i] = s then
+          return true;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
+-- Expected number once the due heads, and the heads they make due, have left.
+function next_number(f: flow_t): seq_t;
+var n: seq_t;
+begin
+  n := flows[f].expected;
+  for k: 1..POOL do
+    if held(f, n) then
+      n := (n + 1) % SEQ_MOD;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- The arrival is not after the tail of its list. A list holding only a stale copy does not bound it.
+function before_tail(f: flow_t; c: channel_t; s: seq_t): boolean;
+begin
+  return flows[f].lists[c].count > 0 & !(flows[f].lists[c].stale & flows[f].lists[c].count = 1)
+         & !ahead(s, flows[f].lists[c].seq[flows[f].lists[c].count - 1]);
+end;
+
 function has_stale(f: flow_t): boolean;
 begin
   return flows[f].lists[0].stale | flows[f].lists[1].stale;
@@ -135,12 +188,13 @@ begin
     return SYNC;
   elsif s = flows[f].expected & !has_due(f) then
     return IN_ORDER;
-  elsif s = flows[f].expected | behind(s, flows[f].expected) then
+  elsif s = flows[f].expected | behind(s, flows[f].expected)
+        | (before_tail(f, c, s) & !has_due(f) & !stale_followed(f)) then
     return LATE;
-  elsif flows[f].lists[c].count > 0 & !(flows[f].lists[c].stale & flows[f].lists[c].count = 1)
-        & !ahead(s, flows[f].lists[c].seq[flows[f].lists[c].count - 1]) then
-    -- A list holding only a stale copy does not bound the arrival.
-    return LATE;
+  elsif before_tail(f, c, s) then
+    return ARRIVAL_WAIT;
+  elsif has_due(f) then
+    return DUE_STORE;
   elsif pool_used() < POOL then
     return STORE;
   endif;
@@ -158,13 +212,18 @@ begin
   return SKIP_HELD;
 end;
 
--- An arrival goes ahead of its flow's due entries. A skip waits for a stale copy, and an in-order
--- arrival for a stale copy with entries behind it.
+-- An arrival may go ahead of its flow's due entries, and is judged as if they had left. An arrival
+-- below its channel's tail waits until no head is due and no stale copy has entries behind it, one of
+-- which may be due. A skip, or a store that releases a due head,
+-- waits for a stale copy, and an in-order arrival for a stale copy with entries behind it. A skip
+-- on a full pool also waits while any flow has a due head, whose release frees an entry.
 function accepts(k: class_t; c: channel_t; s: seq_t): boolean;
 var o: outcome_t;
 begin
   o := classify(k, c, s);
-  return !((o = SKIP_ARRIVAL | o = SKIP_HELD) & has_stale(k))
+  return o != ARRIVAL_WAIT
+         & !((o = SKIP_ARRIVAL | o = SKIP_HELD | o = DUE_STORE) & has_stale(k))
+         & !((o = SKIP_ARRIVAL | o = SKIP_HELD) & any_due())
          & !(o = IN_ORDER & stale_followed(k));
 end;
 
@@ -321,14 +380,27 @@ begin
   case IN_ORDER:
     release(f, s, 0);
   case LATE:
+    -- a copy, behind, or out of its channel's order, and never the number next in line
+    assert s != next_number(f) "late drop of the next number";
+    assert behind(s, flows[f].expected) | held(f, s)
+           | (before_tail(f, c, s) & ahead(s, next_number(f)))
+           "late drop of a number neither released, held nor below its channel's tail";
+  case ARRIVAL_WAIT:
+    error "waiting arrival taken";
+  case DUE_STORE:
+    -- The due head leaves in order, and the arrival takes its entry.
+    release_head(f, due_channel(f), 0);
+    push(f, c, s);
   case STORE:
     push(f, c, s);
   case SKIP_ARRIVAL:
     -- Pool full, and the arrival is below every held entry of its flow or the flow holds nothing.
+    assert !any_due() "skip on a full pool while a due head can free an entry";
     release(f, s, distance(s, flows[f].expected));
   case SKIP_HELD:
     -- Pool full: skip to the lowest held entry and store the arrival in its place. An arrival
     -- equal to a head is not stored, and is looked at again.
+    assert !any_due() "skip on a full pool while a due head can free an entry";
     keep := ties(f, s);
     low := lowest_channel(f);
     release_head(f, low, distance(flows[f].lists[low].seq[0], flows[f].expected));
@@ -472,3 +544,32 @@ cover "in-order arrival passes a stale copy"
 
 cover "stale copy with an entry behind it"
   exists f: flow_t do stale_followed(f) endexists;
+
+cover "due head released by a store that appends"
+  head.valid & head.class != FLOWS & accepts(head.class, head.channel, head.seq)
+  & classify(head.class, head.channel, head.seq) = DUE_STORE
+  & flows[head.class].lists[head.channel].count > 0
+  & !(due_channel(head.class) = head.channel & flows[head.class].lists[head.channel].count = 1);
+
+cover "due head released by a store that takes its place"
+  head.valid & head.class != FLOWS & accepts(head.class, head.channel, head.seq)
+  & classify(head.class, head.channel, head.seq) = DUE_STORE
+  & due_channel(head.class) = head.channel & flows[head.class].lists[head.channel].count = 1;
+
+cover "due head released by a store that starts a list"
+  head.valid & head.class != FLOWS & accepts(head.class, head.channel, head.seq)
+  & classify(head.class, head.channel, head.seq) = DUE_STORE
+  & flows[head.class].lists[head.channel].count = 0;
+
+cover "arrival below its channel's tail waits for a due head"
+  head.valid & head.class != FLOWS & classify(head.class, head.channel, head.seq) = ARRIVAL_WAIT;
+
+cover "arrival below its channel's tail waits for a due entry behind a stale copy"
+  head.valid & head.class != FLOWS & classify(head.class, head.channel, head.seq) = ARRIVAL_WAIT
+  & !has_due(head.class);
+
+cover "skip on a full pool waits for a due head"
+  head.valid & head.class != FLOWS & !has_stale(head.class)
+  & (classify(head.class, head.channel, head.seq) = SKIP_ARRIVAL
+     | classify(head.class, head.channel, head.seq) = SKIP_HELD)
+  & any_due();

@@ -25,7 +25,8 @@ type
 
   operation_t: enum {
     DUE, BEHIND, EXPIRE,             -- drain, from the flags
-    UNSEQUENCED, SYNC, IN_ORDER, LATE, STORE, SKIP_ARRIVAL, SKIP_HELD
+    UNSEQUENCED, SYNC, IN_ORDER, LATE, STORE, SKIP_ARRIVAL, SKIP_HELD, DUE_STORE,
+    ARRIVAL_WAIT                     -- arrival held back, never picked
   };
 
   descriptor_t: record
@@ -95,7 +96,7 @@ type
     refill_channel: channel_t;
     refill_word: word_t;
 
-    late_valid: boolean;             -- RAM write of an entry appended by a skip of a held entry
+    late_valid: boolean;             -- RAM write of an entry appended into a popped entry
     late_flow: flow_t;
     late_entry: entry_t;
     late_word: word_t;
@@ -145,11 +146,11 @@ end;
 function releases(op: operation_t): boolean;
 begin
   return op = DUE | op = EXPIRE | op = UNSEQUENCED | op = SYNC | op = IN_ORDER
-         | op = SKIP_ARRIVAL | op = SKIP_HELD;
+         | op = SKIP_ARRIVAL | op = SKIP_HELD | op = DUE_STORE;
 end;
 
--- A skip of a held entry gives the popped entry to the arrival, so it frees nothing, unless the
--- arrival ties with a head and stays in its register.
+-- A skip of a held entry, or a store that releases a due head, gives the popped entry to the
+-- arrival, so it frees nothing, unless a skip's arrival ties with a head and stays in its register.
 function execute_frees(var st: state_t): boolean;
 var op: operation_t;
 begin
@@ -166,14 +167,14 @@ var op: operation_t;
 begin
   op := st.execute_op;
   return op = DUE | op = EXPIRE | op = SKIP_HELD | op = SYNC | op = IN_ORDER | op = SKIP_ARRIVAL
-         | (op = STORE & !holds(st, f));
+         | op = DUE_STORE | (op = STORE & !holds(st, f));
 end;
 
 -- The operation takes the descriptor out of the arrival register.
 function consumes(op: operation_t; keep: boolean): boolean;
 begin
   return op = UNSEQUENCED | op = SYNC | op = IN_ORDER | op = LATE | op = STORE | op = SKIP_ARRIVAL
-         | (op = SKIP_HELD & !keep);
+         | (op = SKIP_HELD & !keep) | op = DUE_STORE;
 end;
 
 function execute_takes(var st: state_t): boolean;
@@ -253,6 +254,130 @@ begin
     r.same := nonempty[0] & nonempty[1] & seq[0] = seq[1];
   endif;
   return r;
+end;
+
+function any_due(var st: state_t): boolean;
+begin
+  return exists g: flow_t do st.flags[g].due[0] | st.flags[g].due[1] endexists;
+end;
+
+-- The flow holds the number, a stale head aside. Taken from the entries, not the head registers.
+function held(var st: state_t; f: flow_t; seq: seq_t): boolean;
+var e: entry_t;
+var done: boolean;
+begin
+  for c: channel_t do
+    if st.flows[f].lists[c].nonempty then
+      e := st.flows[f].lists[c].head;
+      done := false;
+      if st.flows[f].lists[c].stale then
+        done := e = st.flows[f].lists[c].tail;
+        if !done then
+          e := st.next[e];
+        endif;
+      endif;
+      for k: 1..POOL do
+        if !done then
+          if st.owner_seq[e] = seq then
+            return true;
+          endif;
+          if e = st.flows[f].lists[c].tail then
+            done := true;
+          else
+            e := st.next[e];
+          endif;
+        endif;
+      endfor;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- A head entry holds the expected number, whatever its head register shows.
+function due_held(var st: state_t; f: flow_t): boolean;
+begin
+  return exists c: channel_t do
+           st.flows[f].lists[c].nonempty & !st.flows[f].lists[c].stale
+           & st.owner_seq[st.flows[f].lists[c].head] = st.flows[f].expected
+         endexists;
+end;
+
+-- Expected number once the due heads, and the heads they make due, have left.
+function next_number(var st: state_t; f: flow_t): seq_t;
+var n: seq_t;
+begin
+  n := st.flows[f].expected;
+  for k: 1..POOL do
+    if held(st, f, n) then
+      n := (n + 1) % SEQ_MOD;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- The arrival is not after the tail of its list. A list holding only a stale copy does not bound it.
+function before_tail(var st: state_t; f: flow_t; a: descriptor_t): boolean;
+begin
+  return st.flows[f].lists[a.channel].nonempty & !stale_only(st, f, a.channel)
+         & !ahead(a.seq, st.flows[f].lists[a.channel].tail_seq);
+end;
+
+function pool_space(var st: state_t): boolean;
+begin
+  return st.free_count + (execute_frees(st) ? 1 : 0)
+         > ((st.execute_valid & st.execute_op = STORE) ? 1 : 0);
+end;
+
+-- Decision on a ready arrival of a sequenced flow that is not locked, from the flags. The arrival
+-- is judged as if its flow's due heads had left.
+function arrival_operation(var st: state_t): operation_t;
+var f: flow_t;
+var a: descriptor_t;
+var due: boolean;
+var lowest: boolean;
+begin
+  f := st.arrival_flow;
+  a := st.arrival;
+  due := st.flags[f].due[0] | st.flags[f].due[1];
+  if st.flows[f].unsync then
+    return SYNC;
+  elsif a.seq = st.flows[f].expected & !due then
+    return IN_ORDER;
+  elsif a.seq = st.flows[f].expected | behind(a.seq, st.flows[f].expected)
+        | (before_tail(st, f, a) & !due & !stale_followed(st, f)) then
+    return LATE;
+  elsif before_tail(st, f, a) then
+    return ARRIVAL_WAIT;
+  elsif due then
+    return DUE_STORE;
+  elsif pool_space(st) then
+    return STORE;
+  endif;
+  lowest := true;
+  for k: channel_t do
+    if st.flows[f].lists[k].nonempty then
+      if !behind(a.seq, st.flows[f].lists[k].head_word.seq) then
+        lowest := false;
+      endif;
+    endif;
+  endfor;
+  if !holds(st, f) | lowest then
+    return SKIP_ARRIVAL;
+  endif;
+  return SKIP_HELD;
+end;
+
+-- A skip, or a store that releases a due head, waits for a stale copy, which would count as the
+-- lowest head, and an in-order arrival for a stale copy with entries behind it, one of which may be
+-- the expected number. A skip also waits while any flow has a due head, whose drain frees an entry.
+function arrival_waits(var st: state_t; op: operation_t): boolean;
+var f: flow_t;
+begin
+  f := st.arrival_flow;
+  return op = ARRIVAL_WAIT
+         | ((op = SKIP_ARRIVAL | op = SKIP_HELD) & any_due(st))
+         | (stale_any(st, f) & (op = SKIP_ARRIVAL | op = SKIP_HELD | op = DUE_STORE))
+         | (stale_followed(st, f) & op = IN_ORDER);
 end;
 
 -- Order, skip count and data of every release of a sequenced flow.
@@ -572,10 +697,7 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
   var p: state_t;
   var lock: array [flow_t] of boolean;
   var execute_release: 0..1;
-  var frees: 0..1;
-  var execute_allocates: 0..1;
   var out_space: boolean;
-  var pool_space: boolean;
   var load: boolean;
   var blocked: array [flow_t] of boolean;
   var hold: boolean;
@@ -592,7 +714,6 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
   var c: channel_t;
   var a: descriptor_t;
   var low: channel_t;
-  var lowest: boolean;
   var e: entry_t;
   var w: word_t;
   var ram_uses: 0..3;
@@ -622,10 +743,7 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
       lock[g] := locked(p, g);
     endfor;
     execute_release := (p.execute_valid & releases(p.execute_op)) ? 1 : 0;
-    frees := execute_frees(p) ? 1 : 0;
-    execute_allocates := (p.execute_valid & p.execute_op = STORE) ? 1 : 0;
     out_space := p.out_count + execute_release < OUT_DEPTH;
-    pool_space := p.free_count + frees > execute_allocates;
 
     -- A drain would lock the flow of the arrival being loaded, or loaded a cycle ago. The flow
     -- of the arrival being loaded is that of the FIFO head a cycle ago.
@@ -635,9 +753,10 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
                     | (load & p.head_hot = g);
     endfor;
 
-    -- Nothing is picked while a skip of a held entry that appends executes, so its RAM write
-    -- has the next cycle to itself.
-    hold := p.execute_valid & p.execute_op = SKIP_HELD & !p.execute_keep & p.execute_append;
+    -- Nothing is picked while a pop that appends the arrival in its entry executes, so the RAM
+    -- write has the next cycle to itself.
+    hold := p.execute_valid & ((p.execute_op = SKIP_HELD & !p.execute_keep) | p.execute_op = DUE_STORE)
+            & p.execute_append;
 
     -- arrival first
     picked := false;
@@ -659,45 +778,29 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
         if p.arrival_ready & !lock[f] & fl.known then
           op_flow := f;
           op_same := fl.same;
-          if p.flows[f].unsync then
-            op := SYNC;
-          elsif a.seq = p.flows[f].expected & !fl.due[0] & !fl.due[1] then
-            op := IN_ORDER;
-          elsif a.seq = p.flows[f].expected | behind(a.seq, p.flows[f].expected) then
-            op := LATE;
-          elsif p.flows[f].lists[a.channel].nonempty & !stale_only(p, f, a.channel)
-                & !ahead(a.seq, p.flows[f].lists[a.channel].tail_seq) then
-            op := LATE;
-          elsif pool_space then
-            op := STORE;
+          op := arrival_operation(p);
+          switch op
+          case STORE:
             op_append := p.flows[f].lists[a.channel].nonempty;
-          else
-            lowest := true;
+          case SKIP_HELD:
             for k: channel_t do
               if p.flows[f].lists[k].nonempty then
-                if !behind(a.seq, p.flows[f].lists[k].head_word.seq) then
-                  lowest := false;
-                endif;
                 if a.seq = p.flows[f].lists[k].head_word.seq then
                   op_keep := true;
                 endif;
               endif;
             endfor;
-            if !holds(p, f) | lowest then
-              op := SKIP_ARRIVAL;
-              op_keep := false;
-            else
-              op := SKIP_HELD;
-              op_channel := fl.low;
-              op_append := p.flows[f].lists[a.channel].nonempty
-                           & !(fl.low = a.channel
-                               & p.flows[f].lists[a.channel].head = p.flows[f].lists[a.channel].tail);
-            endif;
+            op_channel := fl.low;
+          case DUE_STORE:
+            op_channel := fl.due[0] ? 0 : 1;
+          endswitch;
+          -- The arrival becomes the head when the popped head is the only entry of its own list.
+          if op = SKIP_HELD | op = DUE_STORE then
+            op_append := p.flows[f].lists[a.channel].nonempty
+                         & !(op_channel = a.channel
+                             & p.flows[f].lists[a.channel].head = p.flows[f].lists[a.channel].tail);
           endif;
-          -- A skip waits for a stale copy, which would count as the lowest head, and an in-order
-          -- arrival for a stale copy with entries behind it, one of which may be the expected number.
-          if !(stale_any(p, f) & (op = SKIP_ARRIVAL | op = SKIP_HELD))
-             & !(stale_followed(p, f) & op = IN_ORDER) then
+          if !arrival_waits(p, op) then
             picked := !releases(op) | out_space;
           endif;
         endif;
@@ -761,16 +864,15 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
         pop(f, c, false);
         gone := gone + 1;
       case EXPIRE, SKIP_HELD:
+        if p.execute_op = SKIP_HELD then
+          assert !exists g: flow_t do due_held(s, g) endexists
+                 "skip on a full pool while a due head can free an entry";
+        endif;
         low := lowest_channel(s, f);
         assert low = p.execute_channel "lowest head moved after the pick";
         w := s.flows[f].lists[low].head_word;
         assert w.channel = low "head register from the wrong channel";
-        if p.execute_op = EXPIRE then
-          assert ahead(w.seq, s.flows[f].expected) "skip to an entry that is not ahead";
-        else
-          -- A due head can be the lowest, for a skip of nothing.
-          assert !behind(w.seq, s.flows[f].expected) "skip to an entry that is behind";
-        endif;
+        assert ahead(w.seq, s.flows[f].expected) "skip to an entry that is not ahead";
         if p.execute_op = SKIP_HELD & p.execute_keep then
           assert p.arrival_valid & p.arrival_flow = f
                  & exists k: channel_t do
@@ -792,6 +894,21 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
         endif;
         restart_timer(f);
         gone := gone + 1;
+      case DUE_STORE:
+        c := p.execute_channel;
+        w := s.flows[f].lists[c].head_word;
+        a := p.execute_arrival;
+        assert w.seq = s.flows[f].expected "released head is not due";
+        assert w.channel = c "head register from the wrong channel";
+        assert ahead(a.seq, s.flows[f].expected) "stored entry is not ahead";
+        check_release(f, w.seq, 0, false);
+        s.flows[f].expected := (w.seq + 1) % SEQ_MOD;
+        mark_copy(f, c, w.seq, p.execute_same);
+        e := s.flows[f].lists[c].head;
+        pop(f, c, true);
+        place(f, a, e, p.execute_append, true);
+        restart_timer(f);
+        gone := gone + 1;
       case UNSEQUENCED:
         gone := gone + 1;
       case SYNC:
@@ -810,6 +927,8 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
         restart_timer(f);
         gone := gone + 1;
       case SKIP_ARRIVAL:
+        assert !exists g: flow_t do due_held(s, g) endexists
+               "skip on a full pool while a due head can free an entry";
         a := p.execute_arrival;
         assert ahead(a.seq, s.flows[f].expected) "skip to an arrival that is not ahead";
         check_release(f, a.seq, distance(a.seq, s.flows[f].expected), false);
@@ -817,6 +936,12 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
         restart_timer(f);
         gone := gone + 1;
       case LATE:
+        -- a copy, behind, or out of its channel's order, and never the number next in line
+        a := p.execute_arrival;
+        assert a.seq != next_number(s, f) "late drop of the next number";
+        assert behind(a.seq, s.flows[f].expected) | held(s, f, a.seq)
+               | (before_tail(s, f, a) & ahead(a.seq, next_number(s, f)))
+               "late drop of a number neither released, held nor below its channel's tail";
         gone := gone + 1;
       case STORE:
         a := p.execute_arrival;
@@ -891,7 +1016,7 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
     if picked then
       s.execute_op := op;
       s.execute_flow := op_flow;
-      if op = DUE | op = BEHIND | op = SKIP_HELD | op = EXPIRE then
+      if op = DUE | op = BEHIND | op = SKIP_HELD | op = EXPIRE | op = DUE_STORE then
         s.execute_channel := op_channel;
       else
         undefine s.execute_channel;
@@ -901,12 +1026,12 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
       else
         undefine s.execute_arrival;
       endif;
-      if op = DUE | op = SKIP_HELD | op = EXPIRE then
+      if op = DUE | op = SKIP_HELD | op = EXPIRE | op = DUE_STORE then
         s.execute_same := op_same;
       else
         undefine s.execute_same;
       endif;
-      if op = STORE | (op = SKIP_HELD & !op_keep) then
+      if op = STORE | (op = SKIP_HELD & !op_keep) | op = DUE_STORE then
         s.execute_append := op_append;
       else
         undefine s.execute_append;
@@ -926,7 +1051,7 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
       undefine s.execute_keep;
     endif;
 
-    -- The RAM write of a skip of a held entry takes the execute word a cycle later.
+    -- The late RAM write takes the execute word a cycle later.
     if hold then
       assert !taken "arrival taken over a word still to be written";
     endif;
@@ -997,11 +1122,12 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
     endif;
 
     -- FLAGS
-    -- The flags of a flow locked in the next cycle are not looked at, and the RAM word of a
-    -- loaded head is not read again, so both are cleared to merge states.
+    -- Of a flow locked in the next cycle only whether a head is due is looked at, by a skip, and
+    -- the RAM word of a loaded head is not read again, so the rest is cleared to merge states.
     for g: flow_t do
       if locked(s, g) then
-        s.flags[g].due[0] := false;
+        fl := flags_of(p, g);
+        s.flags[g].due[0] := fl.due[0] | fl.due[1];
         s.flags[g].due[1] := false;
         s.flags[g].known := true;
         s.flags[g].expire := false;
@@ -1192,3 +1318,23 @@ cover "drain of a loading arrival's flow held back"
      | (!s.arrival_valid & s.fifo_count > 0 & s.head_hot = f))
     & stale_any(s, f) & may_drain(s, f)
   endexists;
+
+cover "due head released by a store that appends"
+  s.execute_valid & s.execute_op = DUE_STORE & s.execute_append;
+
+cover "due head released by a store that takes its place"
+  s.execute_valid & s.execute_op = DUE_STORE & !s.execute_append
+  & s.flows[s.execute_flow].lists[s.execute_arrival.channel].nonempty;
+
+cover "due head released by a store that starts a list"
+  s.execute_valid & s.execute_op = DUE_STORE & !s.execute_append
+  & !s.flows[s.execute_flow].lists[s.execute_arrival.channel].nonempty;
+
+cover "arrival below its channel's tail waits for a due head"
+  s.arrival_valid & s.arrival_ready & s.arrival_sequenced & !locked(s, s.arrival_flow)
+  & s.flags[s.arrival_flow].known & arrival_operation(s) = ARRIVAL_WAIT;
+
+cover "skip on a full pool waits for a due head"
+  s.arrival_valid & s.arrival_ready & s.arrival_sequenced & !locked(s, s.arrival_flow)
+  & s.flags[s.arrival_flow].known & !stale_any(s, s.arrival_flow)
+  & (arrival_operation(s) = SKIP_ARRIVAL | arrival_operation(s) = SKIP_HELD) & any_due(s);
