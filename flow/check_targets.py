@@ -266,7 +266,7 @@ def check_chains(report, layout, settings, chain_file):
             crossings.append(f"chain {index}: {changes} clock changes, {lockups} lockup latches")
     report.check("chain crossings", not crossings, "; ".join(crossings) or "at most one, each with a lockup latch")
 
-    # Repair may have buffered the path from the last cell to its port.
+    # Repair may have buffered the path from the last cell to its port, also with clock inverters.
     net_of = {}
     for name, pins in layout.nets.items():
         for pin in pins:
@@ -279,7 +279,7 @@ def check_chains(report, layout, settings, chain_file):
             if net is None or (last, "QN") in layout.nets[net]:
                 break
             drivers = [instance for instance, pin in layout.nets[net] if pin == "Y"
-                       and re.match(r"(BUF|INV|HB)", layout.components.get(instance, {}).get("master", ""))]
+                       and re.match(r"(BUF|INV|HB|CKINV)", layout.components.get(instance, {}).get("master", ""))]
             net = net_of.get((drivers[0], "A")) if drivers else None
         if net is None or (last, "QN") not in layout.nets[net]:
             ends.append(f"scan_out[{index}]")
