@@ -15,7 +15,8 @@ review of the plan for release 2.1 (spare cells, the revision field and the meta
 block and resequencer RTL, the floorplan and settings scripts, the chain report and the ECO and release run records,
 and S6 from release 2.1's first layout, S7 to S9 from the rehearsal's own checks and sign-off. S10 to S13 came from a
 review of release 2.1's first layout against the interface, the crossing entries and the IR method, S14 from the new
-bench cases of S10, and S15 from the review of the interface's sentences on the cross constellations. The testbench runs
+bench cases of S10, S15 from the review of the interface's sentences on the cross constellations, and S16 to S18 from a
+second review of release 2.1 against the resequencing rules and the placement of the bump array. The testbench runs
 named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 and later). Sign-off figures that close a finding are in the runs table.
 
 .. list-table::
@@ -345,7 +346,7 @@ named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 an
        longer holds arrivals, a skip on a full pool stores the arrival in the popped entry in one step, and the flags
        take a refilled head from the RAM output.
      - The bench's reseq_drops run (chains at 24, 32 and 64 bytes, two interleaved flows, full pool at 24 and
-       32 bytes), and ``make LEVEL=ocm_lanes2_spares reseq_compare`` (run record r34).
+       32 bytes), and ``make LEVEL=ocm_lanes2_spares reseq_compare`` (run records r34 and r35).
    * - S11
      - A core reset cleared BIST done and the results in one ``clk`` cycle, while done reached ``tck`` two cycles later,
        so a capture 12 ns after ``rst_n`` fell read done with the fail fields cleared, a passing run.
@@ -362,8 +363,8 @@ named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 an
      - Static IR was checked only with the bump array centred on the die, its most favourable place, with 18 VDD bumps.
        Shifted by half a pitch in both directions it has 12 a rail, and full load read 2.94% against 3%.
      - medium
-     - Both IR checks run at four alignments and the sign-off at the worst. Release 2.1's M8 straps are closer and
-       wider.
+     - Both IR checks run at four alignments and the sign-off at the one with the fewest bumps. Release 2.1's M8
+       straps are closer and wider. The drop at other offsets of the array is not known (S18).
      - The sign-off's IR check at the shift in both, and the own checks ``shift_ir`` and ``full_load_ir`` at all four
        (run record r34).
    * - S14
@@ -380,3 +381,28 @@ named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 an
      - low
      - Open: the specification's "Constellations" says where the signs differ. The RTL is unchanged.
      - None beyond the hand check and a model of the interface's arithmetic outside the repository.
+   * - S16
+     - With S10's fix the arrival's flags compared it with an E that did not count its flow's due heads. With E+2 and
+       E+4 held on channel 0, E+1 from channel 1 made E+2 due, and E+3 from channel 0 three cycles later was dropped
+       as not after its list's tail. E+4 then left after the gap wait with one number lost.
+     - high
+     - An arrival ahead of E that is not after its list's tail is not picked while its flow has a due head or a stale
+       copy with entries behind it, so the drains run first. Open: each due entry drained first costs the FIFO three
+       cycles, so frames of 24 bytes back to back with a flow's frames out of order on a channel can fill it.
+     - The bench's reseq_drops run (the next number three and four cycles after the other channel's, 24 and 32 bytes),
+       and the rate comparison of ``make LEVEL=ocm_lanes2_spares reseq_compare`` (run record r35).
+   * - S17
+     - While one flow's arrivals came every three cycles its due heads were never drained, because the arrival goes
+       first and locks the flow. Ten due heads and the flow's new frames filled the pool, and another flow then
+       skipped its gap at once, losing a number and dropping it as late nine cycles later.
+     - high
+     - An arrival to be held while its flow has a due head releases that head and is stored in its entry in one step,
+       as a skip on a full pool does. A skip on a full pool is not picked while any flow has a due head.
+     - The bench's reseq_drops run (ten due entries and 257 or 300 frames behind them, then the other flow's gap).
+   * - S18
+     - The four bump alignments of the IR checks are symmetric about the die's centre lines, but the chip can place the
+       array at any offset, with an edge almost 50 um from the nearest bumps. The documents called the shift in both
+       the worst.
+     - medium
+     - Open: the documents say that the IR figures hold at the four alignments checked and are not known elsewhere.
+     - None. No run computes the drop at other offsets.

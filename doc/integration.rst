@@ -449,7 +449,8 @@ Release 2.1, spare cells and a metal revision
 Release 2.1 is release 2.0's function and outline laid out again at level ``ocm_lanes2_spares``, with spare cells for
 metal-only fixes and a read-only ``REVISION`` register. It drops into release 2.0's place: the abstract is release
 2.0's in size, pins and blockages (own check ``handoff_lef_base``), and ports, constraints and the bump pitch are
-unchanged. Its IR figures hold at each of four alignments of the bump array, and the sign-off's run uses the worst.
+unchanged. Its IR figures hold at four alignments of the bump array and are not known at others. The sign-off's run
+uses the shift in both, which has the fewest bumps and gave the highest drop of each own check (run r35).
 
 .. list-table::
    :header-rows: 1
@@ -465,13 +466,15 @@ unchanged. Its IR figures hold at each of four alignments of the bump array, and
      - bits 7:0 the metal revision, 0 on release 2.1
    * - spare cells
      - none
-     - 680 in 34 clusters of 20, no register farther than 30 um from one (28.74 um at most), three clusters beside
+     - 620 in 31 clusters of 20, no register farther than 30 um from one (29.31 um at most), three clusters beside
        the register block
    * - resequencer input
      - an arrival waits for every drain, so a chain of releases or a burst on a full pool can drop frames of 24 bytes
        and more
-     - an arrival every three cycles whatever the flows hold; while one flow's arrivals come every three cycles its due
-       entries stay held until the arrivals pause or the pool is full
+     - an arrival every three cycles; each arrival is judged as if its flow's due entries had left, and one to be held
+       releases a due entry and takes its place, so due entries leave while their flow's arrivals come. An arrival
+       ahead of E but not after its list's last entry waits while its flow holds E, and a skip on a full pool waits
+       while any flow holds its E, three cycles for each due entry released first
    * - BIST
      - the mask acts at once; a status capture just after a core reset can read done with the fail fields cleared;
        done 2,568 or 2,569 ``clk`` cycles after the ``tck`` edge
@@ -479,7 +482,7 @@ unchanged. Its IR figures hold at each of four alignments of the bump array, and
        2,570 cycles after the ``tck`` edge
    * - bump sites of the IR checks (50 um array, from the lower-left corner)
      - 7 x 5 centred, x = 8.36 + 50\ *i*, y = 5.57 + 50\ *j* um
-     - four alignments. The sign-off's, the worst, is 6 x 4 at x = 33.35 + 50\ *i* (*i* = 0 to 5), y = 30.57 +
+     - four alignments, the only ones checked. The sign-off's is 6 x 4 at x = 33.35 + 50\ *i* (*i* = 0 to 5), y = 30.57 +
        50\ *j* (*j* = 0 to 3), VDD where *i* + *j* is even, 12 VDD and 12 VSS bumps, 90 and 90 feed points
    * - power mesh
      - M8 and M9 straps 1.6 um wide, one of each net every 8 um
@@ -489,16 +492,17 @@ unchanged. Its IR figures hold at each of four alignments of the bump array, and
      - identical in size, pins and blockages
    * - power at full load, typical corner (estimate)
      - 97.8 mW
-     - 97.6 mW (run r34)
+     - 97.8 mW (run r35)
    * - static IR, full load at 1.0 times (limit 2.4%)
      - VDD 1.84%, VSS 1.76%, centred only
-     - VDD 1.78%, VSS 1.37% at the worst alignment (the shift in both)
+     - VDD 2.05%, VSS 1.48% at the shift in both, the sign-off's alignment (run r35)
    * - static IR, scan shift at 1.25 times (limit 3%)
      - VDD 0.76%, VSS 0.87%, centred only
-     - VDD 0.91%, VSS 1.19% at 77.5 mW, at the worst alignment (the shift in both)
+     - VDD 0.80%, VSS 1.20% at 77.5 mW at the shift in both; the highest of the four alignments are VDD 1.00% (shift in
+       x) and VSS 1.20% (run r35)
    * - scan chains
      - 16 of 1,075 or 1,076 flops
-     - the same lengths; the 66 spare flops are on no chain while unused
+     - 16 of 1,080 or 1,081 flops; the 62 spare flops are on no chain while unused
 
 Reading the metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -524,6 +528,13 @@ bars. Open in all three releases are:
 * A BIST_STATUS capture within two ``tck`` cycles after a core reset can read done with the fail fields cleared (S11).
 * The BIST mask acts at once during a run, without a synchronizer (S12), and IR was judged at the centred bump
   alignment only (S13).
+
+Open in release 2.1:
+
+* Its IR figures hold at the four bump alignments checked. The drop at other offsets of the array, or with the other
+  rail on the lowest-left site, is not known (S18).
+* An arrival that waits for its flow's due entries costs the input FIFO three cycles for each. With frames of 24 bytes
+  back to back and a flow's frames out of order on a channel, the FIFO can fill and drop frames (S16).
 
 * Power and IR rest on the typical-only fakeram views and stay estimates, as do the timing models' SRAM arcs.
 * The DRC check judges a draw of windows. Nine draws judged 369 of the 672 windows of release 1.0's die (runs r13

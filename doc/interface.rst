@@ -395,12 +395,12 @@ Resequencing
 ~~~~~~~~~~~~
 
 Descriptors from the delineator enter an input FIFO of 16. When it is full an arrival is dropped and counts in ``FIFO_DROP``.
-The resequencer takes at least one arrival every three cycles, so only a sustained run of frames shorter than 24 bytes
-can fill the FIFO. Arrivals go ahead of the release of held entries. While one flow's arrivals come every three cycles,
-its due entries stay held until the arrivals pause or the pool is full.
+The resequencer takes an arrival every three cycles while the FIFO holds one, so only a sustained run of frames shorter
+than 24 bytes can fill the FIFO. Two kinds of arrival wait for releases first, as given below.
 The FIFO head is classified by the flow table: the lowest flow whose entry is enabled and holds the service ID, else unsequenced.
 Unsequenced descriptors are released at once. They leave in arrival order.
-For a sequenced one, with E the flow's expected sequence number and all differences taken modulo 2\ :sup:`16`:
+For a sequenced one, with E the flow's expected sequence number and all differences taken modulo 2\ :sup:`16`, each
+arrival is judged as if the held entries of its flow that are due (seq = E) had already been released:
 
 * The flow is unsynchronized after reset and after its table entry is written. The first descriptor then sets E
   to its sequence number plus one and is released.
@@ -409,14 +409,18 @@ For a sequenced one, with E the flow's expected sequence number and all differen
 * seq - E in 32,768 to 65,535 (behind), or seq not after the last held entry of its flow and channel: dropped, counted in ``LATE_DROP``.
   seq = E is released even where its channel's list holds later numbers. Where E itself is held, the arrival is a copy
   and is dropped, counted in ``LATE_DROP``.
+* While its flow holds E, an arrival ahead of E that is not after the last held entry of its flow and channel waits
+  until E is no longer held, and is then judged by these rules.
+* While its flow holds E, an arrival that is to be held releases the entry of E and takes it, so a flow's due entries
+  are released while its arrivals come and never take more of the pool.
 * Held entries that become due (seq = E) are released in sequence order. If both channels hold the same sequence number,
   the other copy falls behind and is dropped and counted in ``LATE_DROP``.
 * Gap timer: while a flow holds entries and E is missing, its timer runs. It restarts when the flow releases a descriptor.
   After ``RESEQ_WAIT`` units of 256 cycles (the gap is skipped between W·256 and (W + 1)·256 + 32 cycles after the last release or the first hold)
   E moves to the lowest held sequence number, the sequence numbers passed count in ``LOST``, and that entry is released.
   A new ``RESEQ_WAIT`` applies from each flow's next timer start, and a running timer keeps its value.
-* When the pool is full and an arrival must be held, its flow skips at once: E moves to the lowest of the arrival and the flow's held entries,
-  counted as above.
+* When the pool is full and an arrival must be held, it waits while any flow holds its own E, whose release frees an
+  entry. Then its flow skips at once: E moves to the lowest of the arrival and the flow's held entries, counted as above.
 
 The skipped field of a released descriptor gives the sequence numbers its flow skipped just before it.
 The order between flows is free. Within a flow, descriptors leave in increasing sequence order.

@@ -380,3 +380,14 @@ area with taps and macros.
      - 0 (four draws, 313 of 704 windows)
      - 13,287
      - 87,297
+   * - r35 release 2.1 laid out again: arrivals judged against the due heads, IR alignments stated
+     - 2ed9707 (layout), 6979413 (bench)
+     - layout from synthesis, whole sign-off with --record SIGNOFF PASS at both commits, own checks; at 2ed9707 the
+       lockstep of mutant 15 failed, at 6979413 every own check passed
+     - +21.4
+     - 0
+     - +2.7
+     - 0
+     - 0 (five draws, 341 of 704 windows)
+     - 13,283
+     - 87,167

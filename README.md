@@ -17,28 +17,29 @@ Each column holds the figures of its release run, own checks included, unless a 
 run r14 on commit 38d5654 (RTL frozen at 27673b8), release 1.1 run r17 on commit 9064423, and release 2.0 run r28 on
 commit 534a4c7 (RTL frozen at d5f3994). Release 2.0's figures equal those of run r26 in the working build on the same
 final DEF (sha256 d781c147f08b...), and its DRC over several draws is run r27. Release 2.1 is not released yet: its
-column holds the working build's run r34 on commit 638a855, release 2.1 laid out again with the mends of design review
-items S10 to S14 (final DEF sha256 71645f4498f6...), whose whole sign-off with `--record` ended in SIGNOFF PASS, 28 checks, with every own check passing.
+column holds the working build's run r35, release 2.1 laid out again at commit 2ed9707 with the mends of design review
+items S10 to S17 (final DEF sha256 0b45de458aa9...). Its whole sign-off with `--record` at commit 6979413, on the same
+layout, ended in SIGNOFF PASS, 28 checks, with every own check passing.
 
 | target | specification | release 1.0 | release 1.1 | release 2.0 | release 2.1 |
 |---|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met in func, capture, bist; 250 MHz in shift | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +38.1 ps, worst hold +5.3 ps, no failing end point; by mode and corner in run record r11 | met in every mode and corner; worst setup +38.3 ps, worst hold +4.4 ps, no failing end point; by mode in run record r17 | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +48.5 ps, worst hold +9.3 ps, no failing end point; by mode and corner in run record r28 | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +41.4 ps, worst hold +6.1 ps, no failing end point (run r34) |
+| core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met in func, capture, bist; 250 MHz in shift | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +38.1 ps, worst hold +5.3 ps, no failing end point; by mode and corner in run record r11 | met in every mode and corner; worst setup +38.3 ps, worst hold +4.4 ps, no failing end point; by mode in run record r17 | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +48.5 ps, worst hold +9.3 ps, no failing end point; by mode and corner in run record r28 | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +21.4 ps, worst hold +2.7 ps, no failing end point (run r35) |
 | APB and TAP clocks | 250 MHz and 50 MHz, asynchronous | met; crossings bounded and listed by scheme | met; crossings as in 1.0 | met; crossings as in 1.0, the pclk chain's last flop listed by its unit | met; crossings as in 2.0, but the BIST mask passes synchronizers (scheme synchroniser) and the BIST results are qualified by the synchronized done |
 | uncertainty | 30 ps setup, 10 ps hold | in the constraints of all four modes | the same constraints | the same constraints | the same constraints |
 | port budgets | 400 / 450 / 500 / 550 ps, APB and TAP half their period | at the mean clock arrival; port registers within 18.1 ps of the mean | the same constraints, met | the same constraints, met; port registers within 17.3 ps of the mean | the same constraints, met |
-| scan chains | 16, lengths within 2% | 16 chains of 1,020 or 1,021 (0.10%), every chain shifts on the final netlist | the same chains, every chain shifts on the ECO's final netlist | 16 chains of 1,075 or 1,076 (0.09%), every chain shifts on the final netlist | 16 chains of 1,080 or 1,081, every chain shifts on the final netlist; the spare flops off the chains, clock tied low |
-| outline | 3:2, long edges north and south, 53% starting utilization; die at most 65,200 um2 | core 309.4 x 206.3 um, die 312.7 x 208.4 um (65,171 um2), 52.95%; 55.38% final | the same outline (frozen); 55.42% final | core 313.47 x 208.98 um, die 316.71 x 211.14 um (66,870 um2, goal at most 66,900), 52.95%; 55.63% final | release 2.0's core and die, taken from its floorplan; 53.30% start, 55.99% final; hand-off LEF identical to 2.0's in size, pins and blockages |
+| scan chains | 16, lengths within 2% | 16 chains of 1,020 or 1,021 (0.10%), every chain shifts on the final netlist | the same chains, every chain shifts on the ECO's final netlist | 16 chains of 1,075 or 1,076 (0.09%), every chain shifts on the final netlist | 16 chains of 1,080 or 1,081, every chain shifts on the final netlist; the 62 spare flops off the chains, clock tied low |
+| outline | 3:2, long edges north and south, 53% starting utilization; die at most 65,200 um2 | core 309.4 x 206.3 um, die 312.7 x 208.4 um (65,171 um2), 52.95%; 55.38% final | the same outline (frozen); 55.42% final | core 313.47 x 208.98 um, die 316.71 x 211.14 um (66,870 um2, goal at most 66,900), 52.95%; 55.63% final | release 2.0's core and die, taken from its floorplan; 53.30% start, 55.98% final; hand-off LEF identical to 2.0's in size, pins and blockages |
 | pin sides | equalizer west, LDPC and pass-through out north, pass-through in south, rest east | all 1,354 signal pins on their edges (CI target check) | the same pins (frozen); hand-off LEF identical to 1.0's in size, pins and blockages | release 1.0's sides, layers and order, each pin on a track (CI target check) | release 2.0's pins (CI target check, LEF comparison) |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 (cell pins on M1); mesh on M8 and M9, fed from the M1/M2 rails through M7 straps | the same | the same | the same |
-| SLVT share | at most 32% of cells | 3.79% | 4.01% | 3.74% | 2.97% |
-| static IR, full load | under 3% per rail at 1.25 times (2.4% at 1.0 times) | 1.88% VDD, 1.50% VSS at 1.0 times (estimate: SRAM views typical only) | 1.88% VDD, 1.50% VSS (estimate) | 1.84% VDD, 1.76% VSS at 1.0 times, 97.8 mW (estimate) | 1.78% VDD, 1.37% VSS at 1.0 times, 97.6 mW (estimate), with the bump array shifted by half a pitch in x and y, the worst of four alignments; own check at 1.25 times 2.36 to 2.45% VDD and 1.86 to 2.00% VSS over the four |
-| static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | 0.81% VDD, 0.96% VSS (75.4 mW) | 0.76% VDD, 0.87% VSS (77.3 mW) | worst of four bump alignments 0.91% VDD, 1.19% VSS, at the array shifted by half a pitch in x and y (77.5 mW at 1.25 times) |
-| clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | the same trees (frozen); clk 296 ps, 31.1 ps; pclk 196 ps, 4.1 ps; tck 129 ps, 0.9 ps | clk 315 ps insertion, 33.7 ps register skew (own check) | clk 324 ps insertion, 24.3 ps register skew; pclk 177 ps, 5.0 ps; tck 147 ps, 0.9 ps (own check) |
+| SLVT share | at most 32% of cells | 3.79% | 4.01% | 3.74% | 2.08% |
+| static IR, full load | under 3% per rail at 1.25 times (2.4% at 1.0 times) | 1.88% VDD, 1.50% VSS at 1.0 times (estimate: SRAM views typical only) | 1.88% VDD, 1.50% VSS (estimate) | 1.84% VDD, 1.76% VSS at 1.0 times, 97.8 mW (estimate) | 2.05% VDD, 1.48% VSS at 1.0 times, 97.8 mW (estimate), with the bump array shifted by half a pitch in x and y, the highest of the four alignments checked; own check at 1.25 times 2.59 to 2.82% VDD and 2.01 to 2.32% VSS over the four. Not known at other offsets of the array (open) |
+| static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | 0.81% VDD, 0.96% VSS (75.4 mW) | 0.76% VDD, 0.87% VSS (77.3 mW) | 0.80 to 1.00% VDD and 0.62 to 1.20% VSS over the four bump alignments checked, the highest 1.20% VSS with the array shifted by half a pitch in x and y (77.5 mW at 1.25 times); not known at other offsets (open) |
+| clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | the same trees (frozen); clk 296 ps, 31.1 ps; pclk 196 ps, 4.1 ps; tck 129 ps, 0.9 ps | clk 315 ps insertion, 33.7 ps register skew (own check) | clk 309 ps insertion, 25.5 ps register skew; pclk 185 ps, 5.0 ps; tck 145 ps, 0.8 ps (own check) |
 | throughput | at least 1,980 subcarriers per 1,000 cycles, 990 per mille of the lanes | 2,000 and 1,000 (the bench counts the lanes from the design's peak rate) | 2,000 and 1,000 | 4,000 and 1,000 against 3,960 and 990; 0 ingress stall cycles against 0 | 4,000 and 1,000; 0 ingress stall cycles |
-| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) | none in the judged classes; 382 of the die's 704 windows judged over nine draws (54.3%) (r26, r27) | none in the judged classes; four draws judged 313 of the die's 704 windows (44.5%) (r34); the nine draws of r31 judged the first layout |
+| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) | none in the judged classes; 382 of the die's 704 windows judged over nine draws (54.3%) (r26, r27) | none in the judged classes; five draws judged 341 of the die's 704 windows (48.4%) (r35) |
 | LVS, routing, antennas | clean | clean (the kit has no antenna rules) | clean | clean | clean |
-| cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | 63,372 at synthesis of the patched copy, 77,410 routed | 69,906 at synthesis, 85,654 routed | 71,663 at synthesis, 87,297 routed, of which 680 spare cells in 34 clusters (0.80%), no register farther than 28.74 um from one |
-| power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | 96.7 mW (estimate) | 97.8 mW at the two-lane rate (estimate) | 97.6 mW (estimate) |
+| cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | 63,372 at synthesis of the patched copy, 77,410 routed | 69,906 at synthesis, 85,654 routed | 71,808 at synthesis, 87,167 routed, of which 620 spare cells in 31 clusters (0.71%), no register farther than 29.31 um from one |
+| power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | 96.7 mW (estimate) | 97.8 mW at the two-lane rate (estimate) | 97.8 mW (estimate) |
 
 ## Status
 
@@ -55,20 +56,28 @@ BIST_STATUS capture within two `tck` cycles after a core reset can read done wit
 BIST mask crossing is listed as static, which their design contradicts (S12), and their static IR was judged with the
 bump array centred on the die only (S13).
 
-Release 2.1 (`ocm_lanes2_spares`) is **not yet signed off as a release**. It was laid out again with the mends of S10 to
-S14 at commit 638a855 (run r34): its whole sign-off with `--record` ended in SIGNOFF PASS, 28 checks, and every own
-check passed with its bad case failing, the new ones included (full-load IR at four alignments, the resequencer
-comparison). Its earlier layouts in the same run failed on the recorded figures and on a hold miss of 1.8 ps, as run
-record r34 tells. Release 2.1's first layout (runs r29 B and r33, final DEF sha256 105d85f7a889...) is replaced. The
-metal-only rehearsal on that first layout (`ocm_lanes2_meco`, run r30) is no level of the build any more; its scripts,
-patches and configuration stay in the tree and run at commit b7be1b3.
+Release 2.1 (`ocm_lanes2_spares`) is **not yet signed off as a release**. It was laid out again at commit 2ed9707 (run
+r35) with the mends of S10 to S14 and of S16 and S17, where the resequencer judged an arrival against an expected number
+that did not count its flow's due entries. Its whole sign-off with `--record` at commit 6979413 ended in SIGNOFF PASS,
+28 checks, and every own check passed with its bad case failing. The sign-off of the same layout at 2ed9707 had passed
+too, but its lockstep check showed that mutant 15 is no longer equivalent, so the bench gained a case that kills it
+(run record r35). The layouts of runs r29 B, r33 and r34 are replaced. The metal-only rehearsal on the first layout
+(`ocm_lanes2_meco`, run r30) is no level of the build any more; its scripts, patches and configuration stay in the tree
+and run at commit b7be1b3.
 
 These limits stay open unless noted:
 
 * Release 2.1 needs one release call over every level, `make ci` and `make release` in a clean clone, on the new
   layout. The last such call (run r33) was on the first layout and was stopped before release 2.1's sign-off ended.
-* DRC on release 2.1's new layout: four draws judged 313 of the die's 704 windows (44.5%), the rest not (run r34).
-  The nine draws of run r31 judged the first layout.
+* DRC on release 2.1's layout of run r35: the sign-off's draw and four more judged 341 of the die's 704 windows
+  (48.4%), none with a marker in a judged rule, and the rest were not judged (run r35).
+* Release 2.1's IR figures hold at the four bump alignments checked, all symmetric about the die's centre lines. The
+  chip can place the array at any offset, with an edge almost 50 um from the nearest bumps, and no run computes the
+  drop there (design review item S18).
+* In release 2.1 an arrival ahead of E that is not after its list's last entry waits while its flow holds E, three
+  cycles for each due entry released first. With frames of 24 bytes back to back and a flow's frames out of order on a
+  channel the input FIFO can then fill: the resequencer comparison's channel traffic at exactly one frame every three
+  cycles dropped 3 and 2 frames in 2 of 40 seeds (run r35, design review item S16).
 * Power, IR and the timing models' SRAM arcs are estimates, because the fakeram views are typical only.
 * The DRC check judges a draw of windows. Nine draws covered 54.9% of release 1.0's die (runs r13 and r15). For release
   1.1 ten draws judged 33 of the 35 windows that hold new cells, and two with three new cells each stay unjudged (tiles
@@ -80,16 +89,20 @@ These limits stay open unless noted:
   point is nearest (design review item S15). No bench checks LLRs there against max-log.
 * Mutants 16 and 22 survive and are argued equivalent in zero-delay simulation (run r09). On release 2.0 the same two
   (15 and 22 there) ran in lockstep with the true RTL with no output differing (run r22), but the lockstep has no delays
-  and two states, so mutant 15's load at the falling edge is left to timing analysis. On release 2.1 mutant 12 also
-  survives: the start's clear of `first_address` is stuck off, which no port shows, because the TAP shows the results
-  only with done, which the start clears, and the run's end writes them again (run r34).
+  and two states, so mutant 15's load at the falling edge is left to timing analysis. On release 2.1 the bench kills
+  mutant 15 (run r35), and mutants 12 and 22 survive. Mutant 12 is the start's clear of `first_address` stuck off,
+  which no port shows, because the TAP shows the results only with done, which the start clears, and the run's end
+  writes them again (run r34).
 * In release 1.1 the kill of mutant 21 (flow 3's timer restart) rests on the cycle alignment of the reseq run's timed
   events with the gap-timer tick, and the same fault on flow 5 survives. The patched testbench checks a read during an
   event on one counter only, and writes on two (run r16).
-* While one flow's arrivals come every three cycles, release 2.1 keeps that flow's due entries held until the arrivals
-  pause or the pool is full. No case measures that latency.
 * The Murphi models of the resequencer count modulo 8 with a pool of 2 and a FIFO of one entry, and the cycle model
-  stops 17 cycles after reset (run r34).
+  stops 19 cycles after reset (run r35). With a pool of 2 the cycle model cannot hold a stale copy with the expected
+  number behind it beside a later entry on the other channel, so the wait for such a hidden due entry is checked by the
+  message model and the resequencer comparison only.
+* In release 2.1's reseq_drops run the chain and full-pool cases match releases loosely and check order only through
+  the bench's monitor. The cases added for S16 and S17 compare every descriptor. The case that kills mutant 15 covers
+  list 10 alone.
 * Release 2.0's bench counts a buffer half as free from its release edge in the ingress stall figure, a cycle earlier
   than the specification's definition. The workload gives 0 stall cycles either way.
 * The BIST run time (2,566 cycles) and the start and done edges were measured on the RTL with a probe outside the
@@ -114,8 +127,8 @@ cases, the equivalence proof of the placed netlist, coverage, and the placement 
 leaves out everything after placement: clock trees, routing, the whole sign-off runs, the own checks on final netlists,
 the layout of the ECO, the mutation checks of releases 1.1 and 2.1, the lockstep of the surviving mutants, the
 resequencer's own comparison (`make LEVEL=ocm_lanes2_spares reseq_compare`), and the own bench runs in the team's
-simulator (`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`). A clean clone of commit e5b96ec
-with an empty HOME took 12.0 minutes, "21 passed, 0 failed", beside three DRC runs (run r34).
+simulator (`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`). A clean clone of commit 2ef630c
+with an empty HOME took 12.7 minutes, "21 passed, 0 failed", beside a whole sign-off (run r35).
 
 | target | what it does |
 |---|---|
@@ -134,7 +147,7 @@ with an empty HOME took 12.0 minutes, "21 passed, 0 failed", beside three DRC ru
 | `make shift_ir` | own static IR check in scan shift at 1.25 times, on the shift simulation's activity; at release 2.1 at each of four bump alignments, as is `full_load_ir` on the sign-off's full-load power |
 | `make layout_picture` | the pictures in `runs/` of the placed and the routed design |
 | `make handoff` | the hand-off set in `build/ocm/handoff/`: database and DEF, GDS, LEF, Liberty at SS and FF, SPEF, netlists, SDC and timing reports per mode and corner, IR reports with drop maps, chain report |
-| `make model` | the Murphi models of the resequencer (Debian package rumur; not run in CI) |
+| `make model` | the Murphi models of the resequencer (Debian package rumur, built with clang where installed; not run in CI) |
 | `make eco` | release 1.0's layout, then release 1.1's ECO on it in `build/ocm_eco1/`, and the cone proofs |
 | `make eco_signoff` | the same, then the whole sign-off of `signoff/ocm_eco1.toml`, every own check and the hand-off set of the ECO |
 | `make eco_release` | the same under the release bars |
@@ -142,11 +155,11 @@ with an empty HOME took 12.0 minutes, "21 passed, 0 failed", beside three DRC ru
 | `make LEVEL=ocm_lanes2 lanes2_synth` | the derivative's patched copy in `build/ocm_lanes2/src/` and its synthesis |
 | `make LEVEL=ocm_lanes2 place`, `layout`, `check_targets`, `early`, `lanes2_equivalence` | the derivative's layout stages and checks, as for release 1.0, and the proof of its placed netlist |
 | `make LEVEL=ocm_lanes2 TARGET` | any own check, `handoff` or `layout_picture` on the derivative's build; the hand-off set goes to `build/ocm_lanes2/handoff/` |
-| `make lanes2_lockstep lanes2_lockstep_bad` | the two surviving mutants beside the derivative's true RTL over every bench run and a stress case, and a killed mutant that must differ |
+| `make lanes2_lockstep lanes2_lockstep_bad` | the two surviving mutants beside the derivative's true RTL over every bench run and a stress case, and a killed mutant that must differ; at release 2.1 only the request mutant, since its bench kills the other |
 | `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case` | every testbench run on the derivative, and the stall case that its stall figure must catch |
 | `make LEVEL=ocm_lanes2_spares TARGET` | release 2.1's build in `build/ocm_lanes2_spares/`: `spares_synth`, `place`, `layout`, `check_targets`, `early`, `spares_equivalence`, any own check, `handoff` |
 | `make LEVEL=ocm_lanes2_spares spare_check revision_trace revision_force handoff_lef_base` | own checks of release 2.1 (each with `_bad`): the spare clusters, each revision tie traced to its read data bit on the synthesized and final netlists, `REVISION` over the APB with each tie forced on the final netlist, and the abstract against release 2.0's |
-| `make LEVEL=ocm_lanes2_spares reseq_compare` | release 2.1's resequencer alone at its frame input: the chain and full-pool rate cases with no FIFO drop, and random traffic whose releases at a low rate equal those of releases 1.0 to 2.0; `reseq_compare_bad` runs the same on the old resequencer, which must fail |
+| `make LEVEL=ocm_lanes2_spares reseq_compare` | release 2.1's resequencer alone at its frame input: the chain and full-pool rate cases with no FIFO drop, random traffic whose releases at a low rate equal those of releases 1.0 to 2.0, and traffic with frames out of order on a channel whose releases at a frame every 3 cycles equal those at 12 to 15; `reseq_compare_bad` runs the same on the old resequencer, which must fail |
 
 `make signoff` rebuilds every result from the committed files, and `make LEVEL=NAME signoff` one level. `build/` may be
 a link to a scratch folder that outlives the checkout. Synthesis and each layout stage are redone when their sources'
