@@ -278,8 +278,8 @@ with ``--record`` at commit 6979413, on the same layout, ended in SIGNOFF PASS, 
 +2.7 ps. Every own check passed with its bad case failing: the release 2.0 set (scan shift through all 16 chains, BIST
 on the final netlist, the four-state reset, SLVT share, utilization, clock skew, static IR in shift at four alignments,
 the hand-off set), the lockstep of the surviving request mutant, the spare, revision trace, revision force and abstract
-checks, the full-load IR at four alignments and the resequencer comparison. Five DRC draws judged 341 of the layout's 704
-windows (48.4%), none with a marker in a judged rule.
+checks, the full-load IR at four alignments and the resequencer comparison. Nine DRC draws judged 394 of the layout's 704
+windows (56.0%), none with a marker in a judged rule.
 
 The first layout of release 2.1, without the four mends, had SIGNOFF PASS in the working build (run r29 B) and was
 rebuilt in the release run r33, which was stopped during its sign-off (run record "Release 2.1 from a clean clone:

@@ -194,9 +194,9 @@ The full-load IR at the shift in both rose to 2.82% against 3%, with the worst p
 pass-through on the south edge (x 186.8 um, y 1.35 um). Power is the same within 0.2 mW, so the rise is in where the
 placement put the cells round that pin, which was not looked into.
 
-DRC: the sign-off's draw and four more (``--only drc --seed N -j 2``, N = 11 to 14, 33 minutes each, two at a time)
-passed, none with a marker in a judged rule, and ``runs/drc_windows.py --grid 32 22`` over the five folders counts 341
-of the 704 windows judged (48.4%). The rest were not judged.
+DRC: the sign-off's draw and eight more (``--only drc --seed N -j 2``, N = 11 to 18, 33 minutes each, two or four at
+a time) passed, none with a marker in a judged rule, and ``runs/drc_windows.py --grid 32 22`` over the nine folders
+counts 394 of the 704 windows judged (56.0%). The rest were not judged.
 
 CI
 --
@@ -217,6 +217,6 @@ Not run or open
 ---------------
 
 * The release call over every level was not made on this layout.
-* 363 of the 704 windows were not judged by DRC.
+* 310 of the 704 windows were not judged by DRC.
 * IR at other offsets of the bump array (S18) and the FIFO's loss with waiting arrivals at the 24-byte rate (S16).
 * Mutants 12 and 22 survive. The case that kills mutant 15 covers list 10 alone.

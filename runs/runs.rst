@@ -388,6 +388,6 @@ area with taps and macros.
      - 0
      - +2.7
      - 0
-     - 0 (five draws, 341 of 704 windows)
+     - 0 (nine draws, 394 of 704 windows)
      - 13,283
      - 87,167

@@ -36,7 +36,7 @@ layout, ended in SIGNOFF PASS, 28 checks, with every own check passing.
 | static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | 0.81% VDD, 0.96% VSS (75.4 mW) | 0.76% VDD, 0.87% VSS (77.3 mW) | 0.80 to 1.00% VDD and 0.62 to 1.20% VSS over the four bump alignments checked, the highest 1.20% VSS with the array shifted by half a pitch in x and y (77.5 mW at 1.25 times); not known at other offsets (open) |
 | clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | the same trees (frozen); clk 296 ps, 31.1 ps; pclk 196 ps, 4.1 ps; tck 129 ps, 0.9 ps | clk 315 ps insertion, 33.7 ps register skew (own check) | clk 309 ps insertion, 25.5 ps register skew; pclk 185 ps, 5.0 ps; tck 145 ps, 0.8 ps (own check) |
 | throughput | at least 1,980 subcarriers per 1,000 cycles, 990 per mille of the lanes | 2,000 and 1,000 (the bench counts the lanes from the design's peak rate) | 2,000 and 1,000 | 4,000 and 1,000 against 3,960 and 990; 0 ingress stall cycles against 0 | 4,000 and 1,000; 0 ingress stall cycles |
-| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) | none in the judged classes; 382 of the die's 704 windows judged over nine draws (54.3%) (r26, r27) | none in the judged classes; five draws judged 341 of the die's 704 windows (48.4%) (r35) |
+| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) | none in the judged classes; 382 of the die's 704 windows judged over nine draws (54.3%) (r26, r27) | none in the judged classes; nine draws judged 394 of the die's 704 windows (56.0%) (r35) |
 | LVS, routing, antennas | clean | clean (the kit has no antenna rules) | clean | clean | clean |
 | cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | 63,372 at synthesis of the patched copy, 77,410 routed | 69,906 at synthesis, 85,654 routed | 71,808 at synthesis, 87,167 routed, of which 620 spare cells in 31 clusters (0.71%), no register farther than 29.31 um from one |
 | power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | 96.7 mW (estimate) | 97.8 mW at the two-lane rate (estimate) | 97.8 mW (estimate) |
@@ -69,8 +69,8 @@ These limits stay open unless noted:
 
 * Release 2.1 needs one release call over every level, `make ci` and `make release` in a clean clone, on the new
   layout. The last such call (run r33) was on the first layout and was stopped before release 2.1's sign-off ended.
-* DRC on release 2.1's layout of run r35: the sign-off's draw and four more judged 341 of the die's 704 windows
-  (48.4%), none with a marker in a judged rule, and the rest were not judged (run r35).
+* DRC on release 2.1's layout of run r35: the sign-off's draw and eight more judged 394 of the die's 704 windows
+  (56.0%), none with a marker in a judged rule, and the rest were not judged (run r35).
 * Release 2.1's IR figures hold at the four bump alignments checked, all symmetric about the die's centre lines. The
   chip can place the array at any offset, with an edge almost 50 um from the nearest bumps, and no run computes the
   drop there (design review item S18).
