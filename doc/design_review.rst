@@ -387,10 +387,12 @@ named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 an
        as not after its list's tail. E+4 then left after the gap wait with one number lost.
      - high
      - An arrival ahead of E that is not after its list's tail is not picked while its flow has a due head or a stale
-       copy with entries behind it, so the drains run first. Open: each due entry drained first costs the FIFO three
-       cycles, so frames of 24 bytes back to back with a flow's frames out of order on a channel can fill it.
-     - The bench's reseq_drops run (the next number three and four cycles after the other channel's, 24 and 32 bytes),
-       and the rate comparison of ``make LEVEL=ocm_lanes2_spares reseq_compare`` (run record r35).
+       copy with entries behind it, so the drains run first. Each due entry drained first took three cycles, and the
+       FIFO dropped 35 of 154 frames of 24 bytes behind a chain of 50. The arrivals behind a waiting one now move to a
+       spill list in the pool and are judged from there in the order they came.
+     - The bench's reseq_drops run (the next number three and four cycles after the other channel's, 24 and 32 bytes;
+       chains of 50 and 100 due entries in front of an arrival of the other profile, 24 and 64 bytes), and the rate
+       comparison of ``make LEVEL=ocm_lanes2_spares reseq_compare`` (run records r35 and r36).
    * - S17
      - While one flow's arrivals came every three cycles its due heads were never drained, because the arrival goes
        first and locks the flow. Ten due heads and the flow's new frames filled the pool, and another flow then

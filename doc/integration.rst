@@ -474,7 +474,8 @@ uses the shift in both, which has the fewest bumps and gave the highest drop of 
      - an arrival every three cycles; each arrival is judged as if its flow's due entries had left, and one to be held
        releases a due entry and takes its place, so due entries leave while their flow's arrivals come. An arrival
        ahead of E but not after its list's last entry waits while its flow holds E, and a skip on a full pool waits
-       while any flow holds its E, three cycles for each due entry released first
+       while any flow holds its E. The arrivals behind a waiting one move from the input FIFO to the pool, keeping 16
+       entries free for held descriptors, and are judged in the order they came
    * - BIST
      - the mask acts at once; a status capture just after a core reset can read done with the fail fields cleared;
        done 2,568 or 2,569 ``clk`` cycles after the ``tck`` edge
@@ -533,8 +534,6 @@ Open in release 2.1:
 
 * Its IR figures hold at the four bump alignments checked. The drop at other offsets of the array, or with the other
   rail on the lowest-left site, is not known (S18).
-* An arrival that waits for its flow's due entries costs the input FIFO three cycles for each. With frames of 24 bytes
-  back to back and a flow's frames out of order on a channel, the FIFO can fill and drop frames (S16).
 
 * Power and IR rest on the typical-only fakeram views and stay estimates, as do the timing models' SRAM arcs.
 * The DRC check judges a draw of windows. Nine draws judged 369 of the 672 windows of release 1.0's die (runs r13

@@ -395,8 +395,10 @@ Resequencing
 ~~~~~~~~~~~~
 
 Descriptors from the delineator enter an input FIFO of 16. When it is full an arrival is dropped and counts in ``FIFO_DROP``.
-The resequencer takes an arrival every three cycles while the FIFO holds one, so only a sustained run of frames shorter
-than 24 bytes can fill the FIFO. Two kinds of arrival wait for releases first, as given below.
+The resequencer takes an arrival every three cycles while the FIFO holds one. Two kinds of arrival wait for releases
+first, as given below. The arrivals behind a waiting one then move from the FIFO to the pool, where they wait to be judged
+in the order they came. Only a sustained run of frames shorter than 24 bytes, a pool with 16 or fewer free entries, or a
+low ``desc_ready`` can fill the FIFO.
 The FIFO head is classified by the flow table: the lowest flow whose entry is enabled and holds the service ID, else unsequenced.
 Unsequenced descriptors are released at once. They leave in arrival order.
 For a sequenced one, with E the flow's expected sequence number and all differences taken modulo 2\ :sup:`16`, each
@@ -406,6 +408,7 @@ arrival is judged as if the held entries of its flow that are due (seq = E) had 
   to its sequence number plus one and is released.
 * seq = E: released, and E advances.
 * seq - E in 1 to 32,767: held, in a pool of 256 entries shared by all flows. A flow's entries of each channel are kept in arrival order.
+  Arrivals waiting to be judged take entries of the same pool, but never the last 16.
 * seq - E in 32,768 to 65,535 (behind), or seq not after the last held entry of its flow and channel: dropped, counted in ``LATE_DROP``.
   seq = E is released even where its channel's list holds later numbers. Where E itself is held, the arrival is a copy
   and is dropped, counted in ``LATE_DROP``.
@@ -572,7 +575,8 @@ as long as the counter does not saturate between reads. Note that an increment c
 adds the sequence numbers skipped in the cycle and ``LOADING_ERROR`` can count two subcarriers in a cycle.
 A write to a counter completes without ``apb_pslverr`` and has no effect.
 A write to ``FLOW`` F completes with ``apb_pslverr`` and no effect while F holds entries, or while a frame classified to F
-has left the input FIFO and is not yet released, held or dropped. A frame still in the input FIFO has no flow yet.
+has left the input FIFO and is not yet released, held or dropped. A frame in the input FIFO, or waiting in the pool to be
+judged, has no flow yet.
 Reserved bits read 0 and are ignored on writes. A write to a read-only register completes without ``apb_pslverr`` and has no effect.
 
 Bit-loading tables

@@ -261,16 +261,16 @@ clusters and a read-only ``REVISION`` register whose bits come from tie cells th
 layouts (run records "Release 2.1 laid out again: input rate, BIST status and mask, IR alignment" and "Release 2.1 laid
 out again: arrivals judged against the due heads, IR alignments stated"):
 
-* The resequencer takes an arrival every three cycles, except an arrival that waits for its flow's due entries, and
-  judges each arrival as if its flow's due entries had left. An arrival to be held releases a due entry of its flow
-  and takes its place (design review items S10, S14, S16 and S17).
+* The resequencer takes an arrival every three cycles and judges each arrival as if its flow's due entries had left.
+  An arrival to be held releases a due entry of its flow and takes its place, and the arrivals behind one that waits
+  move from the input FIFO to a spill list in the pool (design review items S10, S14, S16 and S17).
 * A BIST_STATUS capture reads a run's whole status or none of it, also just after a core reset (S11).
 * The BIST mask crosses to ``clk`` through synchronizers and is taken when a run starts (S12).
 * Both IR checks run at four alignments of the bump array and the sign-off at the one with the fewest bumps, with
   closer M8 straps (S13). The drop at other alignments is not known.
 
-Its RTL is release 2.0's patched copy with ``eco/revision_rtl.patch``, ``eco/reseq_bist_rtl.patch`` and
-``eco/reseq_due_rtl.patch``, and its bench has the matching three patches. The die, core and pins are release 2.0's, and the hand-off abstract matches release
+Its RTL is release 2.0's patched copy with ``eco/revision_rtl.patch``, ``eco/reseq_bist_rtl.patch``,
+``eco/reseq_due_rtl.patch`` and ``eco/reseq_spill_rtl.patch``, and its bench has the matching four patches. The die, core and pins are release 2.0's, and the hand-off abstract matches release
 2.0's in size, pins and blockages.
 
 In the working build (run r35) the level was laid out again from synthesis at commit 2ed9707, and its whole sign-off

@@ -339,6 +339,8 @@ them with these structures:
   lies in the reorder RAM, except at the head of its list, where the descriptor is also kept in the list's head register.
 * 32 lists, one for each flow and channel, in arrival order, with head and tail pointers, the head descriptor and the
   tail's sequence number in registers. The link table (256 x 8 bits) is registers too.
+* A spill list of arrivals not yet judged, in arrival order, with head and tail pointers and the head descriptor and its
+  channel in registers. In the RAM, bit 54 of a spilled word holds its channel.
 * Per flow: the synchronized flag, the expected number E and the gap timer, counted in ticks of a shared 256-cycle prescaler.
 
 The pipeline has six stages: FIFO, classification, registered flags, pick, execute (at most one RAM access) and the
@@ -355,8 +357,22 @@ had left. An arrival to be stored while its flow has a due head pops that head, 
 in the same step. A flow whose arrivals come every three cycles thus releases one due entry with each, and its share of
 the pool does not grow. An arrival ahead of E but not after its list's tail is not picked while its flow has a due head,
 so the flow's drains run first and the arrival is then judged against the new E. A skip on a full pool is not picked
-while any flow has a due head, because that head's drain frees an entry. Both waits cost the FIFO three cycles for each
-due entry drained, so a long chain of due entries in front of such an arrival can fill the FIFO.
+while any flow has a due head, because that head's drain frees an entry.
+
+During such a wait the arrivals behind it leave the FIFO for the spill list. A spill is a pick of its own: it takes a
+free entry and appends the FIFO head to the spill list. It is picked when the FIFO holds 12 or more while the arrival
+register loads or its arrival has already waited a cycle, and whenever the FIFO holds 15. The arrival register takes the
+spill list's head before the FIFO head, so arrivals are judged in the order they came and the rules above hold unchanged.
+A load pops the spill list's head into the empty arrival register. An arrival released in order, dropped, synchronizing,
+skipping or unsequenced does no list operation, so its pick also loads the next spilled arrival, and the head refilled
+from the RAM is taken from the RAM output a cycle later. The spill list therefore drains at up to one arrival every two
+cycles, faster than frames of 24 bytes come, while arrivals that store or pop cost a load of their own.
+
+The levels follow from the FIFO's 16 entries. A spill never follows a spill in execute, because it would not see the new
+tail, so spills keep up with one frame every two cycles. At 12 the FIFO keeps four entries for the frames that come
+while an arrival that can be taken goes first, and at 15 a spill goes ahead of the arrival. The spill list leaves 16
+entries of the pool to held descriptors, so that a store finds an entry while the spill list is long, and it stops while
+the output queue is full, so that a low ``desc_ready`` fills the pipeline and then the FIFO, as before.
 
 An arrival equal to E while E is held is dropped as a copy. A copy marked stale after its twin's release is never due
 and does not bound later arrivals on its list. An in-order arrival waits for its drop only where entries lie behind it
