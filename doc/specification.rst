@@ -368,11 +368,12 @@ skipping or unsequenced does no list operation, so its pick also loads the next 
 from the RAM is taken from the RAM output a cycle later. The spill list therefore drains at up to one arrival every two
 cycles, faster than frames of 24 bytes come, while arrivals that store or pop cost a load of their own.
 
-The levels follow from the FIFO's 16 entries. A spill never follows a spill in execute, because it would not see the new
-tail, so spills keep up with one frame every two cycles. At 12 the FIFO keeps four entries for the frames that come
-while an arrival that can be taken goes first, and at 15 a spill goes ahead of the arrival. The spill list leaves 16
-entries of the pool to held descriptors, so that a store finds an entry while the spill list is long, and it stops while
-the output queue is full, so that a low ``desc_ready`` fills the pipeline and then the FIFO, as before.
+A spill never follows a spill in execute, because it would not see the new tail, so spills keep up with one frame every
+two cycles. A spill below 15 takes only cycles in which the arrival cannot be taken, and the four entries above 12 hold
+the frames that come meanwhile. At 15 a spill goes ahead of the arrival, so the FIFO does not reach 16. Levels of 8, 12 and
+14 gave the same result in the stress runs of run r36, and 12 spills less often than 8 while leaving more room than 14. The spill list leaves 16 entries of the pool to held descriptors, so that a store still finds
+an entry while the spill list is long. It stops while the output queue is full, so that a low ``desc_ready`` fills the
+pipeline and then the FIFO, as before.
 
 An arrival equal to E while E is held is dropped as a copy. A copy marked stale after its twin's release is never due
 and does not bound later arrivals on its list. An in-order arrival waits for its drop only where entries lie behind it

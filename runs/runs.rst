@@ -391,3 +391,13 @@ area with taps and macros.
      - 0 (nine draws, 394 of 704 windows)
      - 13,283
      - 87,167
+   * - r36 release 2.1 laid out again: arrivals behind a waiting one spilled to the pool
+     - 3e7f5b5 (layout), 77858d5 (sign-off)
+     - layout from synthesis, whole sign-off with --record SIGNOFF PASS, every own check passing
+     - +51.1
+     - 0
+     - +9.8
+     - 0
+     - 0 (nine draws, 379 of 704 windows)
+     - 13,467
+     - 89,126
