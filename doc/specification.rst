@@ -391,19 +391,25 @@ The pipeline was model-checked in two Murphi models (``make model``, outside CI)
 as one atomic step, in any order, with 2 flows, 2 channels, a pool of 3 entries and sequence numbers modulo 8. Any
 descriptor can arrive, of either flow or of none, on either channel and with any number, and a FLOW write can reach a flow
 that holds nothing. Its whole state space is searched. The cycle model follows the RTL one clock at a time, with 2 flows,
-2 channels, a pool of 2 entries, sequence numbers modulo 8, a FIFO of one entry, an output queue of 3 and a wait of one
-tick. Flow 0 arrives on both channels with numbers from E - 1 to E + 3, and flow 1 on channel 0 only with E to E + 2.
+2 channels, a pool of 2 entries, sequence numbers modulo 8, an output queue of 3 and a wait of one tick. Its FIFO
+holds one frame, and a second only in a cycle that spills the first. It spills from one frame behind a loading or
+waiting arrival and keeps no reserve, so that the spill list can hold both entries of the pool. Its level one short of
+full is the full FIFO, which it never reaches, because with no reserve a spill there could follow a store that takes the
+last free entry. The RTL's reserve of 16 leaves room for that store. Flow 0 arrives on both channels with numbers from E - 1 to E + 3, and flow 1 on channel 0 only with E to E + 2.
 Prescaler ticks and FLOW writes come in cycles without an arrival, and the output can stall in any cycle. The word left
 in the head slot of an empty FIFO can name any flow or none, so it can hold back a drain of any flow for a cycle. The
-search is breadth-first on one thread and stops 19 cycles after reset. An arrival takes three cycles, so the search
-reaches six arrivals, enough for an in-order arrival to meet a stale copy with an entry behind it and for a skip to find
-the pool full while another flow has a due head. A pool of 2 cannot hold a stale copy with E behind it beside a later
+search is breadth-first on one thread and stops 16 cycles after reset, five arrivals, enough for an in-order arrival to
+meet a stale copy with an entry behind it. Two more start states replay a fixed run from reset, one to a spill list of
+two entries behind a tied arrival and one to an arrival that finds the pool full while another flow has a due head, and
+the search goes on from each for 8 cycles. A two-entry spill list, the reload and the head taken from the RAM output are
+therefore searched only near those runs. A pool of 2 cannot hold a stale copy with E behind it beside a later
 entry on the other channel, so the wait for such a hidden due entry is checked by the message model alone.
 
 Both models check that each release of a flow is 1 to 4 after the previous one with the skipped numbers counted, that
 every held number other than a stale head is E or ahead of it, that each list rises from its first entry that is not a
 stale copy, and that arrivals equal releases, drops and held entries in every step. The cycle model also checks that
-every entry is on exactly one list or the free list, that a released descriptor is the one stored, that a cycle makes at
+every entry is on exactly one list, the spill list or the free list, that arrivals are judged in the order they came,
+that a released descriptor is the one stored, that a cycle makes at
 most one RAM access, and that the pool drains within 24 cycles with the output ready and no arrivals. The message model
 checks that the pool can always drain. Both check that an arrival dropped as late is behind E, held, or not after its
 list's tail and not the number that follows the flow's due entries, and that a skip on a full pool finds no due head. In-order arrivals can pass a stale copy alone in its list any number of times,

@@ -155,3 +155,40 @@ counts 379 of the 704 windows judged (53.8%). The rest were not judged.
 
 CI on a clean clone of commit c81a01e with an empty HOME passed, "21 passed, 0 failed", in 17 minutes beside two DRC
 draws.
+
+Models
+------
+
+Both Murphi models follow the spill list: spill, load, reload and the head taken from the RAM output, with the new
+priorities. Each checks that arrivals are judged in the order they came (age tags on the FIFO, the spill list and the
+arrival register), and the cycle model that an entry is free, on one list or on the spill list. The cycle model spills
+from one frame with no reserve. Its search stops 16 cycles after reset instead of 19, because at 17 the spill states
+alone took 310 seconds, and two start states replay runs from reset to a spill list of two entries and to a full pool
+and search 8 cycles on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - messages (2 flows, pool of 3, modulo 8)
+     - 328,016
+     - 1,409,747
+     - 4 s
+     - no error, every cover hit, 4 new
+   * - cycles (pool of 2, bound 16 and two replayed starts, one thread)
+     - 2,314,956
+     - 15,802,130
+     - 190 s
+     - no error, 21 covers hit, 7 new
+
+Copies with a fault fail: the arrival register taking the FIFO head while the spill list holds entries (order, both
+models), a spill right after a spill in execute and a spill append that ignores the load emptying the list (ownership),
+and a spill that ignores the pool's room (pool over capacity in the message model). With a reserve of 0 and the spill
+one short of full in reach, the cycle model found a spill taking the last free entry right after a store had taken it;
+the RTL's reserve of 16 leaves room for that store. The cycle model also found, 22 cycles after reset in the old and the
+new model alike, that in-order arrivals of a flow every three cycles keep a lone stale copy from being dropped. This is
+listed in the README.

@@ -6,6 +6,9 @@ const
   POOL: 3;
   SEQ_MOD: 8;
   HALF: 4;
+  FIFO_DEPTH: 1;
+  SPILL_RESERVE: 0;                  -- the spill list may take the last entry, which admits every reserve
+  AGES: FIFO_DEPTH + POOL + 3;
 
 type
   flow_t: 0..FLOWS-1;
@@ -14,6 +17,9 @@ type
   seq_t: 0..SEQ_MOD-1;
   depth_t: 0..POOL;
   slot_t: 0..POOL-1;
+  fifo_count_t: 0..FIFO_DEPTH;
+  fifo_index_t: 0..FIFO_DEPTH-1;
+  age_t: 0..AGES-1;                  -- order of arrival, renumbered after every rule
 
   outcome_t: enum {
     PASS, SYNC, IN_ORDER, LATE, STORE, SKIP_ARRIVAL, SKIP_HELD, DUE_STORE,
@@ -37,12 +43,25 @@ type
 
 var
   flows: array [flow_t] of flow_state_t;
-  head: record                       -- input FIFO head
+  head: record                       -- arrival register
     valid: boolean;
     class: class_t;
     channel: channel_t;
     seq: seq_t;
+    age: age_t;                      -- ghost
   end;
+
+  -- Arrivals waiting behind the arrival register, oldest first. Nothing looks at a waiting
+  -- descriptor, so its class, channel and number are chosen when it is loaded.
+  fifo: record
+    count: fifo_count_t;
+    age: array [fifo_index_t] of age_t;
+  end;
+  spill: record                      -- in pool entries
+    count: depth_t;
+    age: array [slot_t] of age_t;
+  end;
+  judged_age: age_t;                 -- ghost, last arrival taken
 
 -- FUNCTIONS
 function distance(a: seq_t; b: seq_t): seq_t;
@@ -65,10 +84,10 @@ begin
   return flows[f].lists[0].count + flows[f].lists[1].count;
 end;
 
-function pool_used(): 0..FLOWS*POOL;
-var total: 0..FLOWS*POOL;
+function pool_used(): 0..FLOWS*POOL+POOL;
+var total: 0..FLOWS*POOL+POOL;
 begin
-  total := 0;
+  total := spill.count;
   for f: flow_t do
     total := total + flow_held(f);
   endfor;
@@ -251,6 +270,82 @@ begin
   flows[f].lists[c].stale := false;
 end;
 
+-- Ages are kept as ranks, so that they tell only the order.
+procedure renumber_ages();
+var present: array [age_t] of boolean;
+var rank: array [age_t] of age_t;
+var n: 0..AGES;
+begin
+  for x: age_t do
+    present[x] := false;
+  endfor;
+  present[judged_age] := true;
+  if head.valid then
+    present[head.age] := true;
+  endif;
+  for i: slot_t do
+    if i < spill.count then
+      present[spill.age[i]] := true;
+    endif;
+  endfor;
+  for i: fifo_index_t do
+    if i < fifo.count then
+      present[fifo.age[i]] := true;
+    endif;
+  endfor;
+  n := 0;
+  for x: age_t do
+    if present[x] then
+      rank[x] := n;
+      n := n + 1;
+    endif;
+  endfor;
+  judged_age := rank[judged_age];
+  if head.valid then
+    head.age := rank[head.age];
+  endif;
+  for i: slot_t do
+    if i < spill.count then
+      spill.age[i] := rank[spill.age[i]];
+    endif;
+  endfor;
+  for i: fifo_index_t do
+    if i < fifo.count then
+      fifo.age[i] := rank[fifo.age[i]];
+    endif;
+  endfor;
+end;
+
+-- Judged, arrival register, spill list and FIFO, from oldest to newest.
+function arrival_order_ok(): boolean;
+var previous: age_t;
+begin
+  previous := judged_age;
+  if head.valid then
+    if head.age <= previous then
+      return false;
+    endif;
+    previous := head.age;
+  endif;
+  for i: slot_t do
+    if i < spill.count then
+      if spill.age[i] <= previous then
+        return false;
+      endif;
+      previous := spill.age[i];
+    endif;
+  endfor;
+  for i: fifo_index_t do
+    if i < fifo.count then
+      if fifo.age[i] <= previous then
+        return false;
+      endif;
+      previous := fifo.age[i];
+    endif;
+  endfor;
+  return true;
+end;
+
 procedure push(f: flow_t; c: channel_t; s: seq_t);
 var n: depth_t;
 begin
@@ -337,15 +432,63 @@ begin
 end;
 
 -- ARRIVALS
+rule "frame arrives"
+  fifo.count < FIFO_DEPTH
+==>
+begin
+  fifo.age[fifo.count] := AGES - 1;
+  fifo.count := fifo.count + 1;
+  renumber_ages();
+end;
+
+-- The FIFO head moves to the spill list while anything waits ahead of it, and leaves
+-- SPILL_RESERVE entries of the pool.
+rule "arrival spilled"
+  fifo.count > 0 & (head.valid | spill.count > 0) & POOL - pool_used() > SPILL_RESERVE
+==>
+begin
+  spill.age[spill.count] := fifo.age[0];
+  spill.count := spill.count + 1;
+  for i: fifo_index_t do
+    if i + 1 < fifo.count then
+      fifo.age[i] := fifo.age[i + 1];
+    endif;
+  endfor;
+  fifo.count := fifo.count - 1;
+  undefine fifo.age[fifo.count];
+  renumber_ages();
+end;
+
+-- The spill list is taken before the FIFO.
 ruleset k: class_t; c: channel_t; s: seq_t do
-  rule "frame arrives"
-    !head.valid
+  rule "arrival loaded"
+    !head.valid & (spill.count > 0 | fifo.count > 0)
   ==>
   begin
     head.valid := true;
     head.class := k;
     head.channel := c;
     head.seq := s;
+    if spill.count > 0 then
+      head.age := spill.age[0];
+      for i: slot_t do
+        if i + 1 < spill.count then
+          spill.age[i] := spill.age[i + 1];
+        endif;
+      endfor;
+      spill.count := spill.count - 1;
+      undefine spill.age[spill.count];
+    else
+      head.age := fifo.age[0];
+      for i: fifo_index_t do
+        if i + 1 < fifo.count then
+          fifo.age[i] := fifo.age[i + 1];
+        endif;
+      endfor;
+      fifo.count := fifo.count - 1;
+      undefine fifo.age[fifo.count];
+    endif;
+    renumber_ages();
     normalize();
   end;
 endruleset;
@@ -356,7 +499,7 @@ rule "head descriptor looked at"
 var f: flow_t;
 var c: channel_t;
 var s: seq_t;
-var before: 0..FLOWS*POOL;
+var before: 0..FLOWS*POOL+POOL;
 var low: channel_t;
 var o: outcome_t;
 var keep: boolean;
@@ -418,10 +561,13 @@ begin
     assert pool_used() = before "held count changed without a store";
   endif;
   if !keep then
+    judged_age := head.age;
     head.valid := false;
     undefine head.class;
     undefine head.channel;
     undefine head.seq;
+    undefine head.age;
+    renumber_ages();
   endif;
   normalize();
 end;
@@ -494,6 +640,12 @@ begin
   undefine head.class;
   undefine head.channel;
   undefine head.seq;
+  undefine head.age;
+  fifo.count := 0;
+  undefine fifo.age;
+  spill.count := 0;
+  undefine spill.age;
+  judged_age := 0;
   for f: flow_t do
     flows[f].enabled := true;
     flows[f].synced := false;
@@ -509,6 +661,9 @@ end;
 -- PROPERTIES
 invariant "pool never over capacity"
   pool_used() <= POOL;
+
+invariant "arrivals judged in arrival order"
+  arrival_order_ok();
 
 invariant "only synchronized flows hold entries"
   forall f: flow_t do flow_held(f) > 0 -> flows[f].synced endforall;
@@ -573,3 +728,17 @@ cover "skip on a full pool waits for a due head"
   & (classify(head.class, head.channel, head.seq) = SKIP_ARRIVAL
      | classify(head.class, head.channel, head.seq) = SKIP_HELD)
   & any_due();
+
+cover "arrival spilled while the arrival register waits"
+  head.valid & head.class != FLOWS & !accepts(head.class, head.channel, head.seq) & spill.count > 0;
+
+cover "spill list fills the pool"
+  spill.count = POOL - SPILL_RESERVE;
+
+cover "spill list taken while the FIFO holds an arrival"
+  !head.valid & spill.count > 0 & fifo.count > 0;
+
+cover "skip on a pool that spilled arrivals share"
+  head.valid & head.class != FLOWS & spill.count > 0 & accepts(head.class, head.channel, head.seq)
+  & (classify(head.class, head.channel, head.seq) = SKIP_ARRIVAL
+     | classify(head.class, head.channel, head.seq) = SKIP_HELD);

@@ -6,10 +6,22 @@ const
   POOL: 2;                           -- fills within the search bound
   SEQ_MOD: 8;
   HALF: 4;
-  FIFO_DEPTH: 1;
+  FIFO_DEPTH: 2;                     -- the second slot fills only in a cycle that spills
   OUT_DEPTH: 3;
   WAIT: 1;                           -- gap wait in prescaler ticks
   DRAIN_CYCLES: 24;
+  AGES: FIFO_DEPTH + POOL + 4;
+  SCRIPT_CYCLES: 8;
+
+  -- A single frame behind a loading or waiting arrival spills, and a spill may take the last free
+  -- entry, so that the spill list reaches two entries in a pool of two. A reserve of 0 holds only
+  -- while the full level is out of reach: the spill pick does not count a store in execute, and a
+  -- full-FIFO spill in the cycle after a store, with the arrival register empty, would take the
+  -- entry that the store took. The full level is therefore set to the full FIFO, which the frame
+  -- rule never fills.
+  SPILL_LEVEL: 1;
+  FULL_LEVEL: 2;                     -- FIFO_DEPTH - 1 in the RTL
+  SPILL_RESERVE: 0;
 
 type
   flow_t: 0..FLOWS-1;
@@ -22,10 +34,12 @@ type
   fifo_count_t: 0..FIFO_DEPTH;
   out_count_t: 0..OUT_DEPTH;
   wait_t: 0..WAIT;
+  age_t: 0..AGES-1;                  -- order of arrival, renumbered every cycle
 
   operation_t: enum {
     DUE, BEHIND, EXPIRE,             -- drain, from the flags
     UNSEQUENCED, SYNC, IN_ORDER, LATE, STORE, SKIP_ARRIVAL, SKIP_HELD, DUE_STORE,
+    SPILL, LOAD,
     ARRIVAL_WAIT                     -- arrival held back, never picked
   };
 
@@ -33,9 +47,11 @@ type
     sid: sid_t;
     channel: channel_t;
     seq: seq_t;
+    age: age_t;                      -- ghost
   end;
 
   word_t: record                     -- descriptor RAM word and head register
+    sid: sid_t;                      -- spill list words only
     channel: channel_t;
     seq: seq_t;
   end;
@@ -71,12 +87,13 @@ type
     fifo: array [fifo_index_t] of descriptor_t;
     fifo_count: fifo_count_t;
 
-    arrival_valid: boolean;          -- classified FIFO head
+    arrival_valid: boolean;          -- classified FIFO or spill list head
     arrival_ready: boolean;          -- arrival flags belong to this arrival
+    arrival_stalled: boolean;        -- ready and not taken a cycle ago
     arrival: descriptor_t;
     arrival_sequenced: boolean;
     arrival_flow: flow_t;
-    head_hot: 0..FLOWS;              -- flow of the FIFO head a cycle ago, FLOWS for none
+    head_hot: 0..FLOWS;              -- flow of the next arrival a cycle ago, FLOWS for none
 
     flags: array [flow_t] of flags_t;
 
@@ -88,13 +105,23 @@ type
     execute_same: boolean;
     execute_append: boolean;
     execute_keep: boolean;           -- a skip that leaves the arrival for another look
+    execute_load: boolean;           -- load of the spill head, alone or beside an arrival's operation
+    execute_entry: entry_t;          -- spill head to load
+    execute_tail: entry_t;           -- spill tail to append to
     last_valid: boolean;             -- flow executed in the previous cycle
     last_flow: flow_t;
 
     refill_valid: boolean;           -- RAM read in flight to a head register
+    refill_spill: boolean;
     refill_flow: flow_t;
     refill_channel: channel_t;
     refill_word: word_t;
+
+    spill_nonempty: boolean;
+    spill_known: boolean;
+    spill_head: entry_t;
+    spill_tail: entry_t;
+    spill_word: word_t;
 
     late_valid: boolean;             -- RAM write of an entry appended into a popped entry
     late_flow: flow_t;
@@ -110,8 +137,13 @@ type
 
     -- ghost state
     owner_seq: array [entry_t] of seq_t;
+    spilled: array [entry_t] of descriptor_t;
+    judged_age: age_t;               -- last arrival taken
+    arrival_spilled: boolean;        -- arrival loaded from the spill list
+    execute_forwarded: boolean;      -- load taken from the RAM output
     last_released: array [flow_t] of seq_t;
     has_released: array [flow_t] of boolean;
+    script_cycles: 0..SCRIPT_CYCLES; -- left after a scripted start, undefined after reset
   end;
 
 var
@@ -158,7 +190,7 @@ begin
     return false;
   endif;
   op := st.execute_op;
-  return op = DUE | op = BEHIND | op = EXPIRE | (op = SKIP_HELD & st.execute_keep);
+  return op = DUE | op = BEHIND | op = EXPIRE | (op = SKIP_HELD & st.execute_keep) | st.execute_load;
 end;
 
 -- The operation restarts the gap timer of its flow.
@@ -180,6 +212,29 @@ end;
 function execute_takes(var st: state_t): boolean;
 begin
   return st.execute_valid & consumes(st.execute_op, st.execute_op = SKIP_HELD & st.execute_keep);
+end;
+
+-- The operation executes for a flow, which it locks.
+function flow_operation(var st: state_t): boolean;
+begin
+  return st.execute_valid & st.execute_op != UNSEQUENCED & st.execute_op != SPILL & st.execute_op != LOAD;
+end;
+
+-- Descriptors in the FIFO, the arrival register, the pool and execute. A spill in execute holds the
+-- FIFO head that its entry will take, and a load in execute the head that the arrival register holds.
+function tokens(var st: state_t): 0..FIFO_DEPTH+3+POOL;
+var n: 0..FIFO_DEPTH+3+POOL;
+begin
+  n := st.fifo_count + (st.arrival_valid ? 1 : 0) + held_total(st) + (execute_takes(st) ? 1 : 0);
+  if st.execute_valid then
+    if st.execute_op = SPILL then
+      n := n + 1;
+    endif;
+    if st.execute_load then
+      n := n - 1;
+    endif;
+  endif;
+  return n;
 end;
 
 function busy(var st: state_t; f: flow_t): boolean;
@@ -236,9 +291,11 @@ begin
       seq[c] := st.flows[f].lists[c].head_word.seq;
     endif;
     if st.refill_valid then
-      if st.refill_flow = f & st.refill_channel = c then
-        known[c] := true;
-        seq[c] := st.refill_word.seq;
+      if !st.refill_spill then
+        if st.refill_flow = f & st.refill_channel = c then
+          known[c] := true;
+          seq[c] := st.refill_word.seq;
+        endif;
       endif;
     endif;
     r.due[c] := nonempty[c] & known[c] & !st.flows[f].lists[c].stale & seq[c] = st.flows[f].expected;
@@ -325,7 +382,7 @@ end;
 function pool_space(var st: state_t): boolean;
 begin
   return st.free_count + (execute_frees(st) ? 1 : 0)
-         > ((st.execute_valid & st.execute_op = STORE) ? 1 : 0);
+         > ((st.execute_valid & (st.execute_op = STORE | st.execute_op = SPILL)) ? 1 : 0);
 end;
 
 -- Decision on a ready arrival of a sequenced flow that is not locked, from the flags. The arrival
@@ -413,6 +470,7 @@ begin
     assert !s.refill_valid "two reads in one cycle";
     assert !isundefined(s.ram[n].seq) "read of an entry not yet written";
     s.refill_valid := true;
+    s.refill_spill := false;
     s.refill_flow := f;
     s.refill_channel := c;
     s.refill_word := s.ram[n];
@@ -473,6 +531,70 @@ begin
   s.flows[f].lists[a.channel].tail_seq := a.seq;
 end;
 
+-- Take the spill head, which the arrival register holds already, and start the read of the next one.
+procedure spill_pop(h: entry_t);
+var n: entry_t;
+begin
+  assert s.spill_nonempty & s.spill_head = h "load of another entry";
+  if h != s.spill_tail then
+    n := s.next[h];
+    s.spill_head := n;
+    s.spill_known := false;
+    undefine s.spill_word;
+    assert !s.refill_valid "two reads in one cycle";
+    assert !isundefined(s.ram[n].seq) "read of an entry not yet written";
+    s.refill_valid := true;
+    s.refill_spill := true;
+    s.refill_word := s.ram[n];
+  else
+    s.spill_nonempty := false;
+    s.spill_known := false;
+    undefine s.spill_head;
+    undefine s.spill_tail;
+    undefine s.spill_word;
+  endif;
+  if s.free_count > 0 then
+    s.next[h] := s.free_head;
+  else
+    undefine s.next[h];
+  endif;
+  s.free_head := h;
+  s.free_count := s.free_count + 1;
+  undefine s.ram[h];
+  undefine s.spilled[h];
+end;
+
+-- Move the FIFO head to a free entry at the end of the spill list. The first entry is kept in the
+-- head register only, and the RAM is written for the others.
+procedure spill_push(a: descriptor_t; append: boolean; tail: entry_t);
+var e: entry_t;
+var w: word_t;
+begin
+  assert s.free_count > 0 "spill into a full pool";
+  e := s.free_head;
+  if s.free_count > 1 then
+    s.free_head := s.next[e];
+  else
+    undefine s.free_head;
+  endif;
+  s.free_count := s.free_count - 1;
+  undefine s.next[e];
+  s.spilled[e] := a;
+  w.sid := a.sid;
+  w.channel := a.channel;
+  w.seq := a.seq;
+  if append then
+    s.next[tail] := e;
+    s.ram[e] := w;
+  else
+    s.spill_head := e;
+    s.spill_known := true;
+    s.spill_word := w;
+  endif;
+  s.spill_tail := e;
+  s.spill_nonempty := true;
+end;
+
 -- A release from a head leaves the other list's head, if it has the same number, as a copy.
 procedure mark_copy(f: flow_t; c: channel_t; seq: seq_t; same: boolean);
 begin
@@ -489,9 +611,9 @@ begin
   s.flows[f].expired := false;
 end;
 
--- Every entry is on exactly one list or on the free list.
+-- Every entry is on exactly one list, on the spill list or on the free list.
 function ownership_ok(var st: state_t): boolean;
-var seen: array [entry_t] of 0..2;
+var seen: array [entry_t] of 0..3;
 var e: entry_t;
 var steps: 0..POOL+1;
 var done: boolean;
@@ -534,9 +656,92 @@ begin
       endif;
     endfor;
   endfor;
+  if st.spill_nonempty then
+    if isundefined(st.spill_head) | isundefined(st.spill_tail) then
+      return false;
+    endif;
+    e := st.spill_head;
+    done := false;
+    steps := 0;
+    while !done do
+      if seen[e] > 0 | steps = POOL | isundefined(st.spilled[e].age) then
+        return false;
+      endif;
+      seen[e] := 3;
+      steps := steps + 1;
+      if e = st.spill_tail then
+        done := true;
+      elsif isundefined(st.next[e]) then
+        return false;
+      else
+        e := st.next[e];
+      endif;
+    endwhile;
+  endif;
   for i: entry_t do
     if seen[i] = 0 then
       return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- Arrivals wait in the FIFO, on the spill list, or in a spill in execute, from oldest to newest:
+-- spill list, spill in execute, FIFO. The arrival register holds an older one than all of these,
+-- and a newer one than the last arrival taken. A load in execute has put the spill head in the
+-- arrival register already.
+function arrival_order_ok(var st: state_t): boolean;
+var e: entry_t;
+var done: boolean;
+var steps: 0..POOL;
+var previous: age_t;
+var loading: boolean;
+begin
+  previous := st.judged_age;
+  loading := st.execute_valid & st.execute_load;
+  if st.arrival_valid then
+    if st.arrival.age <= previous then
+      return false;
+    endif;
+    previous := st.arrival.age;
+  endif;
+  if st.spill_nonempty then
+    e := st.spill_head;
+    done := false;
+    steps := 0;
+    while !done & steps < POOL do
+      if loading & steps = 0 then
+        if !st.arrival_valid | st.spilled[e].age != previous then
+          return false;
+        endif;
+      elsif st.spilled[e].age <= previous then
+        return false;
+      endif;
+      previous := st.spilled[e].age;
+      steps := steps + 1;
+      if e = st.spill_tail then
+        done := true;
+      else
+        e := st.next[e];
+      endif;
+    endwhile;
+  elsif loading then
+    return false;
+  endif;
+  if st.execute_valid then
+    if st.execute_op = SPILL then
+      if st.execute_arrival.age <= previous then
+        return false;
+      endif;
+      previous := st.execute_arrival.age;
+    endif;
+  endif;
+  for i: fifo_index_t do
+    if i < st.fifo_count then
+      if st.fifo[i].age <= previous then
+        return false;
+      endif;
+      previous := st.fifo[i].age;
     endif;
   endfor;
   return true;
@@ -633,10 +838,29 @@ begin
     endif;
   endif;
   if s.refill_valid then
-    if s.refill_flow = f then
+    if s.refill_spill then
+      if s.refill_word.sid = f then
+        s.refill_word.seq := shifted(s.refill_word.seq, d);
+      endif;
+    elsif s.refill_flow = f then
       s.refill_word.seq := shifted(s.refill_word.seq, d);
     endif;
   endif;
+  if s.spill_known then
+    if s.spill_word.sid = f then
+      s.spill_word.seq := shifted(s.spill_word.seq, d);
+    endif;
+  endif;
+  for i: entry_t do
+    if !isundefined(s.spilled[i].sid) then
+      if s.spilled[i].sid = f then
+        s.spilled[i].seq := shifted(s.spilled[i].seq, d);
+        if !isundefined(s.ram[i].seq) then
+          s.ram[i].seq := shifted(s.ram[i].seq, d);
+        endif;
+      endif;
+    endif;
+  endfor;
   if s.late_valid then
     if s.late_flow = f then
       s.late_word.seq := shifted(s.late_word.seq, d);
@@ -667,7 +891,7 @@ end;
 
 function locked(var st: state_t; f: flow_t): boolean;
 begin
-  return (st.execute_valid & st.execute_flow = f & st.execute_op != UNSEQUENCED)
+  return (flow_operation(st) & st.execute_flow = f)
          | (st.last_valid & st.last_flow = f);
 end;
 
@@ -683,6 +907,129 @@ begin
   return st.fifo_count = 0 & !st.arrival_valid & !st.execute_valid & st.free_count = POOL;
 end;
 
+function out_space_of(var st: state_t): boolean;
+begin
+  return st.out_count + ((st.execute_valid & releases(st.execute_op)) ? 1 : 0) < OUT_DEPTH;
+end;
+
+-- Nothing is picked while a pop that appends the arrival in its entry executes, so the RAM
+-- write has the next cycle to itself.
+function pick_hold(var st: state_t): boolean;
+begin
+  return st.execute_valid & ((st.execute_op = SKIP_HELD & !st.execute_keep) | st.execute_op = DUE_STORE)
+         & st.execute_append;
+end;
+
+-- SPILL LIST
+function spill_refill(var st: state_t): boolean;
+begin
+  return st.refill_valid & st.refill_spill;
+end;
+
+-- The head refilled after a load is taken from the RAM output.
+function spill_ready(var st: state_t): boolean;
+begin
+  return st.spill_nonempty & (st.spill_known | spill_refill(st));
+end;
+
+function spill_view(var st: state_t): word_t;
+begin
+  if spill_refill(st) then
+    return st.refill_word;
+  endif;
+  return st.spill_word;
+end;
+
+function spill_emptied(var st: state_t): boolean;
+begin
+  if st.execute_valid then
+    if st.execute_load then
+      return st.execute_entry = st.spill_tail;
+    endif;
+  endif;
+  return false;
+end;
+
+-- The FIFO head moves to the spill list while the FIFO holds SPILL_LEVEL or more and the arrival
+-- loads or waits, and while it holds FULL_LEVEL or more and anything is ahead of it. A spill in
+-- execute has a tail that the pick cannot see yet.
+function spill_picks(var st: state_t): boolean;
+begin
+  if st.execute_valid then
+    if st.execute_op = SPILL then
+      return false;
+    endif;
+  endif;
+  return !pick_hold(st) & st.free_count > SPILL_RESERVE & out_space_of(st)
+         & ((st.fifo_count >= SPILL_LEVEL & st.arrival_valid & st.arrival_sequenced
+             & (!st.arrival_ready | st.arrival_stalled))
+            | (st.fifo_count >= FULL_LEVEL & (st.arrival_valid | st.spill_nonempty)));
+end;
+
+-- The FIFO loads the arrival register only behind an empty spill list, and not while a spill
+-- that starts the list executes.
+function fifo_loads(var st: state_t): boolean;
+begin
+  return !st.arrival_valid & st.fifo_count > 0 & !st.spill_nonempty
+         & !(st.execute_valid & st.execute_op = SPILL);
+end;
+
+-- Ages are kept as ranks, so that they tell only the order.
+procedure renumber_ages();
+var present: array [age_t] of boolean;
+var rank: array [age_t] of age_t;
+var n: 0..AGES;
+begin
+  for x: age_t do
+    present[x] := false;
+  endfor;
+  present[s.judged_age] := true;
+  if s.arrival_valid then
+    present[s.arrival.age] := true;
+  endif;
+  for e: entry_t do
+    if !isundefined(s.spilled[e].age) then
+      present[s.spilled[e].age] := true;
+    endif;
+  endfor;
+  if s.execute_valid then
+    if s.execute_op = SPILL then
+      present[s.execute_arrival.age] := true;
+    endif;
+  endif;
+  for i: fifo_index_t do
+    if i < s.fifo_count then
+      present[s.fifo[i].age] := true;
+    endif;
+  endfor;
+  n := 0;
+  for x: age_t do
+    if present[x] then
+      rank[x] := n;
+      n := n + 1;
+    endif;
+  endfor;
+  s.judged_age := rank[s.judged_age];
+  if s.arrival_valid then
+    s.arrival.age := rank[s.arrival.age];
+  endif;
+  for e: entry_t do
+    if !isundefined(s.spilled[e].age) then
+      s.spilled[e].age := rank[s.spilled[e].age];
+    endif;
+  endfor;
+  if s.execute_valid then
+    if s.execute_op = SPILL then
+      s.execute_arrival.age := rank[s.execute_arrival.age];
+    endif;
+  endif;
+  for i: fifo_index_t do
+    if i < s.fifo_count then
+      s.fifo[i].age := rank[s.fifo[i].age];
+    endif;
+  endfor;
+end;
+
 -- CLOCK
 -- arrive: 0 none, 1 frame; write: FLOWS none, else the flow the register block writes; old_head:
 -- flow of the word left in the head slot of an empty FIFO, FLOWS for none.
@@ -696,9 +1043,11 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
                 ready: boolean; tick: boolean; write: 0..FLOWS; old_head: 0..FLOWS);
   var p: state_t;
   var lock: array [flow_t] of boolean;
-  var execute_release: 0..1;
   var out_space: boolean;
-  var load: boolean;
+  var fifo_load: boolean;
+  var spill_pick: boolean;
+  var reload: boolean;
+  var spill_load: boolean;
   var blocked: array [flow_t] of boolean;
   var hold: boolean;
   var picked: boolean;
@@ -716,15 +1065,17 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
   var low: channel_t;
   var e: entry_t;
   var w: word_t;
+  var loaded: descriptor_t;
   var ram_uses: 0..3;
-  var tokens_before: 0..FIFO_DEPTH+2+POOL;
-  var tokens_after: 0..FIFO_DEPTH+2+POOL;
+  var tokens_before: 0..FIFO_DEPTH+3+POOL;
+  var tokens_after: 0..FIFO_DEPTH+3+POOL;
   var accepted: 0..1;
   var gone: 0..2;
   var write_effective: boolean;
   begin
     p := s;
     s.refill_valid := false;
+    undefine s.refill_spill;
     undefine s.refill_flow;
     undefine s.refill_channel;
     undefine s.refill_word;
@@ -735,35 +1086,42 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
     accepted := 0;
     gone := 0;
     ram_uses := 0;
-    tokens_before := p.fifo_count + (p.arrival_valid ? 1 : 0) + held_total(p)
-                     + (execute_takes(p) ? 1 : 0);
+    tokens_before := tokens(p);
 
     -- PICK (from the flags and the arrival register, for the next cycle)
     for g: flow_t do
       lock[g] := locked(p, g);
     endfor;
-    execute_release := (p.execute_valid & releases(p.execute_op)) ? 1 : 0;
-    out_space := p.out_count + execute_release < OUT_DEPTH;
+    out_space := out_space_of(p);
+
+    fifo_load := fifo_loads(p);
 
     -- A drain would lock the flow of the arrival being loaded, or loaded a cycle ago. The flow
-    -- of the arrival being loaded is that of the FIFO head a cycle ago.
-    load := !p.arrival_valid & p.fifo_count > 0;
+    -- of the arrival being loaded is that of the next arrival a cycle ago. A load from the spill
+    -- list comes with a pick of its own, so only a load from the FIFO can meet a drain.
     for g: flow_t do
       blocked[g] := (p.arrival_valid & !p.arrival_ready & p.arrival_sequenced & p.arrival_flow = g)
-                    | (load & p.head_hot = g);
+                    | (fifo_load & p.head_hot = g);
     endfor;
 
-    -- Nothing is picked while a pop that appends the arrival in its entry executes, so the RAM
-    -- write has the next cycle to itself.
-    hold := p.execute_valid & ((p.execute_op = SKIP_HELD & !p.execute_keep) | p.execute_op = DUE_STORE)
-            & p.execute_append;
+    hold := pick_hold(p);
 
-    -- arrival first
+    -- spill and load, then the arrival
     picked := false;
     op_same := false;
     op_append := false;
     op_keep := false;
-    if !hold & p.arrival_valid then
+    spill_pick := spill_picks(p);
+    if spill_pick then
+      picked := true;
+      op := SPILL;
+      op_flow := 0;
+      op_append := p.spill_nonempty & !spill_emptied(p);
+    elsif !hold & !p.arrival_valid & spill_ready(p) then
+      picked := true;
+      op := LOAD;
+      op_flow := 0;
+    elsif !hold & p.arrival_valid then
       a := p.arrival;
       if !p.arrival_sequenced then
         if out_space then
@@ -836,6 +1194,11 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
       endif;
     endfor;
     taken := picked & consumes(op, op_keep);
+
+    -- An arrival taken without a list operation loads the next spill head in the same pick.
+    reload := taken & spill_ready(p) & !(p.execute_valid & p.execute_load)
+              & (op = UNSEQUENCED | !(op = STORE | op = SKIP_HELD | op = DUE_STORE));
+    spill_load := (picked & op = LOAD) | reload;
 
     -- EXECUTE
     if p.late_valid then
@@ -962,7 +1325,15 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
         if p.execute_append then
           ram_uses := ram_uses + 1;
         endif;
+      case SPILL:
+        spill_push(p.execute_arrival, p.execute_append, p.execute_tail);
+        if p.execute_append then
+          ram_uses := ram_uses + 1;
+        endif;
       endswitch;
+      if p.execute_load then
+        spill_pop(p.execute_entry);
+      endif;
 
       -- Checked here too, because the drain check rule runs cycles without the invariants.
       if releases(p.execute_op) & p.execute_op != UNSEQUENCED then
@@ -975,7 +1346,15 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
     assert ram_uses <= 1 "two RAM accesses in one cycle";
 
     -- REFILL (read data of the previous cycle into the head register)
-    if p.refill_valid then
+    if spill_refill(p) then
+      assert s.spill_nonempty "refill of an empty spill list";
+      assert !s.spill_known "refill over a loaded spill head";
+      assert p.refill_word.sid = s.spilled[s.spill_head].sid
+             & p.refill_word.channel = s.spilled[s.spill_head].channel
+             & p.refill_word.seq = s.spilled[s.spill_head].seq "refill read another entry";
+      s.spill_word := p.refill_word;
+      s.spill_known := true;
+    elsif p.refill_valid then
       assert s.flows[p.refill_flow].lists[p.refill_channel].nonempty "refill of an empty list";
       assert !s.flows[p.refill_flow].lists[p.refill_channel].known "refill over a loaded head";
       assert p.refill_word.seq = s.owner_seq[s.flows[p.refill_flow].lists[p.refill_channel].head]
@@ -1000,13 +1379,16 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
 
     -- PIPELINE REGISTERS
     s.arrival_ready := p.arrival_valid & !taken;
+    s.arrival_stalled := p.arrival_ready & !taken;
     if taken then
+      s.judged_age := p.arrival.age;
       s.arrival_valid := false;
       undefine s.arrival;
       undefine s.arrival_sequenced;
       undefine s.arrival_flow;
+      undefine s.arrival_spilled;
     endif;
-    s.last_valid := p.execute_valid & p.execute_op != UNSEQUENCED;
+    s.last_valid := flow_operation(p);
     if s.last_valid then
       s.last_flow := p.execute_flow;
     else
@@ -1023,6 +1405,9 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
       endif;
       if taken then
         s.execute_arrival := p.arrival;
+        undefine s.execute_arrival.age;
+      elsif op = SPILL then
+        s.execute_arrival := p.fifo[0];
       else
         undefine s.execute_arrival;
       endif;
@@ -1031,7 +1416,7 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
       else
         undefine s.execute_same;
       endif;
-      if op = STORE | (op = SKIP_HELD & !op_keep) | op = DUE_STORE then
+      if op = STORE | (op = SKIP_HELD & !op_keep) | op = DUE_STORE | op = SPILL then
         s.execute_append := op_append;
       else
         undefine s.execute_append;
@@ -1041,6 +1426,19 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
       else
         undefine s.execute_keep;
       endif;
+      s.execute_load := spill_load;
+      if spill_load then
+        s.execute_entry := p.spill_head;
+        s.execute_forwarded := spill_refill(p);
+      else
+        undefine s.execute_entry;
+        undefine s.execute_forwarded;
+      endif;
+      if op = SPILL & op_append then
+        s.execute_tail := p.spill_tail;
+      else
+        undefine s.execute_tail;
+      endif;
     else
       undefine s.execute_op;
       undefine s.execute_flow;
@@ -1049,6 +1447,10 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
       undefine s.execute_same;
       undefine s.execute_append;
       undefine s.execute_keep;
+      undefine s.execute_load;
+      undefine s.execute_entry;
+      undefine s.execute_forwarded;
+      undefine s.execute_tail;
     endif;
 
     -- The late RAM write takes the execute word a cycle later.
@@ -1056,18 +1458,29 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
       assert !taken "arrival taken over a word still to be written";
     endif;
 
-    -- FIFO head to the arrival register through the flow table
-    if load then
+    -- Spill head, or else FIFO head, to the arrival register through the flow table
+    if spill_load | fifo_load then
+      if spill_load then
+        w := spill_view(p);
+        loaded := p.spilled[p.spill_head];
+        assert w.sid = loaded.sid & w.channel = loaded.channel & w.seq = loaded.seq
+               "spill head register holds another entry";
+      else
+        loaded := p.fifo[0];
+      endif;
       s.arrival_valid := true;
       s.arrival_ready := false;
-      s.arrival := p.fifo[0];
-      if p.flows[p.fifo[0].sid].enabled then
+      s.arrival := loaded;
+      s.arrival_spilled := spill_load;
+      if p.flows[loaded.sid].enabled then
         s.arrival_sequenced := true;
-        s.arrival_flow := p.fifo[0].sid;
+        s.arrival_flow := loaded.sid;
       else
         s.arrival_sequenced := false;
         undefine s.arrival_flow;
       endif;
+    endif;
+    if fifo_load | spill_pick then
       for i: fifo_index_t do
         if i + 1 < p.fifo_count then
           s.fifo[i] := p.fifo[i + 1];
@@ -1083,14 +1496,19 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
       s.fifo[s.fifo_count].sid := sid;
       s.fifo[s.fifo_count].channel := channel;
       s.fifo[s.fifo_count].seq := seq;
+      s.fifo[s.fifo_count].age := AGES - 1;
       s.fifo_count := s.fifo_count + 1;
       accepted := 1;
     endif;
 
-    -- FIFO head flow, kept only for a load in the next cycle. The head slot of an empty FIFO
+    -- Flow of the next arrival, kept only for a load from the FIFO in the next cycle. It is taken
+    -- from the spill head register while the list holds entries. The head slot of an empty FIFO
     -- holds an old word, whose flow is any one or none.
-    if !s.arrival_valid & s.fifo_count > 0 then
-      if p.fifo_count > 0 then
+    if fifo_loads(s) then
+      if p.spill_nonempty then
+        w := spill_view(p);
+        s.head_hot := p.flows[w.sid].enabled ? w.sid : FLOWS;
+      elsif p.fifo_count > 0 then
         s.head_hot := p.flows[p.fifo[0].sid].enabled ? p.fifo[0].sid : FLOWS;
       else
         s.head_hot := old_head;
@@ -1142,6 +1560,9 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
         endif;
       endfor;
     endfor;
+    if s.spill_nonempty & s.spill_known then
+      undefine s.ram[s.spill_head];
+    endif;
 
     for g: flow_t do
       normalize(g);
@@ -1156,12 +1577,18 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
       endif;
     endif;
 
+    -- Whether the arrival waited is looked at only by a spill, which needs a FIFO entry.
+    if s.fifo_count < SPILL_LEVEL then
+      s.arrival_stalled := false;
+    endif;
+
     -- Nothing looks at the number or channel of an unsequenced descriptor once it is classified.
     if s.arrival_valid then
       if !s.arrival_sequenced then
         s.arrival.seq := 0;
         s.arrival.channel := 0;
         s.arrival_ready := false;
+        s.arrival_stalled := false;
       endif;
     endif;
     if s.execute_valid then
@@ -1171,19 +1598,33 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
       endif;
     endif;
 
+    renumber_ages();
+
     -- every descriptor accounted for
-    tokens_after := s.fifo_count + (s.arrival_valid ? 1 : 0) + held_total(s)
-                    + (execute_takes(s) ? 1 : 0);
+    tokens_after := tokens(s);
     assert tokens_after + gone = tokens_before + accepted "descriptor lost or made up";
+
+    if !isundefined(s.script_cycles) then
+      if s.script_cycles > 0 then
+        s.script_cycles := s.script_cycles - 1;
+      endif;
+    endif;
+end;
+
+function cycles_left(var st: state_t): boolean;
+begin
+  return isundefined(st.script_cycles) | st.script_cycles > 0;
 end;
 
 -- A frame arrives. An old head word is left in an empty FIFO, and only the flow of one that holds
--- entries can have a drain to hold back.
+-- entries can have a drain to hold back. A frame joins a FIFO entry only in a cycle that spills the
+-- entry, which lets a spill follow a spill without a second FIFO entry in every state.
 ruleset sid: sid_t; channel: channel_t; seq: seq_t; ready: boolean; old_head: 0..FLOWS do
   rule "frame arrives"
     (seq <= 3 | seq = 7) & (sid = 0 | (channel = 0 & seq <= 2))
-    & s.fifo_count < FIFO_DEPTH & (!ready | s.out_count > 0)
-    & (old_head = FLOWS | (s.fifo_count = 0 & holds(s, old_head)))
+    & (s.fifo_count = 0 | spill_picks(s)) & (!ready | s.out_count > 0)
+    & (old_head = FLOWS | (s.fifo_count = 0 & !s.spill_nonempty & holds(s, old_head)))
+    & cycles_left(s)
   ==>
   begin
     cycle(1, sid, channel, seq, ready, false, FLOWS, old_head);
@@ -1194,7 +1635,7 @@ endruleset;
 ruleset ready: boolean; tick: boolean; write: 0..FLOWS do
   rule "no frame"
     (!ready | s.out_count > 0) & (!tick | exists f: flow_t do holds(s, f) endexists)
-    & (write = FLOWS | !busy(s, write))
+    & (write = FLOWS | !busy(s, write)) & cycles_left(s)
   ==>
   begin
     cycle(0, 0, 0, 0, ready, tick, write, FLOWS);
@@ -1217,7 +1658,7 @@ begin
 end;
 
 -- RESET
-startstate
+procedure reset();
 var first: boolean;
 var previous: entry_t;
 begin
@@ -1225,10 +1666,14 @@ begin
   s.fifo_count := 0;
   s.arrival_valid := false;
   s.arrival_ready := false;
+  s.arrival_stalled := false;
   s.execute_valid := false;
   s.last_valid := false;
   s.refill_valid := false;
   s.late_valid := false;
+  s.spill_nonempty := false;
+  s.spill_known := false;
+  s.judged_age := 0;
   for f: flow_t do
     s.flows[f].enabled := true;
     s.flows[f].unsync := true;
@@ -1260,12 +1705,74 @@ begin
   s.out_count := 0;
 end;
 
+startstate "reset"
+begin
+  reset();
+end;
+
+-- Flow 0 synchronizes and holds one entry on each channel, which fills the pool. An arrival equal
+-- to the upper head skips to the lower one and stays for another look, the next frame is spilled,
+-- and a frame of flow 1 follows. The spill list takes a second entry, and a head is forwarded from
+-- the RAM, only past the bound of the search from reset.
+startstate "spill list behind a tied arrival"
+begin
+  reset();
+  cycle(1, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(1, 0, 0, 2, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(1, 0, 1, 3, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(1, 0, 0, 3, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(1, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(1, 1, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  assert s.arrival_stalled & s.spill_nonempty & s.fifo_count = 1 "scripted start not reached";
+  s.script_cycles := SCRIPT_CYCLES;
+end;
+
+-- Both flows synchronize. Flow 0 holds a due head and flow 1 an entry ahead, which fill the pool,
+-- and an arrival of flow 1 is loaded while the output queue is full.
+startstate "arrival of a full pool behind a due head"
+begin
+  reset();
+  cycle(1, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(1, 0, 0, 2, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(1, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(1, 1, 0, 0, false, false, FLOWS, 0);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(1, 1, 0, 2, false, false, FLOWS, 0);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(1, 1, 0, 2, false, false, FLOWS, 0);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+  assert s.free_count = 0 & s.arrival_valid "scripted start not reached";
+  s.script_cycles := SCRIPT_CYCLES;
+end;
+
 -- PROPERTIES
 invariant "entries owned once"
   ownership_ok(s);
 
 invariant "held lists in order"
   order_ok(s);
+
+invariant "arrivals judged in arrival order"
+  arrival_order_ok(s);
 
 invariant "only synchronized flows hold entries"
   forall f: flow_t do holds(s, f) -> !s.flows[f].unsync endforall;
@@ -1315,7 +1822,7 @@ cover "arrival appended to a lone stale copy"
 cover "drain of a loading arrival's flow held back"
   exists f: flow_t do
     ((s.arrival_valid & !s.arrival_ready & s.arrival_sequenced & s.arrival_flow = f)
-     | (!s.arrival_valid & s.fifo_count > 0 & s.head_hot = f))
+     | (fifo_loads(s) & s.head_hot = f))
     & stale_any(s, f) & may_drain(s, f)
   endexists;
 
@@ -1338,3 +1845,24 @@ cover "skip on a full pool waits for a due head"
   s.arrival_valid & s.arrival_ready & s.arrival_sequenced & !locked(s, s.arrival_flow)
   & s.flags[s.arrival_flow].known & !stale_any(s, s.arrival_flow)
   & (arrival_operation(s) = SKIP_ARRIVAL | arrival_operation(s) = SKIP_HELD) & any_due(s);
+
+cover "spill while an arrival waits"
+  spill_picks(s) & s.arrival_valid & s.arrival_stalled;
+
+cover "spill appended to the list"
+  s.execute_valid & s.execute_op = SPILL & s.execute_append;
+
+cover "load of the spill head"
+  s.execute_valid & s.execute_op = LOAD;
+
+cover "reload beside a taken arrival"
+  s.execute_valid & s.execute_load & s.execute_op != LOAD;
+
+cover "spill head loaded from the RAM output"
+  s.execute_valid & s.execute_load & s.execute_forwarded;
+
+cover "spill after a load that empties the list"
+  spill_emptied(s) & spill_picks(s);
+
+cover "arrival from the spill list waits again"
+  spill_picks(s) & s.arrival_valid & s.arrival_spilled & s.arrival_stalled;

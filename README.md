@@ -96,8 +96,11 @@ These limits stay open unless noted:
 * In release 1.1 the kill of mutant 21 (flow 3's timer restart) rests on the cycle alignment of the reseq run's timed
   events with the gap-timer tick, and the same fault on flow 5 survives. The patched testbench checks a read during an
   event on one counter only, and writes on two (run r16).
-* The Murphi models of the resequencer count modulo 8 with a pool of 2 and a FIFO of one entry, and the cycle model
-  stops 19 cycles after reset (run r35). With a pool of 2 the cycle model cannot hold a stale copy with the expected
+* The Murphi models of the resequencer count modulo 8 with a pool of 2, and the cycle model stops 16 cycles after reset,
+  with two start states that replay runs to a spill list of two entries and to a full pool, searched 8 cycles on (run
+  r36). It never reaches the spill from a FIFO one short of full. In it, in-order arrivals of a flow every three cycles
+  keep a lone stale copy from being dropped, which wraps its numbers after four arrivals, 22 cycles after reset. In the
+  RTL that copy holds a pool entry and makes its flow's skips wait until the arrivals pause. With a pool of 2 the cycle model cannot hold a stale copy with the expected
   number behind it beside a later entry on the other channel, so the wait for such a hidden due entry is checked by the
   message model and the resequencer comparison only.
 * In release 2.1's reseq_drops run the chain and full-pool cases match releases loosely and check order only through
