@@ -7,7 +7,7 @@
 SPARES_DIR := build/ocm_lanes2_spares
 SPARES_SOURCE_DIR := $(SPARES_DIR)/src
 SPARES_RTL_PATCHES := eco/read_clear_rtl.patch eco/lanes2_rtl.patch eco/revision_rtl.patch eco/reseq_bist_rtl.patch eco/reseq_due_rtl.patch \
-	eco/reseq_spill_rtl.patch
+	eco/reseq_spill_rtl.patch eco/reseq_pool_rtl.patch
 SPARES_BENCH_PATCHES := eco/read_clear_bench.patch eco/lanes2_bench.patch eco/revision_bench.patch eco/reseq_bist_bench.patch eco/reseq_due_bench.patch \
 	eco/reseq_wait_bench.patch
 SPARES_NEW_RTL := rtl/revision_bit.sv
