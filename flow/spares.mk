@@ -2,14 +2,14 @@
 # Included ahead of flow/layout.mk for the level ocm_lanes2_spares: release 2.0's function with the
 # revision register, laid out again by the same stage scripts on release 2.0's die and core, with a stage
 # after the clock tree that places the spare cells. Its RTL and bench are release 2.0's patched copy with
-# two more patches each: the revision register, and the resequencer's input rate and the BIST status and
-# mask.
+# more patches: the revision register, the BIST status and mask, and the resequencer's input rate, its
+# judging against the due heads, its spill list, and the spill reserve and timer skip.
 SPARES_DIR := build/ocm_lanes2_spares
 SPARES_SOURCE_DIR := $(SPARES_DIR)/src
 SPARES_RTL_PATCHES := eco/read_clear_rtl.patch eco/lanes2_rtl.patch eco/revision_rtl.patch eco/reseq_bist_rtl.patch eco/reseq_due_rtl.patch \
 	eco/reseq_spill_rtl.patch eco/reseq_pool_rtl.patch
 SPARES_BENCH_PATCHES := eco/read_clear_bench.patch eco/lanes2_bench.patch eco/revision_bench.patch eco/reseq_bist_bench.patch eco/reseq_due_bench.patch \
-	eco/reseq_wait_bench.patch
+	eco/reseq_wait_bench.patch eco/reseq_pool_bench.patch
 SPARES_NEW_RTL := rtl/revision_bit.sv
 SPARES_RTL_FILES := $(RTL_FILES:%=$(SPARES_SOURCE_DIR)/%) $(SPARES_NEW_RTL:%=$(SPARES_SOURCE_DIR)/%)
 SPARES_SYNTH_DIR := $(SPARES_DIR)/synth
