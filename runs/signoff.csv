@@ -64,16 +64,16 @@ ocm_lanes2_meco,wire_length_um,782605
 ocm_lanes2_spares,bench_ingress_stall_cycles,0
 ocm_lanes2_spares,bench_lane_occupancy_permille,1000
 ocm_lanes2_spares,bench_subcarriers_per_kcycle,4000
-ocm_lanes2_spares,cell_area_um2,13466.9
+ocm_lanes2_spares,cell_area_um2,13384.7
 ocm_lanes2_spares,core_area_um2,65509
 ocm_lanes2_spares,die_area_um2,66870.1
 ocm_lanes2_spares,excepted_endpoints,1228
 ocm_lanes2_spares,exceptions,38
-ocm_lanes2_spares,hold_slack_ns,0.009826
+ocm_lanes2_spares,hold_slack_ns,0.009055
 ocm_lanes2_spares,max_delays_ns,25
 ocm_lanes2_spares,period_ns,1
-ocm_lanes2_spares,power_mw,97.9731
-ocm_lanes2_spares,setup_slack_ns,0.051117
-ocm_lanes2_spares,synth_cells,72519
-ocm_lanes2_spares,timed_endpoints,151607
-ocm_lanes2_spares,wire_length_um,781195
+ocm_lanes2_spares,power_mw,97.665
+ocm_lanes2_spares,setup_slack_ns,0.037539
+ocm_lanes2_spares,synth_cells,72241
+ocm_lanes2_spares,timed_endpoints,151599
+ocm_lanes2_spares,wire_length_um,797037
