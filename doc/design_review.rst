@@ -16,7 +16,8 @@ block and resequencer RTL, the floorplan and settings scripts, the chain report 
 and S6 from release 2.1's first layout, S7 to S9 from the rehearsal's own checks and sign-off. S10 to S13 came from a
 review of release 2.1's first layout against the interface, the crossing entries and the IR method, S14 from the new
 bench cases of S10, S15 from the review of the interface's sentences on the cross constellations, and S16 to S18 from a
-second review of release 2.1 against the resequencing rules and the placement of the bump array. The testbench runs
+second review of release 2.1 against the resequencing rules and the placement of the bump array, and S19 and S20 from a
+third review of release 2.1's spill list against the interface's input rate and gap timer. The testbench runs
 named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 and later). Sign-off figures that close a finding are in the runs table.
 
 .. list-table::
@@ -408,3 +409,21 @@ named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 an
      - medium
      - Open: the documents say that the IR figures hold at the four alignments checked and are not known elsewhere.
      - None. No run computes the drop at other offsets.
+   * - S19
+     - With S16's spill list, a full pool and a flow's arrival waiting for 59 due entries, no arrival spilled while 16
+       or fewer entries were free, and each entry that a due release freed was taken back by the next spill. The FIFO
+       stayed at 15 or 16 and dropped 23 of 162 frames of 24 bytes, and flow 0 then skipped a gap.
+     - high
+     - A spill may take every entry but the last two, those that due releases free included. Two are the least with
+       which a store judged while a spill executes still finds the pool not full.
+     - The bench's reseq_drops run (59 and 40 due entries on a full pool, 24-byte frames behind them), and the stress
+       runs of run r37.
+   * - S20
+     - A flow's gap timer expired while its own frames came every three or four cycles, but each arrival locked the
+       flow, so the skip waited until the frames paused or the pool was full. At ``RESEQ_WAIT`` 1 it came 782 cycles
+       after the first hold, and another flow then skipped at once and dropped its late number. Behind due entries it
+       came 570 cycles after the last release, past the interface's 544.
+     - high
+     - An arrival other than E waits while its flow's timer has expired, so the skip goes first.
+     - The bench's reseq_drops run (a gap in a burst of 24- and 32-byte frames with the other flow's gap behind it,
+       and the gap after 3, 20 and 40 due entries, both timed against the interface's window).

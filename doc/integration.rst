@@ -450,7 +450,7 @@ Release 2.1 is release 2.0's function and outline laid out again at level ``ocm_
 metal-only fixes and a read-only ``REVISION`` register. It drops into release 2.0's place: the abstract is release
 2.0's in size, pins and blockages (own check ``handoff_lef_base``), and ports, constraints and the bump pitch are
 unchanged. Its IR figures hold at four alignments of the bump array and are not known at others. The sign-off's run
-uses the shift in both, which has the fewest bumps and gave the highest drop of each own check (run r35).
+uses the shift in both, which has the fewest bumps.
 
 .. list-table::
    :header-rows: 1
@@ -466,16 +466,17 @@ uses the shift in both, which has the fewest bumps and gave the highest drop of 
      - bits 7:0 the metal revision, 0 on release 2.1
    * - spare cells
      - none
-     - 620 in 31 clusters of 20, no register farther than 30 um from one (29.31 um at most), three clusters beside
-       the register block
+     - 680 in 34 clusters of 20, no register farther than 30 um from one (28.49 um at most, run r37), three clusters
+       beside the register block
    * - resequencer input
      - an arrival waits for every drain, so a chain of releases or a burst on a full pool can drop frames of 24 bytes
        and more
      - an arrival every three cycles; each arrival is judged as if its flow's due entries had left, and one to be held
        releases a due entry and takes its place, so due entries leave while their flow's arrivals come. An arrival
        ahead of E but not after its list's last entry waits while its flow holds E, and a skip on a full pool waits
-       while any flow holds its E. The arrivals behind a waiting one move from the input FIFO to the pool, keeping 16
-       entries free for held descriptors, and are judged in the order they came
+       while any flow holds its E, and one other than E waits while its flow's gap timer has expired. The arrivals
+       behind a waiting one move from the input FIFO to the pool, which they may fill but for two entries, and are
+       judged in the order they came
    * - BIST
      - the mask acts at once; a status capture just after a core reset can read done with the fail fields cleared;
        done 2,568 or 2,569 ``clk`` cycles after the ``tck`` edge
@@ -493,17 +494,17 @@ uses the shift in both, which has the fewest bumps and gave the highest drop of 
      - identical in size, pins and blockages
    * - power at full load, typical corner (estimate)
      - 97.8 mW
-     - 97.8 mW (run r35)
+     - 97.7 mW (run r37)
    * - static IR, full load at 1.0 times (limit 2.4%)
      - VDD 1.84%, VSS 1.76%, centred only
-     - VDD 2.05%, VSS 1.48% at the shift in both, the sign-off's alignment (run r35)
+     - VDD 1.99%, VSS 1.40% at the shift in both, the sign-off's alignment (run r37)
    * - static IR, scan shift at 1.25 times (limit 3%)
      - VDD 0.76%, VSS 0.87%, centred only
-     - VDD 0.80%, VSS 1.20% at 77.5 mW at the shift in both; the highest of the four alignments are VDD 1.00% (shift in
-       x) and VSS 1.20% (run r35)
+     - VDD 0.86%, VSS 1.20% at 77.7 mW at the shift in both; the highest of the four alignments are VDD 0.99% (shift in
+       x) and VSS 1.20% (run r37)
    * - scan chains
      - 16 of 1,075 or 1,076 flops
-     - 16 of 1,080 or 1,081 flops; the 62 spare flops are on no chain while unused
+     - 16 of 1,084 or 1,085 flops; the 68 spare flops are on no chain while unused (run r37)
 
 Reading the metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -395,10 +395,11 @@ Resequencing
 ~~~~~~~~~~~~
 
 Descriptors from the delineator enter an input FIFO of 16. When it is full an arrival is dropped and counts in ``FIFO_DROP``.
-The resequencer takes an arrival every three cycles while the FIFO holds one. Two kinds of arrival wait for releases
-first, as given below. The arrivals behind a waiting one then move from the FIFO to the pool, where they wait to be judged
-in the order they came. Only a sustained run of frames shorter than 24 bytes, a pool with 16 or fewer free entries, or a
-low ``desc_ready`` can fill the FIFO.
+The resequencer takes an arrival every three cycles while the FIFO holds one. Some arrivals wait for a release or a
+skip first, as given below. The arrivals behind a waiting one then move from the FIFO to the pool, where they wait to be
+judged in the order they came. Only a sustained run of frames shorter than 24 bytes or a low ``desc_ready`` can fill the
+FIFO, or a long run of 24-byte frames that are each held behind an entry of their list while arrivals wait in the
+pool, because such a frame takes four cycles of the pool's RAM.
 The FIFO head is classified by the flow table: the lowest flow whose entry is enabled and holds the service ID, else unsequenced.
 Unsequenced descriptors are released at once. They leave in arrival order.
 For a sequenced one, with E the flow's expected sequence number and all differences taken modulo 2\ :sup:`16`, each
@@ -408,7 +409,7 @@ arrival is judged as if the held entries of its flow that are due (seq = E) had 
   to its sequence number plus one and is released.
 * seq = E: released, and E advances.
 * seq - E in 1 to 32,767: held, in a pool of 256 entries shared by all flows. A flow's entries of each channel are kept in arrival order.
-  Arrivals waiting to be judged take entries of the same pool, but never the last 16.
+  Arrivals waiting to be judged take entries of the same pool, but never the last two.
 * seq - E in 32,768 to 65,535 (behind), or seq not after the last held entry of its flow and channel: dropped, counted in ``LATE_DROP``.
   seq = E is released even where its channel's list holds later numbers. Where E itself is held, the arrival is a copy
   and is dropped, counted in ``LATE_DROP``.
@@ -422,6 +423,7 @@ arrival is judged as if the held entries of its flow that are due (seq = E) had 
   After ``RESEQ_WAIT`` units of 256 cycles (the gap is skipped between W·256 and (W + 1)·256 + 32 cycles after the last release or the first hold)
   E moves to the lowest held sequence number, the sequence numbers passed count in ``LOST``, and that entry is released.
   A new ``RESEQ_WAIT`` applies from each flow's next timer start, and a running timer keeps its value.
+  Once the timer has expired, an arrival of the flow other than E waits until the skip is made.
 * When the pool is full and an arrival must be held, it waits while any flow holds its own E, whose release frees an
   entry. Then its flow skips at once: E moves to the lowest of the arrival and the flow's held entries, counted as above.
 

@@ -259,30 +259,33 @@ Release 2.1 is release 2.0's function and outline laid out again at level ``ocm_
 clusters and a read-only ``REVISION`` register whose bits come from tie cells that metal alone can restrap (run record
 "Release 2.1: spare cells and the revision field"). It also mends faults of the earlier releases and of its own first
 layouts (run records "Release 2.1 laid out again: input rate, BIST status and mask, IR alignment" and "Release 2.1 laid
-out again: arrivals judged against the due heads, IR alignments stated" and "Release 2.1 laid out again: arrivals behind
-a waiting one spilled to the pool"):
+out again: arrivals judged against the due heads, IR alignments stated", "Release 2.1 laid out again: arrivals behind
+a waiting one spilled to the pool" and "Release 2.1 laid out again: spill reserve and timer skip"):
 
 * The resequencer takes an arrival every three cycles and judges each arrival as if its flow's due entries had left.
   An arrival to be held releases a due entry of its flow and takes its place, and the arrivals behind one that waits
-  move from the input FIFO to a spill list in the pool (design review items S10, S14, S16 and S17).
+  move from the input FIFO to a spill list in the pool, which may use every entry but the last two (design review
+  items S10, S14, S16, S17 and S19).
+* A flow's expired gap timer skips ahead of its own arrivals, within the interface's bound (S20).
 * A BIST_STATUS capture reads a run's whole status or none of it, also just after a core reset (S11).
 * The BIST mask crosses to ``clk`` through synchronizers and is taken when a run starts (S12).
 * Both IR checks run at four alignments of the bump array and the sign-off at the one with the fewest bumps, with
   closer M8 straps (S13). The drop at other alignments is not known.
 
 Its RTL is release 2.0's patched copy with ``eco/revision_rtl.patch``, ``eco/reseq_bist_rtl.patch``,
-``eco/reseq_due_rtl.patch`` and ``eco/reseq_spill_rtl.patch``, and its bench has the matching four patches. The die,
+``eco/reseq_due_rtl.patch``, ``eco/reseq_spill_rtl.patch`` and ``eco/reseq_pool_rtl.patch``, and its bench has the
+matching bench patches. The die,
 core and pins are release 2.0's, and the hand-off abstract matches release 2.0's in size, pins and blockages.
 
-In the working build (run r36) the level was laid out again from synthesis at commit 3e7f5b5, and its whole sign-off
-with ``--record`` at commit 77858d5, on the same layout, ended in SIGNOFF PASS, 28 checks, with setup +51.1 ps and hold
-+9.8 ps. Every own check passed with its bad case failing: the release 2.0 set (scan shift through all 16 chains, BIST
+In the working build (run r37) the level was laid out again from synthesis at commit f30e6d7, and its whole sign-off
+with ``--record`` at commit a4bd93f, on the same layout, ended in SIGNOFF PASS, 28 checks, with setup +37.5 ps and hold
++9.1 ps. Every own check passed with its bad case failing: the release 2.0 set (scan shift through all 16 chains, BIST
 on the final netlist, the four-state reset, SLVT share, utilization, clock skew, static IR in shift at four alignments,
 the hand-off set), the lockstep of the surviving request mutant, the spare, revision trace, revision force and abstract
-checks, the full-load IR at four alignments and the resequencer comparison. Nine DRC draws judged 379 of the layout's 704
-windows (53.8%), none with a marker in a judged rule.
+checks, the full-load IR at four alignments and the resequencer comparison. Nine DRC draws judged 394 of the layout's 704
+windows (56.0%), none with a marker in a judged rule.
 
-The first layout of release 2.1, without the four mends, had SIGNOFF PASS in the working build (run r29 B) and was
+The first layout of release 2.1, without these mends, had SIGNOFF PASS in the working build (run r29 B) and was
 rebuilt in the release run r33, which was stopped during its sign-off (run record "Release 2.1 from a clean clone:
 every level in one call"). A metal-only rehearsal on that layout
 (``ocm_lanes2_meco``, run record "Release 2.1: the metal-only rehearsal") showed that the spares serve. The new layout
@@ -293,7 +296,7 @@ commit b7be1b3.
    :width: 480px
    :alt: routed layout of release 2.1
 
-   Release 2.1 as routed at commit 3e7f5b5 (run r36), drawn as release 2.0's picture with the supply grid and fill
+   Release 2.1 as routed at commit f30e6d7 (run r37), drawn as release 2.0's picture with the supply grid and fill
    hidden.
 
 Release 2.1 has no release verdict yet. It needs one ``make release`` over every level in a clean clone of the new

@@ -357,7 +357,9 @@ had left. An arrival to be stored while its flow has a due head pops that head, 
 in the same step. A flow whose arrivals come every three cycles thus releases one due entry with each, and its share of
 the pool does not grow. An arrival ahead of E but not after its list's tail is not picked while its flow has a due head,
 so the flow's drains run first and the arrival is then judged against the new E. A skip on a full pool is not picked
-while any flow has a due head, because that head's drain frees an entry.
+while any flow has a due head, because that head's drain frees an entry. Once a flow's gap timer has expired, an
+arrival of the flow other than E is not picked until the timer's skip has been made. Without that wait, arrivals every
+three cycles would keep the flow locked and put the skip off for as long as they came.
 
 During such a wait the arrivals behind it leave the FIFO for the spill list. A spill is a pick of its own: it takes a
 free entry and appends the FIFO head to the spill list. It is picked when the FIFO holds 12 or more while the arrival
@@ -371,9 +373,17 @@ cycles, faster than frames of 24 bytes come, while arrivals that store or pop co
 A spill never follows a spill in execute, because it would not see the new tail, so spills keep up with one frame every
 two cycles. A spill below 15 takes only cycles in which the arrival cannot be taken, and the four entries above 12 hold
 the frames that come meanwhile. At 15 a spill goes ahead of the arrival, so the FIFO does not reach 16. Levels of 8, 12 and
-14 gave the same result in the stress runs of run r36, and 12 spills less often than 8 while leaving more room than 14. The spill list leaves 16 entries of the pool to held descriptors, so that a store still finds
-an entry while the spill list is long. It stops while the output queue is full, so that a low ``desc_ready`` fills the
-pipeline and then the FIFO, as before.
+14 gave the same result in the stress runs of run r36, and 12 spills less often than 8 while leaving more room than 14.
+A spill may take any pool entry but the last two, those that due releases free while an arrival waits included, so the
+frames that come during the wait find room however full the pool was. A spill is picked only with three or more
+entries free, so a store judged while it executes still sees two. While the spill list holds entries, an arrival
+judged from it was loaded from its own entry, so the spill list never makes the pool look full to a store, and the
+full-pool rule acts as it would with those arrivals in the FIFO. Spills stop while the output queue is full, so that a
+low ``desc_ready`` fills the pipeline and then the FIFO, as before.
+
+Each spilled arrival costs the RAM a write and a read. One that is then stored behind an entry of its list, or that
+releases a due head of a longer list and takes its entry, costs two more RAM cycles, so a long run of such arrivals at
+one every three cycles lets the spill list grow until the pool is full, and the FIFO can then fill.
 
 An arrival equal to E while E is held is dropped as a copy. A copy marked stale after its twin's release is never due
 and does not bound later arrivals on its list. An in-order arrival waits for its drop only where entries lie behind it

@@ -401,3 +401,13 @@ area with taps and macros.
      - 0 (nine draws, 379 of 704 windows)
      - 13,467
      - 89,126
+   * - r37 release 2.1 laid out again: spill reserve and timer skip
+     - f30e6d7 (layout), a4bd93f (sign-off)
+     - layout from synthesis, whole sign-off with --record SIGNOFF PASS, every own check passing
+     - +37.5
+     - 0
+     - +9.1
+     - 0
+     - 0 (nine draws, 394 of 704 windows)
+     - 13,385
+     - 88,234

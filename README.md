@@ -17,29 +17,29 @@ Each column holds the figures of its release run, own checks included, unless a 
 run r14 on commit 38d5654 (RTL frozen at 27673b8), release 1.1 run r17 on commit 9064423, and release 2.0 run r28 on
 commit 534a4c7 (RTL frozen at d5f3994). Release 2.0's figures equal those of run r26 in the working build on the same
 final DEF (sha256 d781c147f08b...), and its DRC over several draws is run r27. Release 2.1 is not released yet: its
-column holds the working build's run r36, release 2.1 laid out again at commit 3e7f5b5 with the mends of design review
-items S10 to S17 (final DEF sha256 231962a3f730...). Its whole sign-off with `--record` at commit 77858d5, on the same
-layout, ended in SIGNOFF PASS, 28 checks, with every own check passing.
+column holds the working build's run r37, release 2.1 laid out again at commit f30e6d7 with the mends of design review
+items S10 to S17, S19 and S20 (final DEF sha256 2b671f83e017...). Its whole sign-off with `--record` at commit a4bd93f,
+on the same layout, ended in SIGNOFF PASS, 28 checks, with every own check passing.
 
 | target | specification | release 1.0 | release 1.1 | release 2.0 | release 2.1 |
 |---|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met in func, capture, bist; 250 MHz in shift | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +38.1 ps, worst hold +5.3 ps, no failing end point; by mode and corner in run record r11 | met in every mode and corner; worst setup +38.3 ps, worst hold +4.4 ps, no failing end point; by mode in run record r17 | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +48.5 ps, worst hold +9.3 ps, no failing end point; by mode and corner in run record r28 | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +51.1 ps, worst hold +9.8 ps, no failing end point (run r36) |
+| core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met in func, capture, bist; 250 MHz in shift | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +38.1 ps, worst hold +5.3 ps, no failing end point; by mode and corner in run record r11 | met in every mode and corner; worst setup +38.3 ps, worst hold +4.4 ps, no failing end point; by mode in run record r17 | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +48.5 ps, worst hold +9.3 ps, no failing end point; by mode and corner in run record r28 | met in every mode at SS, TT and FF with extracted parasitics and 5% OCV; worst setup +37.5 ps, worst hold +9.1 ps, no failing end point (run r37) |
 | APB and TAP clocks | 250 MHz and 50 MHz, asynchronous | met; crossings bounded and listed by scheme | met; crossings as in 1.0 | met; crossings as in 1.0, the pclk chain's last flop listed by its unit | met; crossings as in 2.0, but the BIST mask passes synchronizers (scheme synchroniser) and the BIST results are qualified by the synchronized done |
 | uncertainty | 30 ps setup, 10 ps hold | in the constraints of all four modes | the same constraints | the same constraints | the same constraints |
 | port budgets | 400 / 450 / 500 / 550 ps, APB and TAP half their period | at the mean clock arrival; port registers within 18.1 ps of the mean | the same constraints, met | the same constraints, met; port registers within 17.3 ps of the mean | the same constraints, met |
-| scan chains | 16, lengths within 2% | 16 chains of 1,020 or 1,021 (0.10%), every chain shifts on the final netlist | the same chains, every chain shifts on the ECO's final netlist | 16 chains of 1,075 or 1,076 (0.09%), every chain shifts on the final netlist | 16 chains of 1,084 or 1,085, every chain shifts on the final netlist; the 62 spare flops off the chains, clock tied low |
-| outline | 3:2, long edges north and south, 53% starting utilization; die at most 65,200 um2 | core 309.4 x 206.3 um, die 312.7 x 208.4 um (65,171 um2), 52.95%; 55.38% final | the same outline (frozen); 55.42% final | core 313.47 x 208.98 um, die 316.71 x 211.14 um (66,870 um2, goal at most 66,900), 52.95%; 55.63% final | release 2.0's core and die, taken from its floorplan; 53.85% start, 56.26% final; hand-off LEF identical to 2.0's in size, pins and blockages |
+| scan chains | 16, lengths within 2% | 16 chains of 1,020 or 1,021 (0.10%), every chain shifts on the final netlist | the same chains, every chain shifts on the ECO's final netlist | 16 chains of 1,075 or 1,076 (0.09%), every chain shifts on the final netlist | 16 chains of 1,084 or 1,085, every chain shifts on the final netlist; the 68 spare flops off the chains, clock tied low |
+| outline | 3:2, long edges north and south, 53% starting utilization; die at most 65,200 um2 | core 309.4 x 206.3 um, die 312.7 x 208.4 um (65,171 um2), 52.95%; 55.38% final | the same outline (frozen); 55.42% final | core 313.47 x 208.98 um, die 316.71 x 211.14 um (66,870 um2, goal at most 66,900), 52.95%; 55.63% final | release 2.0's core and die, taken from its floorplan; 53.81% start, 56.14% final; hand-off LEF identical to 2.0's in size, pins and blockages |
 | pin sides | equalizer west, LDPC and pass-through out north, pass-through in south, rest east | all 1,354 signal pins on their edges (CI target check) | the same pins (frozen); hand-off LEF identical to 1.0's in size, pins and blockages | release 1.0's sides, layers and order, each pin on a track (CI target check) | release 2.0's pins (CI target check, LEF comparison) |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 (cell pins on M1); mesh on M8 and M9, fed from the M1/M2 rails through M7 straps | the same | the same | the same |
-| SLVT share | at most 32% of cells | 3.79% | 4.01% | 3.74% | 3.63% |
-| static IR, full load | under 3% per rail at 1.25 times (2.4% at 1.0 times) | 1.88% VDD, 1.50% VSS at 1.0 times (estimate: SRAM views typical only) | 1.88% VDD, 1.50% VSS (estimate) | 1.84% VDD, 1.76% VSS at 1.0 times, 97.8 mW (estimate) | 1.81% VDD, 1.37% VSS at 1.0 times, 98.0 mW (estimate), with the bump array shifted by half a pitch in x and y, the highest of the four alignments checked; own check at 1.25 times 2.42 to 2.54% VDD and 1.88 to 2.05% VSS over the four. Not known at other offsets of the array (open) |
-| static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | 0.81% VDD, 0.96% VSS (75.4 mW) | 0.76% VDD, 0.87% VSS (77.3 mW) | 0.78 to 0.97% VDD and 0.64 to 1.18% VSS over the four bump alignments checked, the highest 1.18% VSS with the array shifted by half a pitch in x and y (77.9 mW at 1.25 times); not known at other offsets (open) |
-| clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | the same trees (frozen); clk 296 ps, 31.1 ps; pclk 196 ps, 4.1 ps; tck 129 ps, 0.9 ps | clk 315 ps insertion, 33.7 ps register skew (own check) | clk 291 ps insertion, 25.3 ps register skew; pclk 211 ps, 6.5 ps; tck 123 ps, 0.7 ps (own check) |
+| SLVT share | at most 32% of cells | 3.79% | 4.01% | 3.74% | 3.47% |
+| static IR, full load | under 3% per rail at 1.25 times (2.4% at 1.0 times) | 1.88% VDD, 1.50% VSS at 1.0 times (estimate: SRAM views typical only) | 1.88% VDD, 1.50% VSS (estimate) | 1.84% VDD, 1.76% VSS at 1.0 times, 97.8 mW (estimate) | 1.99% VDD, 1.40% VSS at 1.0 times, 97.7 mW (estimate), with the bump array shifted by half a pitch in x and y, the alignment with the fewest bumps; own check at 1.25 times 2.43 to 2.57% VDD and 1.90 to 2.09% VSS over the four. Not known at other offsets of the array (open) |
+| static IR, scan shift | under 3% per rail at 1.25 times | 0.81% VDD, 0.96% VSS (own check, 75.3 mW at 1.25 times) | 0.81% VDD, 0.96% VSS (75.4 mW) | 0.76% VDD, 0.87% VSS (77.3 mW) | 0.75 to 0.99% VDD and 0.72 to 1.20% VSS over the four bump alignments checked, the highest 1.20% VSS with the array shifted by half a pitch in x and y (77.7 mW at 1.25 times); not known at other offsets (open) |
+| clock trees | | clk 296 ps insertion, 31.1 ps register skew; pclk 195 ps, 4.0 ps; tck 128 ps, 0.9 ps (own check); SRAM clock pins about 62 ps before the registers (flow report, r07) | the same trees (frozen); clk 296 ps, 31.1 ps; pclk 196 ps, 4.1 ps; tck 129 ps, 0.9 ps | clk 315 ps insertion, 33.7 ps register skew (own check) | clk 302 ps insertion, 31.5 ps register skew; pclk 178 ps, 4.2 ps; tck 144 ps, 0.9 ps (own check) |
 | throughput | at least 1,980 subcarriers per 1,000 cycles, 990 per mille of the lanes | 2,000 and 1,000 (the bench counts the lanes from the design's peak rate) | 2,000 and 1,000 | 4,000 and 1,000 against 3,960 and 990; 0 ingress stall cycles against 0 | 4,000 and 1,000; 0 ingress stall cycles |
-| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) | none in the judged classes; 382 of the die's 704 windows judged over nine draws (54.3%) (r26, r27) | none in the judged classes; nine draws judged 379 of the die's 704 windows (53.8%) (r36) |
+| DRC | no class of error beyond a stock block's | none in the judged classes; 369 of the die's 672 windows judged over nine draws (54.9%) (r14, r13, r15) | none in the judged classes; ten draws judged 33 of the 35 windows that hold new cells and 95.7% of the rerouted wire, two windows stay open (r17, r18) | none in the judged classes; 382 of the die's 704 windows judged over nine draws (54.3%) (r26, r27) | none in the judged classes; nine draws judged 394 of the die's 704 windows (56.0%) (r37) |
 | LVS, routing, antennas | clean | clean (the kit has no antenna rules) | clean | clean | clean |
-| cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | 63,372 at synthesis of the patched copy, 77,410 routed | 69,906 at synthesis, 85,654 routed | 72,519 at synthesis, 89,126 routed, of which 620 spare cells in 31 clusters (0.70%), no register farther than 29.26 um from one |
-| power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | 96.7 mW (estimate) | 97.8 mW at the two-lane rate (estimate) | 98.0 mW (estimate) |
+| cells | about 52,000 (estimate) | 63,502 at synthesis, 77,165 routed | 63,372 at synthesis of the patched copy, 77,410 routed | 69,906 at synthesis, 85,654 routed | 72,241 at synthesis, 88,234 routed, of which 680 spare cells in 34 clusters (0.77%), no register farther than 28.49 um from one |
+| power at full load, typical corner | | 96.7 mW with the SRAMs' fixed 42 mW added to their views (estimate) | 96.7 mW (estimate) | 97.8 mW at the two-lane rate (estimate) | 97.7 mW (estimate) |
 
 ## Status
 
@@ -56,11 +56,13 @@ BIST_STATUS capture within two `tck` cycles after a core reset can read done wit
 BIST mask crossing is listed as static, which their design contradicts (S12), and their static IR was judged with the
 bump array centred on the die only (S13).
 
-Release 2.1 (`ocm_lanes2_spares`) is **not yet signed off as a release**. It was laid out again at commit 3e7f5b5 (run
-r36) with the mends of S10 to S14, S16 and S17. In the last of them, the arrivals behind one that waits for its flow's
-due entries move from the input FIFO to a spill list in the pool, so the FIFO no longer fills behind a chain of due
-entries. Its whole sign-off with `--record` at commit 77858d5 ended in SIGNOFF PASS, 28 checks, and every own check
-passed with its bad case failing. The layouts of runs r29 B and r33 to r35 are replaced. The metal-only rehearsal on the
+Release 2.1 (`ocm_lanes2_spares`) is **not yet signed off as a release**. It was laid out again at commit f30e6d7 (run
+r37) with the mends of S10 to S14, S16, S17, S19 and S20. With S16 and S17 the arrivals behind one that waits for its
+flow's due entries move from the input FIFO to a spill list in the pool. With S19 that list may use every pool entry
+but the last two, so the FIFO no longer fills during such a wait on a nearly full pool, and with S20 a flow's expired
+gap timer skips ahead of its own arrivals, within the interface's bound. Its whole sign-off with `--record` at commit
+a4bd93f ended in SIGNOFF PASS, 28 checks, and every own check passed with its bad case failing. The layouts of runs
+r29 B and r33 to r36 are replaced. The metal-only rehearsal on the
 first layout (`ocm_lanes2_meco`, run r30) is no level of the build any more. Its scripts, patches and configuration stay
 in the tree and run at commit b7be1b3.
 
@@ -68,13 +70,14 @@ These limits stay open unless noted:
 
 * Release 2.1 needs one release call over every level, `make ci` and `make release` in a clean clone, on the new
   layout. The last such call (run r33) was on the first layout and was stopped before release 2.1's sign-off ended.
-* DRC on release 2.1's layout of run r36: the sign-off's draw and eight more judged 379 of the die's 704 windows
-  (53.8%), none with a marker in a judged rule, and the rest were not judged (run r36).
-* In release 2.1 the arrivals behind a waiting one take pool entries. With 16 or fewer entries free they stay in the
-  input FIFO, which can then fill. A spilled arrival that is stored or pops a list takes a load pick of its own, so
-  with every arrival of that kind at exactly one frame every three cycles the spill list drains only when the frames
-  slow down. Channel traffic at exactly three cycles dropped no frame in 180 runs of a work copy of the comparison bench
-  outside make (run r36), but no run bounds the spill list's length.
+* DRC on release 2.1's layout of run r37: the sign-off's draw and eight more judged 394 of the die's 704 windows
+  (56.0%), none with a marker in a judged rule, and the rest were not judged (run r37).
+* In release 2.1 every arrival behind a waiting one passes through the spill list, a RAM write and a read. One that is
+  then held behind an entry of its list costs two more RAM cycles, so a long run of such frames at one every three
+  cycles lets the spill list grow until the pool is full, and the FIFO then fills. In a work copy of the comparison
+  bench outside make, channel traffic at exactly three cycles dropped frames in 1 of 80 runs with 150 to 300 numbers of
+  a flow on their way and in 8 of 180 runs of random and channel traffic, all with more on their way than the pool
+  holds, and none in run r36's 180 runs (run r37). No run bounds the spill list's length.
 * Release 2.1's IR figures hold at the four bump alignments checked, all symmetric about the die's centre lines. The
   chip can place the array at any offset, with an edge almost 50 um from the nearest bumps, and no run computes the
   drop there (design review item S18).
@@ -131,7 +134,8 @@ leaves out everything after placement: clock trees, routing, the whole sign-off 
 the layout of the ECO, the mutation checks of releases 1.1 and 2.1, the lockstep of the surviving mutants, the
 resequencer's own comparison (`make LEVEL=ocm_lanes2_spares reseq_compare`), and the own bench runs in the team's
 simulator (`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`). A clean clone
-with an empty HOME took 17 minutes, "21 passed, 0 failed", beside two DRC draws (commit c81a01e, run r36).
+with an empty HOME took 24 minutes, "21 passed, 0 failed", beside two DRC draws and a model search (commit a4bd93f,
+run r37).
 
 | target | what it does |
 |---|---|
