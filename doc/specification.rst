@@ -376,7 +376,8 @@ the frames that come meanwhile. At 15 a spill goes ahead of the arrival, so the 
 14 gave the same result in the stress runs of run r36, and 12 spills less often than 8 while leaving more room than 14.
 A spill may take any pool entry but the last two, those that due releases free while an arrival waits included, so the
 frames that come during the wait find room however full the pool was. A spill is picked only with three or more
-entries free, so a store judged while it executes still sees two. While the spill list holds entries, an arrival
+entries free, so the pool keeps a free entry while the spill list holds arrivals, even where a spill from a FIFO one
+short of full goes ahead of a store. While the spill list holds entries, an arrival
 judged from it was loaded from its own entry, so the spill list never makes the pool look full to a store, and the
 full-pool rule acts as it would with those arrivals in the FIFO. Spills stop while the output queue is full, so that a
 low ``desc_ready`` fills the pipeline and then the FIFO, as before.
@@ -401,19 +402,18 @@ The pipeline was model-checked in two Murphi models (``make model``, outside CI)
 as one atomic step, in any order, with 2 flows, 2 channels, a pool of 3 entries and sequence numbers modulo 8. Any
 descriptor can arrive, of either flow or of none, on either channel and with any number, and a FLOW write can reach a flow
 that holds nothing. Its whole state space is searched. The cycle model follows the RTL one clock at a time, with 2 flows,
-2 channels, a pool of 2 entries, sequence numbers modulo 8, an output queue of 3 and a wait of one tick. Its FIFO
+2 channels, a pool of 3 entries, sequence numbers modulo 8, an output queue of 3 and a wait of one tick. Its FIFO
 holds one frame, and a second only in a cycle that spills the first. It spills from one frame behind a loading or
-waiting arrival and keeps no reserve, so that the spill list can hold both entries of the pool. Its level one short of
-full is the full FIFO, which it never reaches, because with no reserve a spill there could follow a store that takes the
-last free entry. The RTL's reserve of 16 leaves room for that store. Flow 0 arrives on both channels with numbers from E - 1 to E + 3, and flow 1 on channel 0 only with E to E + 2.
-Prescaler ticks and FLOW writes come in cycles without an arrival, and the output can stall in any cycle. The word left
-in the head slot of an empty FIFO can name any flow or none, so it can hold back a drain of any flow for a cycle. The
-search is breadth-first on one thread and stops 16 cycles after reset, five arrivals, enough for an in-order arrival to
-meet a stale copy with an entry behind it. Two more start states replay a fixed run from reset, one to a spill list of
-two entries behind a tied arrival and one to an arrival that finds the pool full while another flow has a due head, and
-the search goes on from each for 8 cycles. A two-entry spill list, the reload and the head taken from the RAM output are
-therefore searched only near those runs. A pool of 2 cannot hold a stale copy with E behind it beside a later
-entry on the other channel, so the wait for such a hidden due entry is checked by the message model alone.
+waiting arrival with the RTL's reserve of two, because the reserve counts entries and not a share of the pool, so it
+spills only into an empty pool and its spill list holds one entry. The message model, whose steps are atomic, keeps a
+reserve of one. Flow 0 arrives on both channels with numbers from E - 1 to E + 3, and flow 1 on channel 0 only with E to
+E + 2. Prescaler ticks and FLOW writes come in cycles without an arrival, and the output can stall in any cycle. The
+word left in the head slot of an empty FIFO can name any flow or none, so it can hold back a drain of any flow for a
+cycle. The search is breadth-first on one thread and stops 16 cycles after reset, five arrivals, enough for an in-order
+arrival to meet a stale copy with an entry behind it. Four more start states replay a fixed run from reset and search
+8 cycles on: an arrival that finds the pool full while another flow has a due head, both heads of one flow made due at
+once, an in-order arrival held back by a full output queue, and the FIFO one short of full. A spill list of two entries,
+appends to it, its head taken from the RAM output and the reload beside a taken arrival are not searched.
 
 Both models check that each release of a flow is 1 to 4 after the previous one with the skipped numbers counted, that
 every held number other than a stale head is E or ahead of it, that each list rises from its first entry that is not a
@@ -422,14 +422,21 @@ every entry is on exactly one list, the spill list or the free list, that arriva
 that a released descriptor is the one stored, that a cycle makes at
 most one RAM access, and that the pool drains within 24 cycles with the output ready and no arrivals. The message model
 checks that the pool can always drain. Both check that an arrival dropped as late is behind E, held, or not after its
-list's tail and not the number that follows the flow's due entries, and that a skip on a full pool finds no due head. In-order arrivals can pass a stale copy alone in its list any number of times,
-so the message model does not check its number. The models found these rules, which the design follows:
+list's tail and not the number that follows the flow's due entries, and that a skip on a full pool finds no due head.
+Both check that no skip is judged while arrivals wait in the pool, and the cycle model that the pool keeps a free entry
+while the spill list holds one, which is the check that fails with a reserve of one. An arrival of a flow whose gap
+timer has expired waits in both unless it equals E. The message model checks that the skip then goes to the entry that
+was lowest when the timer expired, and the cycle model that the skip comes within 12 cycles while late frames of the
+flow keep coming. In-order arrivals can pass a stale copy alone in its list any number of times, so the message model
+does not check its number. The models found these rules, which the design follows:
 
 * An arrival is taken ahead of its flow's due entries and judged as if they had left. One equal to E while E is held
   is dropped as a copy, so an arrival moves E past no held entry other than a stale copy. One to be held releases a due
   head and takes its entry. One not after its list's tail waits while a head is due or a stale copy has entries behind
   it, since the number that follows the due entries must not be dropped as late.
 * A skip on a full pool waits while any flow has a due head, whose drain frees an entry.
+* An arrival other than E waits while its flow's timer has expired and is then judged against the E that the skip
+  sets, so a number below the lowest held entry that arrives once the timer has expired is dropped as late.
 * A release from a head marks the other channel's head stale when it holds the same number. A stale copy is never due,
   it is dropped before the flow's other drains, and a skip waits for it, because it would count as the lowest head.
 * An in-order arrival waits while a stale copy has an entry behind it in its list, because that entry can be E and

@@ -170,3 +170,46 @@ counts 394 of the 704 windows judged (56.0%). The rest were not judged.
 
 CI on a clean clone of commit a4bd93f with an empty HOME passed, "21 passed, 0 failed", in 24 minutes beside two DRC
 draws and a model search.
+
+Models
+------
+
+Both Murphi models follow the mend. An arrival of a flow whose gap timer has expired waits unless it equals E. The
+message model checks that the skip then goes to the entry that was lowest when the timer expired, and the cycle model,
+in a check rule that puts the state back, that the skip comes within 12 cycles while late frames of the flow come as
+fast as the FIFO takes them (with 8 the check failed on this RTL, where another flow's due head and the load of the
+waiting arrival went first and the skip took 9 cycles). Both check that no skip is judged while arrivals wait in the
+pool. The cycle model now has a pool of 3 and the RTL's reserve of two, so it spills only into an empty pool and its
+spill list holds one entry, and it checks that the pool keeps a free entry while the spill list holds one. Its start
+states now replay four runs, one of them to a FIFO one short of full; the run to a two-entry spill list is gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - messages (2 flows, pool of 3, modulo 8, reserve 1)
+     - 957,516
+     - 4,347,095
+     - 19 s
+     - no error, 18 covers hit
+   * - cycles (pool of 3, reserve 2, bound 16 and four replayed starts, one thread)
+     - 2,338,808
+     - 18,149,836
+     - 261 s
+     - no error, 23 covers hit
+
+Copies with a fault fail: without the timer wait, the message model's skip passes an arrival (11 steps) and the cycle
+model's timer skip is starved by late frames of its flow; with a reserve of 0 in the message model an arrival skips
+while arrivals wait in the pool (12 steps); in the cycle model a reserve of 1 leaves the pool with no free entry while
+the spill list holds an arrival (the replayed FIFO one short of full and 6 cycles), and a reserve of 0 spills into a
+full pool. With a reserve of 1 and that invariant taken out, every other property held, so the second entry keeps the
+pool from running dry rather than any judging rule.
+
+The cycle model also showed a change of behaviour, 13 cycles after reset: with E+2 held, E+1 loaded just as the timer
+expired waits, the skip releases E+2 with two numbers skipped, and E+1 and then E are dropped as late. Run r36's RTL
+stored E+1 first and lost nothing. This follows the interface's rules and is listed in the README. No bench case shows
+it. ``make model`` took 7 minutes, code generation and compiling included.

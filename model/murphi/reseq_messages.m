@@ -7,7 +7,9 @@ const
   SEQ_MOD: 8;
   HALF: 4;
   FIFO_DEPTH: 1;
-  SPILL_RESERVE: 0;                  -- the spill list may take the last entry, which admits every reserve
+  -- A spill leaves one entry. Steps are atomic here, so this admits the RTL's reserve of two, whose
+  -- second entry is for a store that the RTL's spill pick does not see.
+  SPILL_RESERVE: 1;
   AGES: FIFO_DEPTH + POOL + 3;
 
 type
@@ -37,6 +39,8 @@ type
     synced: boolean;
     expected: seq_t;
     lists: array [channel_t] of list_t;
+    expired: boolean;                -- gap timer ran out, skip not yet taken
+    skip_target: seq_t;              -- ghost, lowest held number when the timer ran out
     last_released: seq_t;            -- ghost, order check
     has_released: boolean;           -- ghost
   end;
@@ -136,6 +140,19 @@ begin
   return false;
 end;
 
+-- Lowest held number, a stale head aside.
+function lowest_held(f: flow_t): seq_t;
+var n: seq_t;
+begin
+  n := flows[f].expected;
+  for k: 1..SEQ_MOD-1 do
+    if !held(f, n) then
+      n := (n + 1) % SEQ_MOD;
+    endif;
+  endfor;
+  return n;
+end;
+
 -- Expected number once the due heads, and the heads they make due, have left.
 function next_number(f: flow_t): seq_t;
 var n: seq_t;
@@ -231,11 +248,17 @@ begin
   return SKIP_HELD;
 end;
 
+function timer_waits(f: flow_t; s: seq_t): boolean;
+begin
+  return flows[f].expired & s != flows[f].expected;
+end;
+
 -- An arrival may go ahead of its flow's due entries, and is judged as if they had left. An arrival
 -- below its channel's tail waits until no head is due and no stale copy has entries behind it, one of
 -- which may be due. A skip, or a store that releases a due head,
 -- waits for a stale copy, and an in-order arrival for a stale copy with entries behind it. A skip
--- on a full pool also waits while any flow has a due head, whose release frees an entry.
+-- on a full pool also waits while any flow has a due head, whose release frees an entry. Once the
+-- gap timer of its flow has run out, only an arrival equal to the expected number goes ahead.
 function accepts(k: class_t; c: channel_t; s: seq_t): boolean;
 var o: outcome_t;
 begin
@@ -243,7 +266,14 @@ begin
   return o != ARRIVAL_WAIT
          & !((o = SKIP_ARRIVAL | o = SKIP_HELD | o = DUE_STORE) & has_stale(k))
          & !((o = SKIP_ARRIVAL | o = SKIP_HELD) & any_due())
-         & !(o = IN_ORDER & stale_followed(k));
+         & !(o = IN_ORDER & stale_followed(k))
+         & !(o != PASS & o != SYNC & timer_waits(k, s));
+end;
+
+procedure stop_timer(f: flow_t);
+begin
+  flows[f].expired := false;
+  undefine flows[f].skip_target;
 end;
 
 procedure clear_list(f: flow_t; c: channel_t);
@@ -268,6 +298,9 @@ begin
   undefine flows[f].lists[c].seq[n - 1];
   flows[f].lists[c].count := n - 1;
   flows[f].lists[c].stale := false;
+  if flow_held(f) = 0 then
+    stop_timer(f);
+  endif;
 end;
 
 -- Ages are kept as ranks, so that they tell only the order.
@@ -372,6 +405,7 @@ begin
   flows[f].synced := true;
   flows[f].last_released := s;
   flows[f].has_released := true;
+  stop_timer(f);
 end;
 
 -- A release from a head leaves the other list's head, if it has the same number, as a stale copy.
@@ -405,6 +439,9 @@ begin
       flows[f].expected := 0;
       if flows[f].has_released then
         flows[f].last_released := shifted(flows[f].last_released, d);
+      endif;
+      if flows[f].expired then
+        flows[f].skip_target := shifted(flows[f].skip_target, d);
       endif;
       for c: channel_t do
         for i: slot_t do
@@ -539,11 +576,13 @@ begin
   case SKIP_ARRIVAL:
     -- Pool full, and the arrival is below every held entry of its flow or the flow holds nothing.
     assert !any_due() "skip on a full pool while a due head can free an entry";
+    assert spill.count = 0 "skip while arrivals wait in the pool";
     release(f, s, distance(s, flows[f].expected));
   case SKIP_HELD:
     -- Pool full: skip to the lowest held entry and store the arrival in its place. An arrival
     -- equal to a head is not stored, and is looked at again.
     assert !any_due() "skip on a full pool while a due head can free an entry";
+    assert spill.count = 0 "skip while arrivals wait in the pool";
     keep := ties(f, s);
     low := lowest_channel(f);
     release_head(f, low, distance(flows[f].lists[low].seq[0], flows[f].expected));
@@ -599,15 +638,25 @@ ruleset f: flow_t do
     end;
   endruleset;
 
-  rule "gap timer expiry"
-    flow_held(f) > 0 & !has_due(f) & !has_stale(f)
+  rule "gap timer runs out"
+    flow_held(f) > 0 & !flows[f].expired
   ==>
-  var low: channel_t;
-  var low_seq: seq_t;
   begin
     if !flows[f].synced then
       error "timer expiry on an unsynchronized flow";
     endif;
+    flows[f].expired := true;
+    flows[f].skip_target := lowest_held(f);
+  end;
+
+  -- Arrivals of the flow other than the expected number wait for the skip, so it goes to the entry
+  -- that was lowest when the timer ran out.
+  rule "gap timer expiry"
+    flows[f].expired & !has_due(f) & !has_stale(f)
+  ==>
+  var low: channel_t;
+  var low_seq: seq_t;
+  begin
     for c: channel_t do
       if flows[f].lists[c].count > 0 & behind(flows[f].lists[c].seq[0], flows[f].expected) then
         error "timer expiry with an entry behind";
@@ -615,6 +664,7 @@ ruleset f: flow_t do
     endfor;
     low := lowest_channel(f);
     low_seq := flows[f].lists[low].seq[0];
+    assert low_seq = flows[f].skip_target "timer skip passed by an arrival";
     release_head(f, low, distance(low_seq, flows[f].expected));
     normalize();
   end;
@@ -649,6 +699,8 @@ begin
   for f: flow_t do
     flows[f].enabled := true;
     flows[f].synced := false;
+    flows[f].expired := false;
+    undefine flows[f].skip_target;
     undefine flows[f].expected;
     undefine flows[f].last_released;
     flows[f].has_released := false;
@@ -732,13 +784,36 @@ cover "skip on a full pool waits for a due head"
 cover "arrival spilled while the arrival register waits"
   head.valid & head.class != FLOWS & !accepts(head.class, head.channel, head.seq) & spill.count > 0;
 
-cover "spill list fills the pool"
+cover "spill list takes every entry but the reserve"
   spill.count = POOL - SPILL_RESERVE;
 
 cover "spill list taken while the FIFO holds an arrival"
   !head.valid & spill.count > 0 & fifo.count > 0;
 
-cover "skip on a pool that spilled arrivals share"
-  head.valid & head.class != FLOWS & spill.count > 0 & accepts(head.class, head.channel, head.seq)
-  & (classify(head.class, head.channel, head.seq) = SKIP_ARRIVAL
-     | classify(head.class, head.channel, head.seq) = SKIP_HELD);
+cover "pool filled while arrivals wait on the spill list"
+  spill.count > 0 & pool_used() = POOL;
+
+cover "arrival waits for its flow's timer skip"
+  head.valid & head.class != FLOWS & flows[head.class].enabled & flows[head.class].synced
+  & timer_waits(head.class, head.seq);
+
+cover "arrival below the skip target waits and will be passed"
+  head.valid & head.class != FLOWS & flows[head.class].enabled & flows[head.class].synced
+  & timer_waits(head.class, head.seq) & ahead(head.seq, flows[head.class].expected)
+  & distance(head.seq, flows[head.class].expected)
+    < distance(flows[head.class].skip_target, flows[head.class].expected);
+
+cover "in-order arrival goes ahead of an expired timer"
+  head.valid & head.class != FLOWS & accepts(head.class, head.channel, head.seq)
+  & flows[head.class].expired & classify(head.class, head.channel, head.seq) = IN_ORDER;
+
+cover "copy of a due head goes ahead of an expired timer"
+  head.valid & head.class != FLOWS & accepts(head.class, head.channel, head.seq)
+  & flows[head.class].expired & classify(head.class, head.channel, head.seq) = LATE
+  & head.seq = flows[head.class].expected;
+
+cover "timer skip while an arrival waits for it"
+  exists f: flow_t do
+    flows[f].expired & !has_due(f) & !has_stale(f)
+    & head.valid & head.class = f & timer_waits(f, head.seq)
+  endexists;

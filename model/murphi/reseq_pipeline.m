@@ -3,7 +3,7 @@
 const
   FLOWS: 2;
   CHANNELS: 2;
-  POOL: 2;                           -- fills within the search bound
+  POOL: 3;                           -- fills within the search bound
   SEQ_MOD: 8;
   HALF: 4;
   FIFO_DEPTH: 2;                     -- the second slot fills only in a cycle that spills
@@ -11,17 +11,20 @@ const
   WAIT: 1;                           -- gap wait in prescaler ticks
   DRAIN_CYCLES: 24;
   AGES: FIFO_DEPTH + POOL + 4;
+  SCRIPTS: 4;
+  SCRIPT_FRAMES: 8;
   SCRIPT_CYCLES: 8;
+  SKIP_CYCLES: 12;                   -- from a gap expiry to its skip, arrivals of the flow coming
 
-  -- A single frame behind a loading or waiting arrival spills, and a spill may take the last free
-  -- entry, so that the spill list reaches two entries in a pool of two. A reserve of 0 holds only
-  -- while the full level is out of reach: the spill pick does not count a store in execute, and a
-  -- full-FIFO spill in the cycle after a store, with the arrival register empty, would take the
-  -- entry that the store took. The full level is therefore set to the full FIFO, which the frame
-  -- rule never fills.
+  -- A single frame behind a loading or waiting arrival spills. The reserve is the RTL's, because it
+  -- counts entries and not a share of the pool. A spill from a FIFO one short of full goes ahead of
+  -- an arrival that is ready to be stored, and the spill pick does not count that store. With one
+  -- entry left, the store would take the last one while arrivals wait on the spill list. A pool of 3
+  -- therefore spills only while it is empty, and the spill list holds one entry. The frame rule never
+  -- fills the FIFO, so the full level is reached only in the scripted run that sets the backlog.
   SPILL_LEVEL: 1;
   FULL_LEVEL: 2;                     -- FIFO_DEPTH - 1 in the RTL
-  SPILL_RESERVE: 0;
+  SPILL_RESERVE: 2;
 
 type
   flow_t: 0..FLOWS-1;
@@ -35,6 +38,15 @@ type
   out_count_t: 0..OUT_DEPTH;
   wait_t: 0..WAIT;
   age_t: 0..AGES-1;                  -- order of arrival, renumbered every cycle
+  script_t: 0..SCRIPTS-1;
+
+  script_frame_t: record             -- a frame of a scripted run and the idle cycles behind it
+    valid: boolean;
+    sid: sid_t;
+    channel: channel_t;
+    seq: seq_t;
+    idle: 0..2;
+  end;
 
   operation_t: enum {
     DUE, BEHIND, EXPIRE,             -- drain, from the flags
@@ -86,6 +98,7 @@ type
   state_t: record
     fifo: array [fifo_index_t] of descriptor_t;
     fifo_count: fifo_count_t;
+    backlog: boolean;                -- the RTL's FIFO is one short of full, past the frames held here
 
     arrival_valid: boolean;          -- classified FIFO or spill list head
     arrival_ready: boolean;          -- arrival flags belong to this arrival
@@ -427,6 +440,7 @@ end;
 -- A skip, or a store that releases a due head, waits for a stale copy, which would count as the
 -- lowest head, and an in-order arrival for a stale copy with entries behind it, one of which may be
 -- the expected number. A skip also waits while any flow has a due head, whose drain frees an entry.
+-- Once the flow's gap timer has expired, only the expected number goes ahead of the timer's skip.
 function arrival_waits(var st: state_t; op: operation_t): boolean;
 var f: flow_t;
 begin
@@ -434,7 +448,8 @@ begin
   return op = ARRIVAL_WAIT
          | ((op = SKIP_ARRIVAL | op = SKIP_HELD) & any_due(st))
          | (stale_any(st, f) & (op = SKIP_ARRIVAL | op = SKIP_HELD | op = DUE_STORE))
-         | (stale_followed(st, f) & op = IN_ORDER);
+         | (stale_followed(st, f) & op = IN_ORDER)
+         | (st.flags[f].expire & st.arrival.seq != st.flows[f].expected);
 end;
 
 -- Order, skip count and data of every release of a sequenced flow.
@@ -902,6 +917,13 @@ begin
          & (stale_any(st, f) | st.flags[f].due[0] | st.flags[f].due[1] | st.flags[f].expire);
 end;
 
+-- The arrival is ready and its flow neither locked nor waiting for a head register.
+function arrival_judged(var st: state_t): boolean;
+begin
+  return st.arrival_valid & st.arrival_ready & st.arrival_sequenced & !locked(st, st.arrival_flow)
+         & st.flags[st.arrival_flow].known;
+end;
+
 function drained(var st: state_t): boolean;
 begin
   return st.fifo_count = 0 & !st.arrival_valid & !st.execute_valid & st.free_count = POOL;
@@ -963,7 +985,8 @@ begin
   return !pick_hold(st) & st.free_count > SPILL_RESERVE & out_space_of(st)
          & ((st.fifo_count >= SPILL_LEVEL & st.arrival_valid & st.arrival_sequenced
              & (!st.arrival_ready | st.arrival_stalled))
-            | (st.fifo_count >= FULL_LEVEL & (st.arrival_valid | st.spill_nonempty)));
+            | ((st.fifo_count >= FULL_LEVEL | (st.backlog & st.fifo_count > 0))
+               & (st.arrival_valid | st.spill_nonempty)));
 end;
 
 -- The FIFO loads the arrival register only behind an empty spill list, and not while a spill
@@ -1160,6 +1183,10 @@ procedure cycle(arrive: 0..1; sid: sid_t; channel: channel_t; seq: seq_t;
           endif;
           if !arrival_waits(p, op) then
             picked := !releases(op) | out_space;
+          endif;
+          if picked & (op = SKIP_ARRIVAL | op = SKIP_HELD) then
+            assert !p.spill_nonempty & !(p.execute_valid & p.execute_op = SPILL)
+                   "skip while arrivals wait in the pool";
           endif;
         endif;
       endif;
@@ -1657,6 +1684,30 @@ begin
   s := saved;
 end;
 
+-- Once the gap timer of a flow that holds entries has expired, the skip comes within SKIP_CYCLES
+-- while frames of that flow, behind its expected number, come as fast as the FIFO takes them and the
+-- output is ready. Without the expiry wait each of them would be dropped as late and lock the flow
+-- for the two cycles before the next is judged. The rule runs the cycles and puts the state back.
+ruleset f: flow_t do
+  rule "expired flow skips while its arrivals come"
+    holds(s, f) & s.flows[f].expired
+  ==>
+  var saved: state_t;
+  var skipped: boolean;
+  begin
+    saved := s;
+    skipped := false;
+    for k: 1..SKIP_CYCLES do
+      if !skipped then
+        cycle((s.fifo_count = 0 | spill_picks(s)) ? 1 : 0, f, 0, SEQ_MOD - 1, true, false, FLOWS, FLOWS);
+        skipped := !(holds(s, f) & s.flows[f].expired);
+      endif;
+    endfor;
+    assert skipped "timer skip starved by arrivals of its flow";
+    s := saved;
+  end;
+endruleset;
+
 -- RESET
 procedure reset();
 var first: boolean;
@@ -1673,6 +1724,7 @@ begin
   s.late_valid := false;
   s.spill_nonempty := false;
   s.spill_known := false;
+  s.backlog := false;
   s.judged_age := 0;
   for f: flow_t do
     s.flows[f].enabled := true;
@@ -1710,59 +1762,104 @@ begin
   reset();
 end;
 
--- Flow 0 synchronizes and holds one entry on each channel, which fills the pool. An arrival equal
--- to the upper head skips to the lower one and stays for another look, the next frame is spilled,
--- and a frame of flow 1 follows. The spill list takes a second entry, and a head is forwarded from
--- the RAM, only past the bound of the search from reset.
-startstate "spill list behind a tied arrival"
+-- SCRIPTED RUNS
+function frame(sid: sid_t; channel: channel_t; seq: seq_t; idle: 0..2): script_frame_t;
+var r: script_frame_t;
 begin
-  reset();
-  cycle(1, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(1, 0, 0, 2, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(1, 0, 1, 3, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(1, 0, 0, 3, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(1, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(1, 1, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  assert s.arrival_stalled & s.spill_nonempty & s.fifo_count = 1 "scripted start not reached";
-  s.script_cycles := SCRIPT_CYCLES;
+  r.valid := true;
+  r.sid := sid;
+  r.channel := channel;
+  r.seq := seq;
+  r.idle := idle;
+  return r;
 end;
 
--- Both flows synchronize. Flow 0 holds a due head and flow 1 an entry ahead, which fill the pool,
--- and an arrival of flow 1 is loaded while the output queue is full.
-startstate "arrival of a full pool behind a due head"
+-- Runs replayed from reset with the output stalled
+--   0  both flows synchronize, flow 0 holds E + 1 and E + 3 and flow 1 holds E + 1, which fill the
+--      pool, an in-order arrival of flow 0 makes E + 1 due and fills the output queue, and an
+--      arrival of flow 1 to be held is loaded
+--   1  flow 0 holds E + 1 on both channels and E + 2 behind it on channel 1, which fill the pool,
+--      and an in-order arrival of flow 0 is loaded
+--   2  three releases of flow 0 fill the output queue, and its next in-order arrival is loaded
+--   3  with the FIFO one short of full, flow 0 synchronizes, its next frame is spilled and another
+--      waits in the FIFO
+-- A number is taken against E when its frame arrives, and turns with the releases before it is judged.
+function script_frame(run: script_t; k: 0..SCRIPT_FRAMES-1): script_frame_t;
+var none: script_frame_t;
 begin
-  reset();
-  cycle(1, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(1, 0, 0, 2, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(1, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(1, 1, 0, 0, false, false, FLOWS, 0);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(1, 1, 0, 2, false, false, FLOWS, 0);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(1, 1, 0, 2, false, false, FLOWS, 0);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
-  assert s.free_count = 0 & s.arrival_valid "scripted start not reached";
-  s.script_cycles := SCRIPT_CYCLES;
+  none.valid := false;
+  switch run
+  case 0:
+    switch k
+    case 0: return frame(0, 0, 0, 1);
+    case 1: return frame(0, 0, 2, 2);
+    case 2: return frame(0, 1, 3, 2);
+    case 3: return frame(1, 0, 0, 2);
+    case 4: return frame(1, 0, 2, 2);
+    case 5: return frame(0, 1, 0, 2);
+    case 6: return frame(1, 0, 2, 2);
+    endswitch;
+  case 1:
+    switch k
+    case 0: return frame(0, 0, 0, 1);
+    case 1: return frame(0, 0, 2, 2);
+    case 2: return frame(0, 1, 1, 2);
+    case 3: return frame(0, 1, 2, 2);
+    case 4: return frame(0, 0, 0, 2);
+    endswitch;
+  case 2:
+    switch k
+    case 0: return frame(0, 0, 0, 1);
+    case 1: return frame(0, 0, 1, 2);
+    case 2: return frame(0, 0, 1, 2);
+    case 3: return frame(0, 0, 1, 2);
+    endswitch;
+  case 3:
+    switch k
+    case 0: return frame(0, 0, 0, 1);
+    case 1: return frame(0, 0, 3, 0);
+    case 2: return frame(0, 1, 2, 1);
+    endswitch;
+  endswitch;
+  return none;
 end;
+
+function script_reached(run: script_t): boolean;
+begin
+  switch run
+  case 0:
+    return s.free_count = 0 & s.arrival_valid;
+  case 1:
+    return s.free_count = 0;
+  case 2:
+    return s.out_count = OUT_DEPTH & s.arrival_valid;
+  case 3:
+    return s.spill_nonempty;
+  endswitch;
+  return false;
+end;
+
+ruleset run: script_t do
+  startstate "scripted run"
+  var fr: script_frame_t;
+  begin
+    reset();
+    s.backlog := run = 3;
+    for k: 0..SCRIPT_FRAMES-1 do
+      fr := script_frame(run, k);
+      if fr.valid then
+        cycle(1, fr.sid, fr.channel, fr.seq, false, false, FLOWS, FLOWS);
+        for i: 1..2 do
+          if i <= fr.idle then
+            cycle(0, 0, 0, 0, false, false, FLOWS, FLOWS);
+          endif;
+        endfor;
+      endif;
+    endfor;
+    assert script_reached(run) "scripted start not reached";
+    s.script_cycles := SCRIPT_CYCLES;
+  end;
+endruleset;
 
 -- PROPERTIES
 invariant "entries owned once"
@@ -1773,6 +1870,9 @@ invariant "held lists in order"
 
 invariant "arrivals judged in arrival order"
   arrival_order_ok(s);
+
+invariant "spilled arrivals leave a free entry"
+  s.spill_nonempty -> s.free_count > 0;
 
 invariant "only synchronized flows hold entries"
   forall f: flow_t do holds(s, f) -> !s.flows[f].unsync endforall;
@@ -1841,6 +1941,10 @@ cover "arrival below its channel's tail waits for a due head"
   s.arrival_valid & s.arrival_ready & s.arrival_sequenced & !locked(s, s.arrival_flow)
   & s.flags[s.arrival_flow].known & arrival_operation(s) = ARRIVAL_WAIT;
 
+cover "arrival below its channel's tail waits for a due entry behind a stale copy"
+  arrival_judged(s) & arrival_operation(s) = ARRIVAL_WAIT
+  & !s.flags[s.arrival_flow].due[0] & !s.flags[s.arrival_flow].due[1];
+
 cover "skip on a full pool waits for a due head"
   s.arrival_valid & s.arrival_ready & s.arrival_sequenced & !locked(s, s.arrival_flow)
   & s.flags[s.arrival_flow].known & !stale_any(s, s.arrival_flow)
@@ -1849,20 +1953,27 @@ cover "skip on a full pool waits for a due head"
 cover "spill while an arrival waits"
   spill_picks(s) & s.arrival_valid & s.arrival_stalled;
 
-cover "spill appended to the list"
-  s.execute_valid & s.execute_op = SPILL & s.execute_append;
-
 cover "load of the spill head"
   s.execute_valid & s.execute_op = LOAD;
 
-cover "reload beside a taken arrival"
-  s.execute_valid & s.execute_load & s.execute_op != LOAD;
-
-cover "spill head loaded from the RAM output"
-  s.execute_valid & s.execute_load & s.execute_forwarded;
-
-cover "spill after a load that empties the list"
-  spill_emptied(s) & spill_picks(s);
-
 cover "arrival from the spill list waits again"
   spill_picks(s) & s.arrival_valid & s.arrival_spilled & s.arrival_stalled;
+
+cover "spill that leaves the reserve"
+  spill_picks(s) & s.free_count = SPILL_RESERVE + 1;
+
+cover "store judged while a spill executes"
+  s.execute_valid & s.execute_op = SPILL & arrival_judged(s) & arrival_operation(s) = STORE;
+
+cover "arrival waits for its flow's timer skip"
+  arrival_judged(s) & s.flags[s.arrival_flow].expire
+  & s.arrival.seq != s.flows[s.arrival_flow].expected;
+
+cover "expected number goes ahead of an expired timer"
+  arrival_judged(s) & s.flags[s.arrival_flow].expire
+  & s.arrival.seq = s.flows[s.arrival_flow].expected;
+
+cover "timer skip while an arrival of its flow waits"
+  s.execute_valid & s.execute_op = EXPIRE & s.arrival_valid & s.arrival_sequenced
+  & s.arrival_flow = s.execute_flow & s.arrival.seq != s.flows[s.execute_flow].expected;
+

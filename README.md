@@ -99,13 +99,17 @@ These limits stay open unless noted:
 * In release 1.1 the kill of mutant 21 (flow 3's timer restart) rests on the cycle alignment of the reseq run's timed
   events with the gap-timer tick, and the same fault on flow 5 survives. The patched testbench checks a read during an
   event on one counter only, and writes on two (run r16).
-* The Murphi models of the resequencer count modulo 8 with a pool of 2, and the cycle model stops 16 cycles after reset,
-  with two start states that replay runs to a spill list of two entries and to a full pool, searched 8 cycles on (run
-  r36). It never reaches the spill from a FIFO one short of full. In it, in-order arrivals of a flow every three cycles
-  keep a lone stale copy from being dropped, which wraps its numbers after four arrivals, 22 cycles after reset. In the
-  RTL that copy holds a pool entry and makes its flow's skips wait until the arrivals pause. With a pool of 2 the cycle model cannot hold a stale copy with the expected
-  number behind it beside a later entry on the other channel, so the wait for such a hidden due entry is checked by the
-  message model and the resequencer comparison only.
+* The Murphi models of the resequencer count modulo 8, and the cycle model has a pool of 3 with the RTL's spill
+  reserve of two, so its spill list holds one entry: appends to a spill list, its head taken from the RAM output and
+  the reload beside a taken arrival are not searched. It stops 16 cycles after reset, with four start states that
+  replay runs and search 8 cycles on, one of them to a FIFO one short of full (run r37). Its check of the timer skip
+  runs 12 cycles with one pattern of late frames. In it, in-order arrivals of a flow every three cycles keep a lone
+  stale copy from being dropped, which wraps its numbers after four arrivals, 22 cycles after reset. In the RTL that
+  copy holds a pool entry and makes its flow's skips wait until the arrivals pause.
+* In release 2.1 an arrival that waits for its flow's expired timer is judged against the E that the skip sets, so a
+  number below the lowest held entry that comes just after the expiry is dropped as late, where run r36's RTL held it
+  and skipped to it. The cycle model reached it 13 cycles after reset, with E+1 and E both dropped. No bench case
+  shows it.
 * In release 2.1's reseq_drops run the chain and full-pool cases match releases loosely and check order only through
   the bench's monitor. The cases added for S16 and S17 compare every descriptor. The case that kills mutant 15 covers
   list 10 alone.
