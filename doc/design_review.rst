@@ -414,8 +414,8 @@ named for R1 to R21 all pass on the RTL (sign-off bench check, commit 27673b8 an
        or fewer entries were free, and each entry that a due release freed was taken back by the next spill. The FIFO
        stayed at 15 or 16 and dropped 23 of 162 frames of 24 bytes, and flow 0 then skipped a gap.
      - high
-     - A spill may take every entry but the last two, those that due releases free included. Two are the least with
-       which a store judged while a spill executes still finds the pool not full.
+     - A spill may take every entry but the last two, those that due releases free included. With one, a spill from a
+       FIFO one short of full ahead of a store left no free entry while the spill list held arrivals.
      - The bench's reseq_drops run (59 and 40 due entries on a full pool, 24-byte frames behind them), and the stress
        runs of run r37.
    * - S20

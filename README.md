@@ -77,7 +77,7 @@ These limits stay open unless noted:
   cycles lets the spill list grow until the pool is full, and the FIFO then fills. In a work copy of the comparison
   bench outside make, channel traffic at exactly three cycles dropped frames in 1 of 80 runs with 150 to 300 numbers of
   a flow on their way and in 8 of 180 runs of random and channel traffic, all with more on their way than the pool
-  holds, and none in run r36's 180 runs (run r37). No run bounds the spill list's length.
+  holds, and none in the 180 runs of run r36's set (run r37). No run bounds the spill list's length.
 * Release 2.1's IR figures hold at the four bump alignments checked, all symmetric about the die's centre lines. The
   chip can place the array at any offset, with an edge almost 50 um from the nearest bumps, and no run computes the
   drop there (design review item S18).
