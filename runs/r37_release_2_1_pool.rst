@@ -213,3 +213,6 @@ The cycle model also showed a change of behaviour, 13 cycles after reset: with E
 expired waits, the skip releases E+2 with two numbers skipped, and E+1 and then E are dropped as late. Run r36's RTL
 stored E+1 first and lost nothing. This follows the interface's rules and is listed in the README. No bench case shows
 it. ``make model`` took 7 minutes, code generation and compiling included.
+On a clean clone of commit 68758e1, alone on the machine, it passed in 25 minutes. In both runs the coverage build of
+release 2.1's bench took about 13 minutes, 12.5 of them for one C++ file of 15.5 MB that holds the bench's tasks. The
+bench of run r36 gave a file of 10.0 MB in the simulator's own build (``tb/run.sh``); its CI time was not split up.

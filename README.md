@@ -138,8 +138,9 @@ leaves out everything after placement: clock trees, routing, the whole sign-off 
 the layout of the ECO, the mutation checks of releases 1.1 and 2.1, the lockstep of the surviving mutants, the
 resequencer's own comparison (`make LEVEL=ocm_lanes2_spares reseq_compare`), and the own bench runs in the team's
 simulator (`make bench-sim`, `make LEVEL=ocm_lanes2 lanes2_bench lanes2_stall_case`). A clean clone
-with an empty HOME took 24 minutes, "21 passed, 0 failed", beside two DRC draws and a model search (commit a4bd93f,
-run r37).
+with an empty HOME took 25 minutes alone, "21 passed, 0 failed" (commit 68758e1, run r37), over the aim of 20. Most of
+it is the C++ compile of release 2.1's patched bench for its coverage run, whose largest file (15.5 MB, the bench's
+tasks) took 12.5 minutes.
 
 | target | what it does |
 |---|---|
